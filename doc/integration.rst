@@ -1,0 +1,54 @@
+Calmwater-RDV integration notes
+===============================
+
+Calmwater-RDV is one hard block per 800 Gb/s port. The NIC carries two. Each
+copy is delivered as the top-level layout ``rdv_top`` with the four partitions
+``rdv_part`` already placed inside it, so chip integration sees one block with
+the ports listed in the Calmwater-RDV interface document.
+
+Connections
+-----------
+
+* The header stream comes from the receive parser on the west edge and the
+  verdict stream goes to the receive DMA on the east edge. Both have an outside
+  budget of 450 ps (header) and 400 ps (verdict) of the 1.0 ns cycle, in both
+  directions of the handshake.
+* The slow-path stream leaves on the north edge, above the west strip, with
+  500 ps outside, because the firmware queues are far away.
+* ``clk``, ``scan_clk`` and ``rst_n`` enter at the middle of the south edge,
+  next to the scan and BIST pins.
+* Every port is driven and loaded as by a ``BUFx2_ASAP7_75t_R`` with 5 fF.
+
+Firmware and neighbours
+-----------------------
+
+* ``slowpath_ready`` must never wait on ``hdr_ready`` or on a verdict, or the
+  two streams can lock once the verdict ring fills.
+* A verdict of new commits the packet even with a credit below zero. The DMA
+  must hold such a packet until buffers are posted and must never drop it.
+* Missed packets are not completed by firmware. After installing the peer it
+  sends the missed headers again on the header stream.
+* Buffers are returned to a live queue with a credit add. A queue write is for
+  queues that no header in flight names.
+* ``bist_mode`` changes only in reset or with no header in flight.
+  ``hdr_ready`` stays low during BIST and through the sweep that follows it.
+
+Power
+-----
+
+The block is fed from bumps on a 50 um pitch over its whole outline, one array
+for each rail, the VSS array offset by 25 um in x and y, landing on M9. M8 and
+M9 inside the outline are the block's power mesh. The IR-drop limit is 3% on
+each rail at 1.25 times the power-virus load, shared as 0.6% inside the
+partitions and 1.8% at the top. The SRAM views carry no power, so the IR
+figures use 4.0 mW per 256x128 and 2.2 mW per 256x64 and are estimates.
+
+Test
+----
+
+* Scan: 12 chains, ``scan_in[11:0]`` to ``scan_out[11:0]``, shifted by
+  ``scan_clk`` at 100 MHz with ``scan_mode`` and ``scan_en`` at 1. Chains 0 to 3
+  are the top's own and chains 4 + 2p and 5 + 2p pass through partition p.
+  The chains invert, because the ASAP7 scan flops have only QN.
+* Memory BIST: hold ``bist_mode`` at 1 after reset and wait for ``bist_done``.
+  ``bist_fail`` is valid while ``bist_done`` is 1.

@@ -1,0 +1,237 @@
+Calmwater-RDV implementation plan
+=================================
+
+Calmwater-RDV validates the reliable-datagram headers of one 800 Gb/s NIC
+port. It takes one 128-bit header a cycle at 1.0 GHz, finds the sender in a
+4,096-peer table split over four hardened partitions, classifies the PSN as
+new, duplicate or outside the window, updates the sender's receive bitmap and
+the receive queue's state, and returns a 64-bit verdict for every header in
+arrival order. Peers that are not in the table go to firmware as slow-path
+requests. What is seen at the ports is specified in the Calmwater-RDV
+interface document; this plan covers how the block is built.
+
+The process is ASAP7. RTL is SystemVerilog, synthesis is ORFS with our own
+Yosys script, and every later stage is our own OpenROAD Tcl.
+
+Levels
+------
+
+=====================  ==========  =====================  ===================
+Level                  Module      Instances              Cell estimate
+=====================  ==========  =====================  ===================
+partition (hardened)   ``rdv_part``  ``u_part0`` to ``u_part3``  22,000 each
+top                    ``rdv_top``   1                      17,000 own
+=====================  ==========  =====================  ===================
+
+About 105,000 placed cells and 20 SRAMs in all: four ``fakeram_256x128`` in
+each partition and four ``fakeram_256x64`` at the top. The verdict ring depth
+``VBUF_DEPTH`` (12 to 24, default 16) is the sizing parameter of the top.
+
+Clocks, modes and reset
+-----------------------
+
+* ``clk`` is the core clock at 1.0 ns. ``scan_clk`` is the scan shift clock at
+  10 ns, asynchronous to ``clk``. A clock mux wrapper at the top input selects
+  ``scan_clk`` when ``scan_mode`` is 1, and every register of both levels runs
+  on its output. Each partition has one clock port.
+* Modes are ``func``, ``shift`` and ``bist`` (interface document, Modes).
+* Timing holds at SS (0.63 V, 100 C) and FF with 5% OCV, 30 ps setup and 8 ps
+  hold uncertainty. The SRAM views are typical only and get a 10% derate.
+* ``rst_n`` is synchronized by a two-flop wrapper, stretched to at least 8
+  cycles and sent to every unit and partition through one more register, so
+  that every unit leaves reset on the same edge. Every other flop has a
+  synchronous reset, because the ASAP7 scan flops have none.
+
+Pipeline
+--------
+
+The uncontended path from header handshake to verdict handshake:
+
+=====  ===========  ======================================================
+Cycle  Where        Work
+=====  ===========  ======================================================
+0      west strip   header in the ingress skid buffer
+1      west strip   partition hash, slot allocation, request register
+2      partition    input register, SRAM address
+3      partition    SRAM read, four tag compares, way select
+4      partition    classify, bitmap update, write-back, forwarding
+5      partition    output register
+6      east strip   crossbar skid register, bank arbitration, SRAM address
+7      east strip   queue SRAM read
+8      east strip   queue update, write-back, forwarding
+9      east strip   verdict slot complete
+10     east strip   verdict output register
+=====  ===========  ======================================================
+
+That is 11 edges from handshake to handshake, against the limit of 12. A slot
+is held from cycle 1 until the verdict leaves, about 11 cycles, so 12 slots
+carry one header a cycle when nothing is delayed. We use 16 to absorb bank and
+set collisions; the cycle simulation reports random spread at 12, 16 and 24.
+
+Two loops are held to one cycle:
+
+* Cycle 3 carries the SRAM access (218 ps typical, 240 ps with the derate),
+  four 20-bit tag compares and the 4-way select, so that the next header of the
+  same set sees the result.
+* Cycle 4 carries ``d = PSN - E``, the verdict and the entry update, and feeds
+  the updated entry to a same-peer successor in the next cycle. The stored
+  bitmap keeps bit 0 clear, so the advance amount and the shifted bitmap depend
+  only on the stored entry and are computed a cycle early. The PSN compare only
+  selects among them.
+
+Partition
+---------
+
+* A 4-entry request FIFO at the pins, bypassed when empty, so that one busy
+  partition does not stop the dispatcher.
+* The set index is ``peer[7:0]`` and the tag ``peer[27:8]``. Each way is one
+  256x128 SRAM holding valid, tag, expected PSN, bitmap and queue pointer
+  (119 bits used).
+* The SRAMs are single port. Reads go first, and write-backs wait in a 2-entry
+  write buffer that uses the port in cycles with no read.
+* A header whose set has a pending write of another request stalls before its
+  read, and the write goes first. A header that directly follows one of the
+  same peer takes the forwarded entry and does no read. Installs and
+  invalidates are writes and never forward.
+* Reads are issued only when the output queues can take every header in
+  flight, because SRAM read data is valid for one cycle only and the read
+  stages never stall.
+* After reset and after BIST, a sweep writes every word invalid, and
+  ``req_ready`` stays low until it ends.
+
+Top
+---
+
+* The dispatcher (west strip) hashes the peer ID to a partition by XOR fold,
+  allocates the next slot of the verdict ring, writes the header into the
+  header store and sends the handle and queue ID east once per slot. Each
+  partition has its own request register, so the dispatcher stops only for a
+  full ring, a partition whose register is still full, or an outstanding queue
+  operation.
+* Partitions get only the fields they use (73 signals a request) and return
+  misses as slot numbers (11 signals), so the 128-bit header never crosses the
+  die.
+* The crossbar has one 2-entry skid buffer per partition on the east side of
+  the channel and a round-robin arbiter per bank. Valid and ready both cross
+  the channel from flops.
+* Four queue banks (east strip) hold message sequence and credit of 256 queues
+  each. Reads go first, write-backs are buffered, and a same-queue successor
+  takes the forwarded state. Distinct queues in one bank are limited to one hit
+  in two cycles by the single port.
+* A queue write or credit add is a barrier. The dispatcher stops behind it, and
+  the east strip applies it through the bank's own update path once every older
+  slot is complete.
+* The verdict ring completes slots from the four banks, the slow path and the
+  dispatcher, and releases its head in order through the verdict skid buffer.
+* The slow path (north end of the west strip) merges the four miss streams
+  round robin, reads the header store by slot into a 4-entry FIFO and drives
+  ``slowpath_*``.
+
+Memories and wrappers
+---------------------
+
+SRAMs, clock gates (``ICGx1_ASAP7_75t_R``), the clock mux and the reset
+synchronizer are instantiated only inside wrapper modules. The SRAM wrapper
+holds the BIST mux. Each partition has a March C- engine for its four SRAMs
+and the top has one for the four banks.
+
+Clock gating and test
+---------------------
+
+* Each partition gates its own tree at its ``clk`` port. Only the request FIFO,
+  the input register and the wake logic run on the free clock. The east strip
+  has its own root gate. Every root-gate enable includes the reset, the sweep
+  and ``bist_mode``, so a reset with no traffic still reaches every flop.
+* Yosys ``clockgate`` adds the register-level gates. The RTL writes the
+  synchronous reset inside each register enable, so that no gate hides it.
+* Every flop except the reset synchronizer's is a scan flop (SDFH, QN only),
+  swapped and stitched by our own odb script after placement. Each partition
+  declares two chains in its RTL and the top has four of its own, 12 in all at
+  the top ports, balanced within each level. The ICG test enable is
+  ``scan_en``.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The four way SRAMs (16.72 x 84 um, pins on their west edge on M4) stand in a
+row along the north edge, R0, each with about 13 um free on its west side for
+its pin escape. The row sets the width:
+
+* 4 x (16.72 + 13) um = 118.9 um, plus about 5 um of margin, gives 124 um.
+
+The area at 52% utilization sets the height:
+
+* 22,000 cells at about 0.096 um2 average is 2,110 um2, and the four SRAMs are
+  4 x 16.72 x 84 = 5,620 um2.
+* (2,110 + 5,620) / 0.52 = 14,870 um2, so 124 x 120 um.
+
+The tag compare and way select sit in and just below the row. Request and miss
+pins are on the west edge and hit pins on the east edge, all in the southern
+half. ``clk`` is at the middle of the south edge, with scan and BIST pins
+beside it. The partition routes on M1 to M6. These figures are replaced by the
+first synthesis count, which sets the outline.
+
+Top
+~~~
+
+The four partitions form a 2x2 cluster with 12 um plain channels that hold only
+routing, repeaters and clock buffers. The north row is R0 and the south row MX,
+so the SRAM rows face the outer edges and the logic faces the horizontal
+channel. A west strip of about 20 um holds the header pins, ingress,
+dispatcher and header store, with the slow path under the ``slowpath_*`` pins at
+its north end. An east strip of about 36 um holds the crossbar skid buffers and
+arbiters, the four banks stacked with their pins facing west, the verdict ring
+and the verdict pins. The outline is about 310 x 256 um. Top signals route on
+M1 to M7 and cross the partitions on M7 only.
+
+Channel capacity is counted from the RTL port widths:
+
+=====================================  ============  ============
+Signals                                West half     East half
+=====================================  ============  ============
+requests to the east partitions        2 x 73        
+misses from the east partitions        2 x 11        
+hits from the west partitions                        2 x 19
+slot writes, miss completions, return  81            81
+Total                                  249           119
+=====================================  ============  ============
+
+The horizontal channel has 250 tracks on M4 (48 nm pitch) and 187 on M6
+(64 nm pitch) in 12 um, 437 in all before the power straps take their share.
+The west half is the crowded one, at 57%.
+
+Power grid and IR drop
+----------------------
+
+* Partition: M1 and M2 rails, M5 and M6 straps, supply pins on M6. M5 straps
+  over the SRAMs meet their M4 supply pins.
+* Top: M7 straps over the partitions meet their M6 pins. M8 and M9 carry power
+  only, as a dense mesh under the bumps.
+* Bumps: one array for each rail on a 50 um pitch over the whole top outline,
+  the VSS array offset by 25 um in x and y. Each bump is a set of source points
+  on the M9 straps under a 16 um pad.
+
+The limit is 3% on VDD and on VSS at 1.25 times the power-virus load. Static
+drop is linear in current, so that is 2.4% at the simulated virus load. The
+drops of the two levels add, and we share it as 0.6% in the partition and
+1.8% at the top. The SRAM models carry no power, so 4.0 mW is used for each
+256x128 and 2.2 mW for each 256x64, and the IR figures are estimates.
+
+The clock roots (the partition gates and the top's root buffer and gate) sit at
+the channel crossing under the densest crossbar routing, where we expect the
+hot spots. They are cleared with added straps and vias and by spreading clock
+buffers, without giving back timing, and each move is recorded with the hot
+spot that it cleared.
+
+Figures measured by our own scripts
+-----------------------------------
+
+Utilization and channel widths, SLVT share (at most 32% of cells at each
+level), idle standard-cell power against virus power (under 15% at SS and FF),
+clock skew and insertion delay, flat timing across the hierarchy, scan chain
+flush, the four-state reset simulation, IR at 1.25 times the virus load scaled
+from the sign-off figures, and throughput at ``VBUF_DEPTH`` 12, 16 and 24 with
+the workload and with random spread.
