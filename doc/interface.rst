@@ -311,8 +311,10 @@ random the rate is lower, and the cycle simulation reports it.
 
 Two cases are limited by the single-port memories:
 
-* Headers of distinct peers that all hash to one partition: the partition
-  serves one lookup a cycle while its write buffer keeps up.
+* Headers of distinct peers that all hash to one partition: one new packet in
+  two cycles, because each needs a read and a write of the way SRAMs.
+  Duplicates and packets outside the window need no write and run at one a
+  cycle, as do headers of one peer through forwarding.
 * Hits to distinct queues that all fall in one bank: one hit in two cycles,
   since each needs a read and a write of the bank. Hits to one queue run at
   one a cycle through forwarding.

@@ -7,7 +7,7 @@ out=$root/build/reset_x
 mkdir -p "$out"
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
 if [ $# -eq 0 ]; then
-  sources="$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v $(ls "$root"/rtl/lib/*.sv "$root"/rtl/part/*.sv "$root"/rtl/top/*.sv)"
+  sources="$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v $cells/asap7sc7p5t_AO_RVT_TT_201020.v $cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v $(ls "$root"/rtl/lib/*.sv "$root"/rtl/part/*.sv "$root"/rtl/top/*.sv)"
 else
   sources="$*"
 fi

@@ -109,7 +109,9 @@ module throughput_tb #(parameter int DEPTH = 16, parameter int SPREAD = 0);
     int peer;
     int handle;
     int start_accepted;
+    int end_accepted;
     longint start_cycle;
+    longint end_cycle;
     cycle = 0;
     repeat (20) @(posedge clk);
     rst_n = 1'b1;
@@ -144,10 +146,12 @@ module throughput_tb #(parameter int DEPTH = 16, parameter int SPREAD = 0);
       end
     end
     hdr_valid = 1'b0;
+    end_accepted = accepted;
+    end_cycle = cycle;
     repeat (200) @(posedge clk);
     $display("depth %0d spread %s headers_per_cycle %0.3f wrong_verdicts %0d",
              DEPTH, SPREAD == 0 ? "workload" : "random",
-             real'(accepted - start_accepted) / real'(cycle - start_cycle), wrong);
+             real'(end_accepted - start_accepted) / real'(end_cycle - start_cycle), wrong);
     $finish;
   end
 
