@@ -52,9 +52,11 @@ module rdv_top_control (
   // INGRESS ENABLE
   // Both the partitions and the east strip hold init_done low while bist_mode
   // is high, so the ingress cannot reopen on the status of an earlier sweep.
+  // The port itself closes it, not the sampled copy, so hdr_ready is low by
+  // the second edge with bist_mode high.
   always_ff @(posedge clk) begin
     init_all_q <= rst_n && (&part_init_done) && east_init_done;
-    open_q     <= rst_n && init_all_q && !bist_mode_q;
+    open_q     <= rst_n && init_all_q && !bist_mode;
   end
 
   assign ingress_open = open_q;
