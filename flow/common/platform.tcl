@@ -1,0 +1,148 @@
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+
+# The platform's release of each Liberty group, named exactly, because the
+# folder also holds a second FF SIMPLE file of the same library.
+proc cell_libraries {flavour corner} {
+  global lib_dir
+  set files {}
+  foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+    lappend files $lib_dir/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_$release.lib.gz
+  }
+  lappend files $lib_dir/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_220123.lib
+  return $files
+}
+
+proc core_site {} {
+  foreach lib [[ord::get_db] getLibs] {
+    set site [$lib findSite asap7sc7p5t]
+    if {$site ne "NULL"} {
+      return $site
+    }
+  }
+  error "no asap7sc7p5t site"
+}
+
+# LIBRARIES
+# Both corners stay loaded in every stage, so that repair sees SS setup and
+# FF hold together. The SRAMs and hardened blocks have one view for every
+# corner. A block's own timing views are written with one corner loaded.
+proc load_libraries {flavours macros {blocks {}} {corners {slow fast}}} {
+  global platform_dir lib_dir
+
+  source $platform_dir/liberty_suppressions.tcl
+  # The FF SIMPLE library is a later release with XOR arcs that the SS one
+  # lacks. Each corner times with its own arcs, so the warning is dropped.
+  suppress_message STA 1111
+  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+  foreach flavour $flavours {
+    set tag [string map {VT ""} $flavour]
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+  }
+  foreach macro $macros {
+    read_lef $platform_dir/lef/$macro.lef
+  }
+  foreach {lef lib} $blocks {
+    read_lef $lef
+  }
+
+  define_corners {*}$corners
+  foreach corner $corners {
+    set kit_corner [dict get {slow SS fast FF typical TT} $corner]
+    foreach flavour $flavours {
+      foreach file [cell_libraries $flavour $kit_corner] {
+        read_liberty -corner $corner $file
+      }
+    }
+    foreach macro $macros {
+      read_liberty -corner $corner $lib_dir/$macro.lib
+    }
+    foreach {lef lib} $blocks {
+      read_liberty -corner $corner [string map [list CORNER $corner] $lib]
+    }
+  }
+}
+
+# Cells that repair and placement must leave alone. DFFHQx4 has no scan
+# twin, and the xp and x1p cells crowd the pins.
+proc set_dont_use_cells {} {
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFHQN*}
+}
+
+# CONSTRAINTS
+# A constraint that matches nothing or an endpoint that nothing constrains
+# stops the stage, so that CI sees it at once.
+proc read_constraints {file} {
+  utl::teeStringBegin
+  read_sdc $file
+  set messages [utl::teeStringEnd]
+  if {[regexp {\[WARNING STA-\d+\][^\n]*not found} $messages found]} {
+    error "$file: $found"
+  }
+}
+
+# check_setup also lists an endpoint that only a set_max_delay bounds (the
+# reset synchronizer's first stage), so such endpoints are looked up again.
+proc check_constraints {} {
+  utl::redirectStringBegin
+  check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
+  set messages [utl::redirectStringEnd]
+  set missing {}
+  foreach line [split $messages "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || [string match "Warning:*" $line]} continue
+    set pins [get_pins -quiet $line]
+    if {[llength $pins] == 1 && [llength [find_timing_paths -to $pins -path_delay max]] > 0} continue
+    lappend missing $line
+  }
+  if {[llength $missing]} {
+    puts $messages
+    error "timing setup is incomplete: [lrange $missing 0 9]"
+  }
+}
+
+proc set_parasitic_model {} {
+  global platform_dir
+  source $platform_dir/setRC.tcl
+}
+
+# REPORTS
+proc report_stage {name} {
+  set report_dir $::env(STAGE_REPORTS)
+  file mkdir $report_dir
+
+  estimate_parasitics -placement
+  report_checks -path_delay max -group_path_count 5 -fields {slew cap input_pins fanout} \
+    -format full_clock_expanded -corner slow > $report_dir/${name}_setup.rpt
+  report_checks -path_delay min -group_path_count 5 -corner fast > $report_dir/${name}_hold.rpt
+
+  set summary [open $report_dir/${name}_summary.rpt w]
+  foreach {label corner side} {
+    "setup WNS slow" slow max "setup TNS slow" slow max
+    "setup WNS fast" fast max "hold WNS fast" fast min "hold TNS fast" fast min
+  } {
+    if {[string match "*TNS*" $label]} {
+      set value [sta::total_negative_slack -corner $corner -$side]
+    } else {
+      set value [sta::worst_slack -corner $corner -$side]
+    }
+    puts $summary [format "%-15s %9.1f ps" $label $value]
+  }
+
+  set counts {}
+  set cells 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {_ASAP7_75t_(L|R|SL)$} $master -> flavour] || [string match TAPCELL* $master]} continue
+    dict incr counts $flavour
+    incr cells
+  }
+  puts $summary [format "%-15s %9d" "cells" $cells]
+  dict for {flavour count} $counts {
+    puts $summary [format "%-15s %9d %5.1f%%" "flavour $flavour" $count [expr {100.0 * $count / $cells}]]
+  }
+  close $summary
+  report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format summary \
+    -corner slow >> $report_dir/${name}_summary.rpt
+  puts [exec cat $report_dir/${name}_summary.rpt]
+}

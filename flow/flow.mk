@@ -1,0 +1,159 @@
+FLOW_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+NUM_CORES := 8
+OPENROAD_RUN := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
+STAMP := $(FLOW_DIR)/common/stamp.sh
+
+# The platform sets DONT_USE_CELLS itself, so the flop without a scan twin
+# is barred here, on the command line.
+ORFS_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(ORFS_DONT_USE)"
+
+# Runs one of our own OpenROAD stages: script, log name, settings.
+define openroad_stage
+	mkdir -p $(dir $@)logs
+	FLOW_SETTINGS=$(3) BUILD_DIR=$(dir $@) STAGE_REPORTS=$(dir $@)reports $(OPENROAD_RUN) $(1) > $(dir $@)logs/$(2).log 2>&1 \
+	  || { tail -40 $(dir $@)logs/$(2).log; exit 1; }
+	grep -h -A8 "^Outline\|^Scan\|setup WNS\|^Design area" $(dir $@)logs/$(2).log || true
+endef
+
+.PHONY: FORCE
+
+# PARTITION
+PART_DIR := build/rdv_part
+PART_RTL ?= rtl/lib/rdv_sram_way.sv rtl/lib/rdv_clock_gate.sv rtl/lib/rdv_march.sv $(sort $(wildcard rtl/part/*.sv))
+PART_ORFS := $(abspath $(PART_DIR))/orfs
+PART_SETTINGS := $(FLOW_DIR)/rdv_part/settings.tcl
+PART_COMMON := $(FLOW_DIR)/common/platform.tcl $(PART_SETTINGS) $(FLOW_DIR)/sdc/rdv_part.sdc $(FLOW_DIR)/sdc/rdv_part_flow.sdc
+
+.PHONY: part-synth part-floorplan part-place part-abstract part-report part-check
+
+part-synth: $(PART_DIR)/1_synth.v
+part-floorplan: $(PART_DIR)/2_floorplan.odb
+part-place: $(PART_DIR)/3_3_place.odb
+
+$(PART_DIR)/synth.hash: FORCE
+	@STAMP_SETTINGS="$(PART_RTL)" $(STAMP) $@ $(PART_RTL) $(FLOW_DIR)/rdv_part/config.mk $(FLOW_DIR)/common/synth.tcl $(FLOW_DIR)/sdc/rdv_part_flow.sdc
+
+$(PART_DIR)/1_synth.v: $(PART_DIR)/synth.hash
+	rm -rf $(PART_ORFS)
+	$(ORFS) DESIGN_CONFIG=$(abspath $(FLOW_DIR)/rdv_part/config.mk) WORK_HOME=$(PART_ORFS) PART_RTL="$(abspath $(PART_RTL))" \
+	  $(PART_ORFS)/results/asap7/rdv_part/base/1_2_yosys.v \
+	  > $(PART_DIR)/synth.log 2>&1 || { tail -40 $(PART_DIR)/synth.log; exit 1; }
+	cp $(PART_ORFS)/reports/asap7/rdv_part/base/synth_stat.txt $(PART_DIR)/1_synth_stat.txt
+	cp $(PART_ORFS)/results/asap7/rdv_part/base/1_2_yosys.v $@
+	awk -f $(FLOW_DIR)/common/synth_summary.awk $(PART_DIR)/1_synth_stat.txt | tee $(PART_DIR)/1_synth_summary.txt
+
+$(PART_DIR)/floorplan.hash: $(PART_DIR)/1_synth.v FORCE
+	@$(STAMP) $@ $(PART_DIR)/1_synth.v $(PART_COMMON) $(FLOW_DIR)/common/scan.tcl $(FLOW_DIR)/rdv_part/floorplan.tcl $(FLOW_DIR)/rdv_part/pdn.tcl
+
+$(PART_DIR)/2_floorplan.odb: $(PART_DIR)/floorplan.hash
+	$(call openroad_stage,$(FLOW_DIR)/rdv_part/floorplan.tcl,2_floorplan,$(PART_SETTINGS))
+
+$(PART_DIR)/place_global.hash: $(PART_DIR)/2_floorplan.odb FORCE
+	@$(STAMP) $@ $(PART_DIR)/floorplan.hash $(PART_COMMON) $(FLOW_DIR)/common/scan.tcl $(FLOW_DIR)/common/place_global.tcl
+
+$(PART_DIR)/3_1_place_global.odb: $(PART_DIR)/place_global.hash
+	$(call openroad_stage,$(FLOW_DIR)/common/place_global.tcl,3_1_place_global,$(PART_SETTINGS))
+
+$(PART_DIR)/place_repair.hash: $(PART_DIR)/3_1_place_global.odb FORCE
+	@$(STAMP) $@ $(PART_DIR)/place_global.hash $(PART_COMMON) $(FLOW_DIR)/common/place_repair.tcl
+
+$(PART_DIR)/3_2_place_repair.odb: $(PART_DIR)/place_repair.hash
+	$(call openroad_stage,$(FLOW_DIR)/common/place_repair.tcl,3_2_place_repair,$(PART_SETTINGS))
+
+$(PART_DIR)/place_detail.hash: $(PART_DIR)/3_2_place_repair.odb FORCE
+	@$(STAMP) $@ $(PART_DIR)/place_repair.hash $(PART_COMMON) $(FLOW_DIR)/common/place_detail.tcl
+
+$(PART_DIR)/3_3_place.odb: $(PART_DIR)/place_detail.hash
+	$(call openroad_stage,$(FLOW_DIR)/common/place_detail.tcl,3_3_place,$(PART_SETTINGS))
+
+# ABSTRACTS
+# Views of the partition for the top, from the placed database until the
+# partition is routed.
+PART_ABSTRACT_SOURCE ?= 3_3_place.odb
+PART_VIEWS := $(PART_DIR)/rdv_part.lef $(foreach corner,slow typical fast,$(PART_DIR)/rdv_part_$(corner).lib)
+
+part-abstract: $(PART_VIEWS)
+
+$(PART_DIR)/abstract.hash: $(PART_DIR)/$(PART_ABSTRACT_SOURCE) FORCE
+	@$(STAMP) $@ $(PART_DIR)/$(PART_ABSTRACT_SOURCE) $(PART_COMMON) $(FLOW_DIR)/sdc/rdv_part_abstract.sdc $(FLOW_DIR)/rdv_part/abstract.tcl
+
+$(PART_VIEWS) &: $(PART_DIR)/abstract.hash
+	for corner in slow typical fast; do \
+	  ABSTRACT_CORNER=$$corner ABSTRACT_SOURCE=$(PART_ABSTRACT_SOURCE) FLOW_SETTINGS=$(PART_SETTINGS) BUILD_DIR=$(PART_DIR)/ STAGE_REPORTS=$(PART_DIR)/reports \
+	    $(OPENROAD_RUN) $(FLOW_DIR)/rdv_part/abstract.tcl > $(PART_DIR)/logs/abstract_$$corner.log 2>&1 \
+	    || { tail -20 $(PART_DIR)/logs/abstract_$$corner.log; exit 1; }; \
+	done
+
+# REPORTS
+# Timing of the placed partition in each sign-off mode.
+part-report: $(PART_DIR)/3_3_place.odb
+	for mode in func shift bist; do \
+	  REPORT_MODE=$$mode REPORT_SOURCE=3_3_place.odb FLOW_SETTINGS=$(PART_SETTINGS) BUILD_DIR=$(PART_DIR)/ STAGE_REPORTS=$(PART_DIR)/reports \
+	    $(OPENROAD_RUN) $(FLOW_DIR)/common/report_mode.tcl > $(PART_DIR)/logs/report_$$mode.log 2>&1 \
+	    || { tail -20 $(PART_DIR)/logs/report_$$mode.log; exit 1; }; \
+	done
+	cat $(PART_DIR)/reports/3_3_place_func_summary.rpt
+
+# CHECKS
+part-check: $(PART_DIR)/3_3_place.odb
+	FLOW_SETTINGS=$(PART_SETTINGS) FLOORPLAN_ODB=$(PART_DIR)/2_floorplan.odb PLACED_ODB=$(PART_DIR)/3_3_place.odb \
+	  $(OPENROAD_RUN) scripts/check_floorplan.tcl
+
+# TOP
+TOP_DIR := build/rdv_top
+TOP_RTL ?= $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/part/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+TOP_ORFS := $(abspath $(TOP_DIR))/orfs
+
+TOP_SETTINGS := $(FLOW_DIR)/rdv_top/settings.tcl
+TOP_COMMON := $(FLOW_DIR)/common/platform.tcl $(TOP_SETTINGS) $(FLOW_DIR)/sdc/rdv_top.sdc $(FLOW_DIR)/sdc/rdv_top_flow.sdc
+
+.PHONY: top-synth top-floorplan top-place top-check top-bumps
+
+top-synth: $(TOP_DIR)/1_synth.v
+top-floorplan: $(TOP_DIR)/2_floorplan.odb
+top-place: $(TOP_DIR)/3_3_place.odb
+
+$(TOP_DIR)/synth.hash: FORCE
+	@STAMP_SETTINGS="$(TOP_RTL)" $(STAMP) $@ $(TOP_RTL) $(FLOW_DIR)/rdv_top/config.mk $(FLOW_DIR)/common/synth.tcl $(FLOW_DIR)/sdc/rdv_top_flow.sdc
+
+$(TOP_DIR)/1_synth.v: $(TOP_DIR)/synth.hash
+	rm -rf $(TOP_ORFS)
+	$(ORFS) DESIGN_CONFIG=$(abspath $(FLOW_DIR)/rdv_top/config.mk) WORK_HOME=$(TOP_ORFS) TOP_RTL="$(abspath $(TOP_RTL))" \
+	  $(TOP_ORFS)/results/asap7/rdv_top/base/1_2_yosys.v \
+	  > $(TOP_DIR)/synth.log 2>&1 || { tail -40 $(TOP_DIR)/synth.log; exit 1; }
+	cp $(TOP_ORFS)/reports/asap7/rdv_top/base/synth_stat.txt $(TOP_DIR)/1_synth_stat.txt
+	cp $(TOP_ORFS)/results/asap7/rdv_top/base/1_2_yosys.v $@
+	awk -f $(FLOW_DIR)/common/synth_summary.awk $(TOP_DIR)/1_synth_stat.txt | tee $(TOP_DIR)/1_synth_summary.txt
+
+$(TOP_DIR)/floorplan.hash: $(TOP_DIR)/1_synth.v $(PART_VIEWS) FORCE
+	@$(STAMP) $@ $(TOP_DIR)/1_synth.v $(PART_VIEWS) $(TOP_COMMON) $(FLOW_DIR)/common/scan.tcl $(FLOW_DIR)/rdv_top/floorplan.tcl $(FLOW_DIR)/rdv_top/pdn.tcl
+
+$(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/floorplan.hash
+	$(call openroad_stage,$(FLOW_DIR)/rdv_top/floorplan.tcl,2_floorplan,$(TOP_SETTINGS))
+
+$(TOP_DIR)/place_global.hash: $(TOP_DIR)/2_floorplan.odb FORCE
+	@$(STAMP) $@ $(TOP_DIR)/floorplan.hash $(TOP_COMMON) $(FLOW_DIR)/common/scan.tcl $(FLOW_DIR)/common/place_global.tcl
+
+$(TOP_DIR)/3_1_place_global.odb: $(TOP_DIR)/place_global.hash
+	$(call openroad_stage,$(FLOW_DIR)/common/place_global.tcl,3_1_place_global,$(TOP_SETTINGS))
+
+$(TOP_DIR)/place_repair.hash: $(TOP_DIR)/3_1_place_global.odb FORCE
+	@$(STAMP) $@ $(TOP_DIR)/place_global.hash $(TOP_COMMON) $(FLOW_DIR)/common/place_repair.tcl
+
+$(TOP_DIR)/3_2_place_repair.odb: $(TOP_DIR)/place_repair.hash
+	$(call openroad_stage,$(FLOW_DIR)/common/place_repair.tcl,3_2_place_repair,$(TOP_SETTINGS))
+
+$(TOP_DIR)/place_detail.hash: $(TOP_DIR)/3_2_place_repair.odb FORCE
+	@$(STAMP) $@ $(TOP_DIR)/place_repair.hash $(TOP_COMMON) $(FLOW_DIR)/common/place_detail.tcl
+
+$(TOP_DIR)/3_3_place.odb: $(TOP_DIR)/place_detail.hash
+	$(call openroad_stage,$(FLOW_DIR)/common/place_detail.tcl,3_3_place,$(TOP_SETTINGS))
+
+top-check: $(TOP_DIR)/3_3_place.odb
+	FLOW_SETTINGS=$(TOP_SETTINGS) FLOORPLAN_ODB=$(TOP_DIR)/2_floorplan.odb PLACED_ODB=$(TOP_DIR)/3_3_place.odb \
+	  $(OPENROAD_RUN) scripts/check_floorplan.tcl
+
+# Source points of the bumps for signoff/rdv_top.toml
+top-bumps: $(TOP_DIR)/2_floorplan.odb
+	$(OPENROAD_RUN) $(FLOW_DIR)/rdv_top/bump_sources.tcl

@@ -1,0 +1,19 @@
+source flow/common/platform.tcl
+source $::env(FLOW_SETTINGS)
+set build_dir $::env(BUILD_DIR)
+set corner $::env(ABSTRACT_CORNER)
+
+# One corner a session: with several loaded, every view would take the
+# slow corner's clock-to-output and hide hold at the top.
+load_libraries $flavours $macro_masters {} [list $corner]
+read_db $build_dir/$::env(ABSTRACT_SOURCE)
+read_constraints flow/sdc/rdv_part_abstract.sdc
+set_parasitic_model
+estimate_parasitics -placement
+
+write_timing_model -library_name rdv_part_$corner -cell_name $design $build_dir/rdv_part_$corner.lib
+
+# The LEF is the same for every corner, so the slow session writes it.
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $build_dir/rdv_part.lef
+}

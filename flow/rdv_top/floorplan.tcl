@@ -1,0 +1,191 @@
+source flow/common/platform.tcl
+source flow/common/scan.tcl
+source $::env(FLOW_SETTINGS)
+set build_dir $::env(BUILD_DIR)
+
+load_libraries $flavours $macro_masters $block_views
+read_verilog $build_dir/1_synth.v
+link_design $design
+
+# SCAN SWAP
+swap_scan_flops scan_en $scan_keep
+
+# OUTLINE
+# The partitions and the channel between them set the height. The width
+# adds the west and east strips to the cluster.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set site [core_site]
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+
+proc instances_of {masters} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[lsearch $masters [[$inst getMaster] getName]] >= 0} {
+      lappend found [$inst getName]
+    }
+  }
+  return [lsort -dictionary $found]
+}
+
+proc master_size {name} {
+  set master [[[ord::get_db_block] findInst $name] getMaster]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
+}
+
+set partitions [instances_of $block_masters]
+lassign [master_size [lindex $partitions 0]] partition_width partition_height
+set core_width [expr {$west_strip + 2 * $partition_width + $channel_width + $east_strip}]
+set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+set core_height [expr {2 * $partition_height + $channel_width}]
+set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+puts [format "Outline: partitions %.3f x %.3f um, core %.3f x %.3f um, die %.3f x %.3f um" \
+  $partition_width $partition_height $core_width $core_height $die_width $die_height]
+
+set core_left $core_margin
+set core_bottom $core_margin
+set core_right [expr {$core_margin + $core_width}]
+set core_top [expr {$core_margin + $core_height}]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_left $core_bottom $core_right $core_top]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# PARTITIONS
+# In name order: north-west, north-east, south-west, south-east. Origins
+# stay on the row and site grid, so the partitions' own rows line up.
+proc snap {value step} {
+  return [expr {round($value / $step) * $step}]
+}
+
+set west_column [snap [expr {$core_left + $west_strip}] $site_width]
+set east_column [snap [expr {$west_column + $partition_width + $channel_width}] $site_width]
+set south_row $core_bottom
+set north_row [snap [expr {$core_bottom + $partition_height + $channel_width}] $row_height]
+set slots [list [list $west_column $north_row R0] [list $east_column $north_row R0] \
+                [list $west_column $south_row MX] [list $east_column $south_row MX]]
+foreach name $partitions slot $slots {
+  lassign $slot x y orientation
+  set inst [$block findInst $name]
+  $inst setOrient $orientation
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus FIRM
+  puts [format "Partition %s at %.3f %.3f %s" $name $x $y $orientation]
+}
+
+# QUEUE SRAMS
+# Stacked in the east strip, flush with the core's east edge, pins facing
+# west towards the crossbar, spread evenly over the height.
+set banks [instances_of $macro_masters]
+lassign [master_size [lindex $banks 0]] sram_width sram_height
+set track 0.048
+set sram_x [expr {floor(($core_right - $sram_width) / $track) * $track}]
+set spacing [expr {($core_height - [llength $banks] * $sram_height) / ([llength $banks] + 1)}]
+set index 0
+foreach name $banks {
+  set sram_y [expr {$core_bottom + $spacing + $index * ($sram_height + $spacing)}]
+  set sram_y [expr {floor($sram_y / $track) * $track}]
+  place_macro -macro_name $name -location [list $sram_x $sram_y] -orientation R0
+  incr index
+}
+
+# CHANNELS
+# Channels carry routing only: the rows over them are removed, so that no
+# cell, tap or repair buffer is placed there.
+proc cut_channel_rows {channels} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set site [$row getSite]
+    set step [$site getWidth]
+    set kept [list [list [$box xMin] [$box xMax]]]
+    foreach channel $channels {
+      lassign [lmap value $channel {expr {round($value * $dbu)}}] left bottom right top
+      if {[$box yMax] <= $bottom || [$box yMin] >= $top} continue
+      set pieces {}
+      foreach piece $kept {
+        lassign $piece low high
+        if {$right <= $low || $left >= $high} {
+          lappend pieces $piece
+          continue
+        }
+        if {$left > $low} { lappend pieces [list $low [expr {$low + ($left - $low) / $step * $step}]] }
+        if {$right < $high} { lappend pieces [list [expr {$high - ($high - $right) / $step * $step}] $high] }
+      }
+      set kept $pieces
+    }
+    if {$kept eq [list [list [$box xMin] [$box xMax]]]} continue
+    set name [$row getName]
+    set orient [$row getOrient]
+    set y [$box yMin]
+    odb::dbRow_destroy $row
+    set index 0
+    foreach piece $kept {
+      lassign $piece low high
+      set sites [expr {($high - $low) / $step}]
+      if {$sites > 0} {
+        odb::dbRow_create $block ${name}_$index $site $low $y $orient HORIZONTAL $sites $step
+        incr index
+      }
+    }
+  }
+}
+
+set channel_left [expr {$west_column + $partition_width}]
+set channel_bottom [expr {$south_row + $partition_height}]
+cut_channel_rows [list \
+  [list $channel_left $core_bottom $east_column $core_top] \
+  [list $west_column $channel_bottom [expr {$east_column + $partition_width}] $north_row]]
+
+# PINS
+# Header pins on the west edge beside the ingress, verdict pins on the east
+# edge, slow-path pins on the north edge above the west strip, clocks and
+# reset at the middle of the south edge, under the channel crossing.
+proc ports_matching {patterns} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        lappend names $name
+        break
+      }
+    }
+  }
+  return $names
+}
+
+set middle_x [expr {$die_width / 2}]
+set middle_y [expr {$die_height / 2}]
+set_io_pin_constraint -pin_names [ports_matching [dict get $pin_sides west]] \
+  -region [format "left:%.3f-%.3f" [expr {$middle_y - 60}] [expr {$middle_y + 60}]]
+set_io_pin_constraint -pin_names [ports_matching [dict get $pin_sides east]] \
+  -region [format "right:%.3f-%.3f" [expr {$middle_y - 40}] [expr {$middle_y + 40}]]
+set_io_pin_constraint -pin_names [ports_matching [dict get $pin_sides north]] \
+  -region [format "top:%.3f-%.3f" $core_left [expr {$west_column + 20}]]
+set_io_pin_constraint -pin_names {clk scan_clk rst_n} \
+  -region [format "bottom:%.3f-%.3f" [expr {$middle_x - 3}] [expr {$middle_x + 3}]]
+set_io_pin_constraint -pin_names [ports_matching [lsearch -all -inline -not -regexp [dict get $pin_sides south] {^(clk|scan_clk|rst_n)$}]] \
+  -region [format "bottom:%.3f-%.3f" [expr {$middle_x - 60}] [expr {$middle_x + 60}]]
+place_pins -hor_layers [dict get $side_layers west] -ver_layers [dict get $side_layers south] \
+  -min_distance 2 -min_distance_in_tracks
+
+# TAPS
+tapcell -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_[string map {VT ""} [lindex $flavours 0]] \
+  -endcap_master TAPCELL_ASAP7_75t_[string map {VT ""} [lindex $flavours 0]] \
+  -halo_width_x $sram_halo -halo_width_y $sram_halo -row_min_width 1
+
+# POWER GRID
+source flow/rdv_top/pdn.tcl
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $build_dir/2_floorplan.odb
+report_design_area

@@ -1,0 +1,2 @@
+set ::rdv_mode abstract
+source flow/sdc/rdv_part.sdc

@@ -1,0 +1,2 @@
+set ::rdv_mode func
+source flow/sdc/rdv_top.sdc

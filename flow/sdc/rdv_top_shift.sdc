@@ -1,0 +1,2 @@
+set ::rdv_mode shift
+source flow/sdc/rdv_top.sdc
