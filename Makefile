@@ -6,6 +6,7 @@ all: part-place top-place
 
 # MODELS
 model:
+	command -v rumur > /dev/null || { apt-get update && apt-get install -y rumur; }
 	bash formal/run.sh
 
 # OWN SIMULATIONS
