@@ -263,6 +263,13 @@ Firmware rules
   that the sender retries. Otherwise a PSN taken by firmware while the install
   is in flight stays clear in the bitmap and stops the window.
 * Queue writes only on idle queues; credit adds on live ones.
+* A peer is installed once, at the connection's initial PSN. A second install
+  of a live peer clears its bitmap, so a PSN received between the two installs
+  would be new again. Later misses of an installed peer are resubmitted after
+  the install has been acknowledged.
+* No packet, a held resubmission included, may lag the sender's next PSN by
+  2^23 or more. Within that bound an old PSN is always a duplicate, because
+  ``d`` from 2^23 to 2^24 - 1 lies behind the window.
 
 Reset
 -----

@@ -95,7 +95,21 @@ Partition
   invalidates are writes and never forward.
 * Reads are issued only when the output queues can take every header in
   flight, because SRAM read data is valid for one cycle only and the read
-  stages never stall.
+  stages never stall. A forwarded lookup needs the same room, since it also
+  produces a hit or a miss.
+* The conflict check is by set, against every request in the read and
+  classify stages and every write-buffer entry, the same peer included. The
+  only exception is a lookup of the same peer directly ahead, which forwards.
+  A header of the same peer one or more cycles behind therefore waits for the
+  write and reads the updated entry.
+* A read also needs room in the write buffer for the request in the classify
+  stage, so the buffer never overflows.
+* Only new packets, installs and invalidates write back.
+
+These rules, and the bank's below, were settled with the pipeline model
+(``make model``), which compares every verdict with a one-at-a-time machine.
+Each error trace that the model gave while a rule was missing is a directed
+test in the bench.
 * After reset and after BIST, a sweep writes every word invalid, and
   ``req_ready`` stays low until it ends.
 
@@ -116,8 +130,10 @@ Top
   the channel from flops.
 * Four queue banks (east strip) hold message sequence and credit of 256 queues
   each. Reads go first, write-backs are buffered, and a same-queue successor
-  takes the forwarded state. Distinct queues in one bank are limited to one hit
-  in two cycles by the single port.
+  takes the forwarded state. A read whose queue has a write pending in the
+  update stage or the write buffer waits for it, unless the hit directly ahead
+  forwards. Only new hits and queue operations write. Distinct queues in one
+  bank are limited to one hit in two cycles by the single port.
 * A queue write or credit add is a barrier. The dispatcher stops behind it, and
   the east strip applies it through the bank's own update path once every older
   slot is complete.
