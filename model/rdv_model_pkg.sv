@@ -333,10 +333,10 @@ package rdv_model_pkg;
       bit is_new = item.code == CODE_NEW;
       int low = item.news_before + (is_new ? 1 : 0);
       int position = low + int'(11'(msn - epoch.msn_at(low)));
-      string where = $sformatf({"packet %0d (header %032h, epoch from msn %0d credit %0d, %0d news out before it ",
-                                "arrived, %0d accepted, arrival order gives msn %0d credit %0d)"},
-                               item.index, item.header, epoch.base_msn, epoch.base_credit, item.news_before,
-                               epoch.news_accepted, item.msn, credit_value(item.credit));
+      string where = {$sformatf("packet %0d (header %032h, epoch from msn %0d credit %0d, ", item.index, item.header,
+                                epoch.base_msn, epoch.base_credit),
+                      $sformatf("%0d news out before it arrived, %0d accepted, arrival order gives msn %0d credit %0d)",
+                                item.news_before, epoch.news_accepted, item.msn, credit_value(item.credit))};
 
       if (position > epoch.news_accepted)
         return $sformatf("%s: no allowed order gives %s", where, seen);

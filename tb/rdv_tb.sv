@@ -108,6 +108,7 @@ module rdv_tb;
     bit isolated;
     int case_code;
     string case_text;
+    int idle_before;                      // empty cycles forced ahead of the offer
   } send_t;
 
   send_t send_queue[$];
@@ -159,7 +160,12 @@ module rdv_tb;
   always @(negedge clk) begin
     if (hdr_valid && taken == offered)
       hdr_valid = 1'b0;
-    if (!hdr_valid && send_queue.size() != 0 && !(gap_percent != 0 && drive_word() % 100 < gap_percent)) begin
+    if (!hdr_valid && send_queue.size() != 0 && send_queue[0].idle_before > 0) begin
+      send_t head;
+      head = send_queue.pop_front();
+      head.idle_before--;
+      send_queue.push_front(head);
+    end else if (!hdr_valid && send_queue.size() != 0 && !(gap_percent != 0 && drive_word() % 100 < gap_percent)) begin
       offer = send_queue.pop_front();
       hdr_data = offer.data;
       hdr_valid = 1'b1;
@@ -347,6 +353,18 @@ module rdv_tb;
     item.isolated = isolated;
     item.case_code = case_code;
     item.case_text = case_text;
+    item.idle_before = 0;
+    send_queue.push_back(item);
+  endtask
+
+  // The header is offered after exactly this many cycles with hdr_valid at 0.
+  task automatic send_after(int idle, logic [127:0] data, int case_code, string case_text);
+    send_t item;
+    item.data = data;
+    item.isolated = 0;
+    item.case_code = case_code;
+    item.case_text = case_text;
+    item.idle_before = idle;
     send_queue.push_back(item);
   endtask
 
@@ -653,6 +671,14 @@ module rdv_tb;
       drain();
     end
 
+    for (int idle = 0; idle < 4; idle++) begin
+      case_run_advance(idle);
+      case_behind(idle);
+    end
+    case_behind_edge(24'h123456);
+    case_behind_edge(24'h900000);
+    case_behind_edge(24'hFFFFF0);
+
     send_isolated(data_to(peer[0], queue[0], expected_of(peer[0])), CODE_NEW, "window isolated");
   endtask
 
@@ -756,6 +782,10 @@ module rdv_tb;
       end
     end
     drain();
+    case_install_then_hit();
+    case_peer_spacing();
+    case_install_pressure();
+    case_idle_write();
     send_isolated(data_to(member[1], queue_of[member[1]], 24'h0), CODE_ANY, "same set isolated");
   endtask
 
@@ -949,6 +979,9 @@ module rdv_tb;
       end
     end
     drain();
+    case_queue_spacing();
+    case_barrier_early();
+    case_barrier_dispatch();
     send_isolated(data_to(peer, 10'h3C0, 24'd5152), CODE_NEW, "config isolated");
   endtask
 
@@ -1008,6 +1041,7 @@ module rdv_tb;
     open_readies();
     drain(4000);
     $display("FIGURE max_in_flight %0d", max_in_flight);
+    case_slowpath_room();
     send_isolated(data_to(pool_peer[2], pool_queue[2], expected_of(pool_peer[2])), CODE_NEW, "backpressure isolated");
   endtask
 
@@ -1373,6 +1407,9 @@ module rdv_tb;
     if (resubmitted < PEERS)
       fail($sformatf("only %0d misses resubmitted for %0d peers", resubmitted, PEERS));
     open_readies();
+    case_reinstall(1, 8'hC1, 1);
+    case_reinstall(3, 8'hC1, 0);
+    case_taken_by_firmware();
     send_isolated(data_to(pool_peer[0], pool_queue[0], first_psn[0] + 24'(PER_PEER)), CODE_NEW, "miss isolated");
   endtask
 
@@ -1387,6 +1424,307 @@ module rdv_tb;
     $display("FIGURE idle_end_ns %0.1f", $realtime);
     send(install(peer, 3, 10'h2D0, 24'h00ABCD), CODE_CONFIG, "install after idle");
     send_isolated(data_to(peer, 10'h2D0, 24'h00ABCD), CODE_NEW, "first hit after idle");
+  endtask
+
+  // DIRECTED CASES
+  // Firmware installs after every miss, and an install of the same way
+  // clears the window again.
+  task automatic case_reinstall(int partition, logic [7:0] set, bit wait_for_misses);
+    logic [27:0] peer = make_set_peer(partition, 20'hDA001 + 20'(partition), set);
+    logic [9:0] queue = 10'h3A0 + 10'(partition);
+
+    send(data_to(peer, queue, 24'd0), CODE_MISS, "first miss of a new peer");
+    send(data_to(peer, queue, 24'd0), CODE_MISS, "second miss of a new peer");
+    if (wait_for_misses)
+      drain();
+    send(install(peer, 2, queue, 24'd0), CODE_CONFIG, "install after the misses");
+    send(data_to(peer, queue, 24'd1), CODE_NEW, "first hit after the install");
+    send(install(peer, 2, queue, 24'd0), CODE_CONFIG, "second install of the same way");
+    send(data_to(peer, queue, 24'd1), CODE_NEW, "retry after the second install");
+    send(data_to(peer, queue, 24'd0), CODE_NEW, "missed PSN sent again");
+    send(data_to(peer, queue, 24'd1), CODE_DUPLICATE, "retry behind the window");
+    send(data_to(peer, queue, 24'd2), CODE_NEW, "next after the run");
+    drain();
+  endtask
+
+  // PSN 0 was taken by firmware, so PSN 1 is the hole that stops the window.
+  task automatic case_taken_by_firmware();
+    logic [27:0] peer = make_set_peer(2, 20'hDE001, 8'hC2);
+    logic [9:0] queue = 10'h3A6;
+
+    send(data_to(peer, queue, 24'd0), CODE_MISS, "miss taken by firmware");
+    drain();
+    send(install(peer, 0, queue, 24'd1), CODE_CONFIG, "install past the taken PSN");
+    for (int psn = 2; psn <= 64; psn++)
+      send(data_to(peer, queue, 24'(psn)), CODE_NEW, "ahead of the hole");
+    send(data_to(peer, queue, 24'd65), CODE_OUTSIDE, "window held by the hole");
+    send(data_to(peer, queue, 24'd0), CODE_DUPLICATE, "taken PSN behind the window");
+    send(data_to(peer, queue, 24'd65), CODE_OUTSIDE, "still held by the hole");
+    send(install(peer, 0, queue, 24'd65), CODE_CONFIG, "fresh install");
+    send(data_to(peer, queue, 24'd65), CODE_NEW, "after the fresh install");
+    send(data_to(peer, queue, 24'd64), CODE_DUPLICATE, "behind the fresh install");
+    drain();
+  endtask
+
+  // The advance follows the run from bit 1, not the number of set bits.
+  task automatic case_run_advance(int idle);
+    logic [27:0] peer = make_set_peer(idle % 4, 20'hDB001 + 20'(idle), 8'hC0 + 8'(idle));
+    logic [9:0] queue = 10'h3B0 + 10'(idle);
+
+    send(install(peer, 1, queue, 24'd0), CODE_CONFIG, "run install");
+    send_after(idle, data_to(peer, queue, 24'd2), CODE_NEW, "run, PSN 2 first");
+    send_after(idle, data_to(peer, queue, 24'd0), CODE_NEW, "run, E to 1");
+    send_after(idle, data_to(peer, queue, 24'd1), CODE_NEW, "run, E to 3");
+    send_after(idle, data_to(peer, queue, 24'd2), CODE_DUPLICATE, "run, PSN 2 behind");
+    send_after(idle, data_to(peer, queue, 24'd3), CODE_NEW, "run, E to 4");
+
+    send(install(peer, 1, queue, 24'd100), CODE_CONFIG, "run install");
+    send_after(idle, data_to(peer, queue, 24'd102), CODE_NEW, "two bits, PSN 102");
+    send_after(idle, data_to(peer, queue, 24'd104), CODE_NEW, "two bits, PSN 104");
+    send_after(idle, data_to(peer, queue, 24'd100), CODE_NEW, "two bits, E to 101");
+    send_after(idle, data_to(peer, queue, 24'd101), CODE_NEW, "two bits, E to 103");
+    send_after(idle, data_to(peer, queue, 24'd102), CODE_DUPLICATE, "two bits, 102 behind");
+    send_after(idle, data_to(peer, queue, 24'd104), CODE_DUPLICATE, "two bits, 104 still set");
+    send_after(idle, data_to(peer, queue, 24'd103), CODE_NEW, "two bits, E to 105");
+    send_after(idle, data_to(peer, queue, 24'd104), CODE_DUPLICATE, "two bits, 104 behind");
+    send_after(idle, data_to(peer, queue, 24'd105), CODE_NEW, "two bits, E to 106");
+    drain();
+  endtask
+
+  // Behind the window by one, also across the PSN wrap
+  task automatic case_behind(int idle);
+    logic [27:0] peer = make_set_peer(1, 20'hDC001 + 20'(idle), 8'hC4 + 8'(idle));
+    logic [9:0] queue = 10'h3B4 + 10'(idle);
+
+    send(install(peer, 3, queue, 24'd0), CODE_CONFIG, "behind install");
+    send_after(idle, data_to(peer, queue, 24'd0), CODE_NEW, "PSN 0");
+    send_after(idle, data_to(peer, queue, 24'd0), CODE_DUPLICATE, "PSN 0 again");
+    send(install(peer, 3, queue, 24'hFFFFFF), CODE_CONFIG, "behind install at the wrap");
+    send_after(idle, data_to(peer, queue, 24'hFFFFFF), CODE_NEW, "last PSN");
+    send_after(idle, data_to(peer, queue, 24'hFFFFFF), CODE_DUPLICATE, "last PSN again");
+    send_after(idle, data_to(peer, queue, 24'h000000), CODE_NEW, "PSN 0 after the wrap");
+    send_after(idle, data_to(peer, queue, 24'h000000), CODE_DUPLICATE, "PSN 0 again after the wrap");
+    send_after(idle, data_to(peer, queue, 24'hFFFFFF), CODE_DUPLICATE, "last PSN behind the wrap");
+    drain();
+  endtask
+
+  // Edge of the behind range: d = 2^23 is a duplicate, d = 2^23 - 1 is outside.
+  task automatic case_behind_edge(logic [23:0] expected);
+    logic [27:0] peer = make_set_peer(3, 20'hDD001 ^ expected[19:0], 8'hC8 + 8'(expected[23:22]));
+    logic [9:0] queue = 10'h3B8 + 10'(expected[23:22]);
+
+    send(install(peer, 0, queue, expected), CODE_CONFIG, "edge install");
+    send(data_to(peer, queue, expected + 24'h800000), CODE_DUPLICATE, "d = 2^23");
+    send(data_to(peer, queue, expected + 24'h7FFFFF), CODE_OUTSIDE, "d = 2^23 - 1");
+    send(data_to(peer, queue, expected + 24'h800001), CODE_DUPLICATE, "d = 2^23 + 1");
+    send(data_to(peer, queue, expected), CODE_NEW, "edge advance");
+    send_after(2, data_to(peer, queue, expected + 24'h800001), CODE_DUPLICATE, "d = 2^23 after the advance");
+    send_after(2, data_to(peer, queue, expected + 24'h800000), CODE_OUTSIDE, "d = 2^23 - 1 after the advance");
+    send(data_to(peer, queue, expected + 24'd1), CODE_NEW, "edge advance");
+    drain();
+  endtask
+
+  // Misses forwarded behind each other while the slow path is full
+  task automatic case_slowpath_room();
+    logic [27:0] peer = make_set_peer(2, 20'hDF001, 8'hCC);
+
+    slowpath_hold = 1;
+    for (int psn = 0; psn < 5; psn++)
+      send(data_to(peer, 10'h3C4, 24'(psn)), CODE_MISS, "forwarded miss, slow path full");
+    for (int index = 0; index < 20; index++) begin
+      logic [27:0] other = make_set_peer(index % 4, 20'hDF100 + 20'(index), 8'hD0 + 8'(index / 4));
+      send(data_to(other, 10'h3C5, 24'(index)), CODE_MISS, "miss, slow path full");
+      if (index % 5 == 0)
+        send(data_to(peer, 10'h3C4, 24'(index + 5)), CODE_MISS, "forwarded miss, slow path full");
+    end
+    step(1000);
+    slowpath_hold = 0;
+    drain();
+  endtask
+
+  // Install, then the same peer after 0 to 3 idle cycles
+  task automatic case_install_then_hit();
+    for (int idle = 0; idle < 4; idle++) begin
+      logic [27:0] peer = make_set_peer(idle, 20'hD6001 + 20'(idle), 8'hC0 + 8'(idle));
+      logic [9:0] queue = 10'h380 + 10'(idle);
+      send(install(peer, 1, queue, 24'h00F000), CODE_CONFIG, "install before a near hit");
+      send_after(idle, data_to(peer, queue, 24'h00F000), CODE_NEW, $sformatf("hit %0d idle cycles after the install",
+                                                                            idle));
+      send_after(idle, data_to(peer, queue, 24'h00F000), CODE_DUPLICATE, "repeat after the install");
+      drain();
+    end
+  endtask
+
+  // One peer again after 1 to 3 idle cycles or other partitions' headers
+  task automatic case_peer_spacing();
+    logic [27:0] peer = make_set_peer(0, 20'hD7001, 8'hC8);
+    logic [27:0] other[3];
+    logic [23:0] other_psn[3];
+    logic [23:0] psn = 24'h0FFFF0;
+
+    send(install(peer, 2, 10'h388, psn), CODE_CONFIG, "spacing install");
+    for (int index = 0; index < 3; index++) begin
+      other[index] = make_set_peer(index + 1, 20'hD7101 + 20'(index), 8'hC8);
+      other_psn[index] = 24'h000400 * 24'(index + 1);
+      send(install(other[index], 2, 10'h389 + 10'(index), other_psn[index]), CODE_CONFIG, "spacing install");
+    end
+    drain();
+
+    for (int idle = 1; idle < 4; idle++) begin
+      send(data_to(peer, 10'h388, psn), CODE_NEW, "spacing first");
+      send_after(idle, data_to(peer, 10'h388, psn + 24'd1), CODE_NEW, $sformatf("next PSN after %0d idle", idle));
+      send_after(idle, data_to(peer, 10'h388, psn), CODE_DUPLICATE, "first again");
+      psn += 24'd2;
+      drain();
+    end
+
+    for (int count = 1; count < 4; count++) begin
+      send(data_to(peer, 10'h388, psn), CODE_NEW, "spacing first");
+      for (int index = 0; index < count; index++) begin
+        send(data_to(other[index], 10'h389 + 10'(index), other_psn[index]), CODE_NEW, "other partition between");
+        other_psn[index]++;
+      end
+      send(data_to(peer, 10'h388, psn + 24'd1), CODE_NEW, $sformatf("next PSN after %0d others", count));
+      for (int index = 0; index < count; index++) begin
+        send(data_to(other[index], 10'h389 + 10'(index), other_psn[index]), CODE_NEW, "other partition between");
+        other_psn[index]++;
+      end
+      send(data_to(peer, 10'h388, psn), CODE_DUPLICATE, "first again");
+      psn += 24'd2;
+      drain();
+    end
+  endtask
+
+  // Two peers of one set installed three times each, back to back
+  task automatic case_install_pressure();
+    logic [27:0] first = make_set_peer(2, 20'hDA101, 8'hD4);
+    logic [27:0] second = make_set_peer(2, 20'hDA201, 8'hD4);
+
+    for (int round = 0; round < 3; round++) begin
+      send(install(first, 0, 10'h390, 24'd10 + 24'(round * 20)), CODE_CONFIG, "pressure install");
+      send(install(second, 1, 10'h391, 24'd20 + 24'(round * 20)), CODE_CONFIG, "pressure install");
+    end
+    send_after(1, data_to(first, 10'h390, 24'd50), CODE_NEW, "after pressure");
+    send_after(1, data_to(first, 10'h390, 24'd51), CODE_NEW, "after pressure");
+    send_after(1, data_to(first, 10'h390, 24'd30), CODE_DUPLICATE, "older install's PSN");
+    send_after(1, data_to(first, 10'h390, 24'd52), CODE_NEW, "after pressure");
+    send_after(1, data_to(second, 10'h391, 24'd60), CODE_NEW, "second after pressure");
+    send_after(1, data_to(second, 10'h391, 24'd40), CODE_DUPLICATE, "older install's PSN");
+    send(data_to(second, 10'h391, 24'd61), CODE_NEW, "second after pressure");
+    send(data_to(first, 10'h390, 24'd53), CODE_NEW, "after pressure");
+    drain();
+  endtask
+
+  // An update left behind when traffic stops must still reach the table.
+  task automatic case_idle_write();
+    logic [27:0] first = make_set_peer(3, 20'hDB101, 8'hD8);
+    logic [27:0] second = make_set_peer(3, 20'hDB201, 8'hD8);
+    logic [27:0] third = make_set_peer(3, 20'hDB301, 8'hD8);
+
+    send(install(first, 0, 10'h392, 24'd700), CODE_CONFIG, "idle write install");
+    send(install(second, 1, 10'h393, 24'd900), CODE_CONFIG, "idle write install");
+    drain();
+    send(data_to(first, 10'h392, 24'd700), CODE_NEW, "last packet before idle");
+    drain();
+    step(200);
+    send(data_to(second, 10'h393, 24'd900), CODE_NEW, "other peer of the set");
+    send(data_to(first, 10'h392, 24'd701), CODE_NEW, "next PSN after idle");
+    send(data_to(first, 10'h392, 24'd700), CODE_DUPLICATE, "last PSN after idle");
+    drain();
+
+    send(install(third, 2, 10'h394, 24'd300), CODE_CONFIG, "install before idle");
+    drain();
+    step(200);
+    send(data_to(second, 10'h393, 24'd901), CODE_NEW, "other peer of the set");
+    send(data_to(third, 10'h394, 24'd300), CODE_NEW, "installed peer after idle");
+    drain();
+  endtask
+
+  // New hits to one queue a few cycles apart, then a credit add right behind a hit
+  task automatic case_queue_spacing();
+    logic [9:0] queue = 10'h3A5;
+    logic [27:0] peer[2];
+    logic [23:0] psn[2];
+
+    for (int index = 0; index < 2; index++) begin
+      peer[index] = make_set_peer(index, 20'hD1001 + 20'(index), 8'hDC);
+      psn[index] = 24'h050000 + 24'(index * 16);
+      send(install(peer[index], 1, queue, psn[index]), CODE_CONFIG, "spacing install");
+    end
+    send(queue_write(queue, 11'd100, 8'd10), CODE_CONFIG, "spacing queue write");
+    drain();
+
+    for (int idle = 0; idle < 4; idle++) begin
+      for (int number = 0; number < 6; number++) begin
+        int index = number % 3 == 2 ? 1 : 0;
+        send_after(idle, data_to(peer[index], queue, psn[index]), CODE_NEW, $sformatf("hits %0d idle apart", idle));
+        psn[index]++;
+      end
+      drain();
+    end
+
+    for (int idle = 0; idle < 3; idle++) begin
+      send(data_to(peer[idle % 2], queue, psn[idle % 2]), CODE_NEW, "hit before a credit add");
+      psn[idle % 2]++;
+      send_after(idle, credit_add(queue, 8'd3), CODE_CONFIG, "credit add behind a hit");
+      send(data_to(peer[1 - idle % 2], queue, psn[1 - idle % 2]), CODE_NEW, "hit after a credit add");
+      psn[1 - idle % 2]++;
+      send(credit_add(queue, 8'd1), CODE_CONFIG, "credit add behind a hit");
+    end
+    drain();
+  endtask
+
+  // Install, a hit and a credit add on its queue, back to back
+  task automatic case_barrier_early();
+    logic [27:0] peer = make_set_peer(2, 20'hD2001, 8'hDD);
+    logic [9:0] queue = 10'h3A9;
+
+    send(queue_write(queue, 11'd2040, 8'hFE), CODE_CONFIG, "barrier queue write");
+    drain();
+    send(install(peer, 3, queue, 24'd77), CODE_CONFIG, "barrier install");
+    send(data_to(peer, queue, 24'd77), CODE_NEW, "hit right after the install");
+    send(credit_add(queue, 8'd4), CODE_CONFIG, "credit add right after the hit");
+    send(data_to(peer, queue, 24'd77), CODE_DUPLICATE, "duplicate before a credit add");
+    send(credit_add(queue, 8'd1), CODE_CONFIG, "credit add after a duplicate");
+    send(data_to(peer, queue, 24'd79), CODE_NEW, "bit hit before a credit add");
+    send(credit_add(queue, 8'd2), CODE_CONFIG, "credit add after a bit hit");
+    send(data_to(peer, queue, 24'd78), CODE_NEW, "advance before a credit add");
+    send(credit_add(queue, 8'd0), CODE_CONFIG, "credit add after an advance");
+    drain();
+  endtask
+
+  // A queue write and the hit behind it, after another peer's header
+  task automatic case_barrier_dispatch();
+    logic [27:0] peer = make_set_peer(1, 20'hD3001, 8'hDE);
+    logic [9:0] queue = 10'h3AD;
+    logic [23:0] psn = 24'h0A0000;
+    logic [27:0] other[3];
+    logic [23:0] other_psn[3];
+
+    other[0] = make_set_peer(1, 20'hD3101, 8'hDF);
+    other[1] = make_set_peer(3, 20'hD3201, 8'hDF);
+    other[2] = make_set_peer(0, 20'hD3301, 8'hDF);
+    send(install(peer, 0, queue, psn), CODE_CONFIG, "dispatch install");
+    for (int index = 0; index < 3; index++) begin
+      other_psn[index] = 24'h000200;
+      send(install(other[index], 0, 10'h3B1 + 10'(index * 4), other_psn[index]), CODE_CONFIG, "dispatch install");
+    end
+    drain();
+
+    for (int round = 0; round < 4; round++) begin
+      if (round < 3) begin
+        send(data_to(other[round], 10'h3B1 + 10'(round * 4), other_psn[round]), CODE_NEW, "header before a queue write");
+        other_psn[round]++;
+      end else begin
+        send(data_to(make_set_peer(1, 20'hD3401, 8'hDE), 10'h3AE, 24'd0), CODE_MISS, "miss before a queue write");
+      end
+      send(queue_write(queue, 11'(300 * round + 5), 8'(20 * round - 30)), CODE_CONFIG, "queue write on an idle queue");
+      send(data_to(peer, queue, psn), CODE_NEW, "hit right after the queue write");
+      psn++;
+      send(data_to(peer, queue, psn), CODE_NEW, "second hit after the queue write");
+      psn++;
+      drain();
+    end
   endtask
 
   // RUN
