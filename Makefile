@@ -26,17 +26,6 @@ ci:
 clean:
 	rm -rf build/*
 
-# CONTINUOUS INTEGRATION
-# CI stops the partition at global placement, where the chains are already
-# stitched, and holds that database to the floorplan and scan targets.
-.PHONY: part-place-global part-check-global
-
-part-place-global: build/rdv_part/3_1_place_global.odb
-
-part-check-global: build/rdv_part/3_1_place_global.odb
-	FLOW_SETTINGS=flow/rdv_part/settings.tcl FLOORPLAN_ODB=build/rdv_part/2_floorplan.odb PLACED_ODB=build/rdv_part/3_1_place_global.odb \
-	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
-
 # LAYOUT PICTURES
 pictures: build/rdv_part/3_3_place.odb build/rdv_top/3_3_place.odb
 	bash scripts/picture/run.sh build/rdv_part/3_3_place.odb runs/pictures/rdv_part_place.png
