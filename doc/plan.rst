@@ -25,7 +25,8 @@ top                    ``rdv_top``   1                      17,000 own
 
 About 105,000 placed cells and 20 SRAMs in all: four ``fakeram_256x128`` in
 each partition and four ``fakeram_256x64`` at the top. The verdict ring depth
-``VBUF_DEPTH`` (12 to 24, default 16) is the sizing parameter of the top.
+``VBUF_DEPTH`` (12 to 24) is the sizing parameter of the top, set to 12 after
+the first synthesis.
 
 Clocks, modes and reset
 -----------------------
@@ -65,8 +66,11 @@ Cycle  Where        Work
 
 That is 11 edges from handshake to handshake, against the limit of 12. A slot
 is held from cycle 1 until the verdict leaves, about 11 cycles, so 12 slots
-carry one header a cycle when nothing is delayed. We use 16 to absorb bank and
-set collisions; the cycle simulation reports random spread at 12, 16 and 24.
+carry one header a cycle when nothing is delayed. Each slot costs about 325
+cells at the top, and depth 12 brings the top nearest its 17,000-cell
+estimate, so ``VBUF_DEPTH`` is 12. The cycle simulation (``make throughput``)
+gives 1.000 headers a cycle on the workload at 12, 16 and 24, and 0.996, 1.000
+and 1.000 with random spread.
 
 Two loops are held to one cycle:
 
@@ -187,8 +191,12 @@ The area at 52% utilization sets the height:
 The tag compare and way select sit in and just below the row. Request and miss
 pins are on the west edge and hit pins on the east edge, all in the southern
 half. ``clk`` is at the middle of the south edge, with scan and BIST pins
-beside it. The partition routes on M1 to M6. These figures are replaced by the
-first synthesis count, which sets the outline.
+beside it. The partition routes on M1 to M6.
+
+The first synthesis gave 6,545 cells, not 22,000, and the floorplan script
+sizes the outline from that count. Cells and SRAMs take 6,528 um2, which at
+52% is a core of 12,550 um2. With the row at 118.9 um wide, the partition is
+121.1 x 108.0 um (core 118.9 x 105.8 um, aspect 0.89).
 
 Top
 ~~~
@@ -200,8 +208,8 @@ channel. A west strip of about 20 um holds the header pins, ingress,
 dispatcher and header store, with the slow path under the ``slowpath_*`` pins at
 its north end. An east strip of about 36 um holds the crossbar skid buffers and
 arbiters, the four banks stacked with their pins facing west, the verdict ring
-and the verdict pins. The outline is about 310 x 256 um. Top signals route on
-M1 to M7 and cross the partitions on M7 only.
+and the verdict pins. With the smaller partitions the outline is 314.5 x
+232.5 um. Top signals route on M1 to M7 and cross the partitions on M7 only.
 
 Channel capacity is counted from the RTL port widths:
 

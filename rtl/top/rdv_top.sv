@@ -1,6 +1,6 @@
 // Calmwater-RDV top level with the west strip, the east strip and the four partitions.
 module rdv_top #(
-  parameter int VBUF_DEPTH = 16
+  parameter int VBUF_DEPTH = 12
 ) (
   input  logic         clk,
   input  logic         scan_clk,
