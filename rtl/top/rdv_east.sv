@@ -44,61 +44,61 @@ module rdv_east #(
 
   localparam logic [1:0] MODE_BARRIER = 2'd2;
 
-  logic        gated_clk;
-  logic        gate_enable;
+  logic                  gated_clk;
+  logic                  gate_enable;
 
   // crossbar to banks
-  logic         crossbar_busy;
-  logic [3:0]   issue_valid;
-  logic [3:0]   issue_read;
-  logic [3:0]   issue_forward;
-  logic [19:0]  issue_slot;
-  logic [7:0]   issue_code;
-  logic [31:0]  issue_entry;
+  logic                  crossbar_busy;
+  logic [3:0]            issue_valid;
+  logic [3:0]            issue_read;
+  logic [3:0]            issue_forward;
+  logic [19:0]           issue_slot;
+  logic [7:0]            issue_code;
+  logic [31:0]           issue_entry;
 
   // bank state for the hazard check
-  logic [31:0]  head_entry;
-  logic [15:0]  head_forward;
-  logic [15:0]  head_conflict;
-  logic [3:0]   bank_room;
-  logic [3:0]   bank_hold;
+  logic [31:0]           head_entry;
+  logic [15:0]           head_forward;
+  logic [15:0]           head_conflict;
+  logic [3:0]            bank_room;
+  logic [3:0]            bank_hold;
 
   // initialization sweep
-  logic        sweep_active;
-  logic [7:0]  sweep_address;
+  logic                  sweep_active;
+  logic [7:0]            sweep_address;
 
   // barrier
-  logic        barrier_capture;
-  logic        barrier_pending;
-  logic        barrier_release;
-  logic        barrier_older_done;
-  logic [4:0]  barrier_slot;
-  logic [9:0]  barrier_queue;
-  logic        barrier_opcode;
-  logic [18:0] barrier_payload;
-  logic [3:0]  barrier_bank;
-  logic [3:0]  barrier_accept;
-  logic        barrier_pulse;
+  logic                  barrier_capture;
+  logic                  barrier_pending;
+  logic                  barrier_release;
+  logic                  barrier_older_done;
+  logic [4:0]            barrier_slot;
+  logic [9:0]            barrier_queue;
+  logic                  barrier_opcode;
+  logic [18:0]           barrier_payload;
+  logic [3:0]            barrier_bank;
+  logic [3:0]            barrier_accept;
+  logic                  barrier_pulse;
 
   // bank completions
-  logic [3:0]  done_valid;
-  logic [3:0]  done_barrier;
-  logic [19:0] done_slot;
-  logic [11:0] done_code;
-  logic [43:0] done_sequence;
-  logic [31:0] done_credit;
-  logic [3:0]  bank_busy;
+  logic [3:0]            done_valid;
+  logic [3:0]            done_barrier;
+  logic [19:0]           done_slot;
+  logic [11:0]           done_code;
+  logic [43:0]           done_sequence;
+  logic [31:0]           done_credit;
+  logic [3:0]            bank_busy;
 
   // verdict ring
   logic [VBUF_DEPTH-1:0] ring_waiting;
   logic                  ring_busy;
 
   // memory BIST
-  logic        march_ce;
-  logic        march_we;
-  logic [7:0]  march_addr;
-  logic [63:0] march_wdata;
-  logic [255:0] march_rdata;
+  logic                  march_ce;
+  logic                  march_we;
+  logic [7:0]            march_addr;
+  logic [63:0]           march_wdata;
+  logic [255:0]          march_rdata;
 
   // ROOT CLOCK GATE
   // The hit skids are on the free clock, and slot writes and miss completions

@@ -117,8 +117,8 @@ module rdv_queue_bank (
   assign start_forward = issue_forward && !barrier_issue;
 
   // HEAD HAZARDS
-  // Every head is compared here, whatever its bank, so that the crossbar
-  // only selects one bit per head after its arbiters.
+  // Every head is compared here, whatever its bank, so that only a one-bit
+  // select per head is left behind the arbiters in the crossbar.
   for (genvar part = 0; part < 4; part++) begin : g_head
     logic [7:0] entry;
 
@@ -248,6 +248,8 @@ module rdv_queue_bank (
   assign done_credit   = update_stateful ? update_next[18:11] : 8'd0;
 
   // WRITE BUFFER
+  // The sweep empties the buffer, because BIST can start with write-backs
+  // still waiting, and they must not land on top of the next sweep.
   assign buffer_push = update_valid && update_writer;
 
   always_ff @(posedge clk) begin
