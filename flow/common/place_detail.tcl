@@ -10,11 +10,7 @@ set_dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 # LEGALIZATION
-if {[llength $legalize_displacement]} {
-  detailed_placement -max_displacement $legalize_displacement
-} else {
-  detailed_placement
-}
+legalize_outside_channels
 optimize_mirroring
 check_placement -verbose
 

@@ -13,15 +13,12 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 # GLOBAL PLACEMENT
 global_placement -density $place_density -timing_driven -pad_left 1 -pad_right 1
 
-# Global placement ignores missing rows and blockages, so at the top it
-# leaves some logic in the channels. Legalizing at once, with room to reach
-# the strips, takes it out before the chains are stitched.
-if {[llength $legalize_displacement]} {
-  detailed_placement -max_displacement $legalize_displacement
-}
+# LEGALIZATION
+# The chains are stitched on legal positions, with no logic in a channel.
+legalize_outside_channels
 
 # SCAN STITCH
-# Bands of ten rows keep each hop short while the chain crosses the core.
+# Bands of ten rows keep each hop between flops short.
 stitch_scan_chains $scan_chains [lindex $scan_flop_masters 0] 2.7
 check_constraints
 

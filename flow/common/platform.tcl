@@ -69,6 +69,124 @@ proc set_dont_use_cells {} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFHQN*}
 }
 
+# CHANNELS
+# The top's channels are soft placement blockages, which the placers do
+# not honour. Logic found in one is moved to the nearest point of a row
+# outside every channel, and legalization then makes only short moves.
+# Buffers and inverters may stay, since the channels hold repeaters.
+proc channel_boxes {} {
+  set channels {}
+  foreach blockage [[ord::get_db_block] getBlockages] {
+    if {[$blockage isSoft]} {
+      set box [$blockage getBBox]
+      lappend channels [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $channels
+}
+
+proc in_channel {inst channels} {
+  set box [$inst getBBox]
+  foreach channel $channels {
+    lassign $channel left bottom right top
+    if {[$box xMax] > $left && [$box xMin] < $right && [$box yMax] > $bottom && [$box yMin] < $top} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc move_logic_out_of_channels {} {
+  set block [ord::get_db_block]
+  set channels [channel_boxes]
+  if {![llength $channels]} {
+    return 0
+  }
+
+  set segments {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set pieces [list [list [$box xMin] [$box xMax]]]
+    foreach channel $channels {
+      lassign $channel left bottom right top
+      if {[$box yMax] <= $bottom || [$box yMin] >= $top} continue
+      set kept {}
+      foreach piece $pieces {
+        lassign $piece low high
+        if {$right <= $low || $left >= $high} {
+          lappend kept $piece
+          continue
+        }
+        if {$left > $low} { lappend kept [list $low $left] }
+        if {$right < $high} { lappend kept [list $right $high] }
+      }
+      set pieces $kept
+    }
+    foreach piece $pieces {
+      dict lappend segments [$box yMin] $piece
+    }
+  }
+
+  set moved 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$inst isFixed] || [$master isBlock] || [regexp {^(BUF|INV|HB|TAPCELL)} [$master getName]]} continue
+    if {![in_channel $inst $channels]} continue
+
+    lassign [$inst getLocation] x y
+    set width [$master getWidth]
+    set best {}
+    dict for {height pieces} $segments {
+      set dy [expr {abs($height - $y)}]
+      if {[llength $best] && $dy >= [lindex $best 0]} continue
+      foreach piece $pieces {
+        lassign $piece low high
+        if {$high - $low < $width} continue
+        set fit_x [expr {min(max($x, $low), $high - $width)}]
+        set distance [expr {$dy + abs($fit_x - $x)}]
+        if {![llength $best] || $distance < [lindex $best 0]} {
+          set best [list $distance $fit_x $height]
+        }
+      }
+    }
+    $inst setLocation [lindex $best 1] [lindex $best 2]
+    incr moved
+  }
+  puts "Moved $moved logic cells out of the channels"
+  return $moved
+}
+
+# Legalization alone would push logic back into a channel wherever the
+# strip beside it is busy. So the moved logic is legalized again against
+# hard copies of the channel blockages, while the repeaters already in the
+# channels hold their places.
+proc legalize_outside_channels {} {
+  set block [ord::get_db_block]
+  detailed_placement
+  if {![move_logic_out_of_channels]} {
+    return
+  }
+
+  set channels [channel_boxes]
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed] || [[$inst getMaster] isBlock] || ![in_channel $inst $channels]} continue
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+  }
+  set hard {}
+  foreach channel $channels {
+    lappend hard [odb::dbBlockage_create $block {*}$channel]
+  }
+  detailed_placement
+  foreach blockage $hard {
+    odb::dbBlockage_destroy $blockage
+  }
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # CONSTRAINTS
 # A constraint that matches nothing or an endpoint that nothing constrains
 # stops the stage, so that CI sees it at once.

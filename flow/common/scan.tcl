@@ -77,12 +77,15 @@ proc remove_unloaded_ties {} {
 }
 
 # SCAN STITCH
-# Flops are ordered along a serpentine of horizontal bands over the core,
-# then cut into equal runs, one per chain (lsort is a stable merge sort). A chain starts at its scan_in
-# pin and its last QN drives scan_out. SDFH has only QN, so every stage
-# inverts the shifted data.
+# The flops are cut into equal groups by x, one vertical stripe per chain.
+# Each chain climbs the west half of its stripe and comes down the east
+# half, in bands that it crosses alternately, so that both of its ends lie
+# near the south edge with the scan pins. A chain starts at its scan_in pin
+# and its last QN drives scan_out. SDFH has only QN, so every stage inverts
+# the shifted data.
 proc stitch_scan_chains {chain_count flop_pattern band_height} {
   set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
   set flops {}
   foreach inst [$block getInsts] {
     if {![string match $flop_pattern [[$inst getMaster] getName]]} continue
@@ -90,19 +93,20 @@ proc stitch_scan_chains {chain_count flop_pattern band_height} {
       error "[$inst getName] is already stitched"
     }
     lassign [$inst getLocation] x y
-    set band [expr {int($y / $band_height)}]
-    set key [expr {$band % 2 ? -$x : $x}]
-    lappend flops [list $band $key [$inst getName] $inst]
+    lappend flops [list $x $y [$inst getName] $inst]
   }
-  set flops [lsort -integer -index 1 $flops]
   set flops [lsort -integer -index 0 $flops]
 
   set total [llength $flops]
   set start 0
   for {set chain 0} {$chain < $chain_count} {incr chain} {
     set length [expr {($total - $start) / ($chain_count - $chain)}]
-    set members [lrange $flops $start [expr {$start + $length - 1}]]
+    set stripe [lrange $flops $start [expr {$start + $length - 1}]]
     incr start $length
+    set half [expr {$length / 2}]
+    set members [concat \
+      [serpentine [lrange $stripe 0 [expr {$half - 1}]] [expr {$band_height * $dbu}] increasing] \
+      [serpentine [lrange $stripe $half end] [expr {$band_height * $dbu}] decreasing]]
 
     set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
     foreach member $members {
@@ -124,6 +128,20 @@ proc stitch_scan_chains {chain_count flop_pattern band_height} {
     puts "Scan chain $chain: $length flops"
   }
   remove_unloaded_ties
+}
+
+# Orders {x y name inst} entries by bands of y, going north or south, and
+# alternately east and west within each band (lsort is a stable sort).
+proc serpentine {entries band_height direction} {
+  set keyed {}
+  foreach entry $entries {
+    lassign $entry x y
+    set band [expr {int($y / $band_height)}]
+    lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $entry]
+  }
+  set keyed [lsort -integer -index 1 $keyed]
+  set keyed [lsort -integer -$direction -index 0 $keyed]
+  return [lmap item $keyed {lindex $item 2}]
 }
 
 proc has_loads {net} {

@@ -39,4 +39,3 @@ set scan_flop_masters {SDFHx*}
 # PLACEMENT
 set place_density 0.60
 set repair_max_utilization 70    ;# cells and SRAMs over the core
-set legalize_displacement {}

@@ -94,58 +94,24 @@ foreach name $banks {
 }
 
 # CHANNELS
-# Channels carry routing only: the rows over them are removed, so that no
-# cell, tap or repair buffer is placed there.
-proc cut_channel_rows {channels} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    set site [$row getSite]
-    set step [$site getWidth]
-    set kept [list [list [$box xMin] [$box xMax]]]
-    foreach channel $channels {
-      lassign [lmap value $channel {expr {round($value * $dbu)}}] left bottom right top
-      if {[$box yMax] <= $bottom || [$box yMin] >= $top} continue
-      set pieces {}
-      foreach piece $kept {
-        lassign $piece low high
-        if {$right <= $low || $left >= $high} {
-          lappend pieces $piece
-          continue
-        }
-        if {$left > $low} { lappend pieces [list $low [expr {$low + ($left - $low) / $step * $step}]] }
-        if {$right < $high} { lappend pieces [list [expr {$high - ($high - $right) / $step * $step}] $high] }
-      }
-      set kept $pieces
-    }
-    if {$kept eq [list [list [$box xMin] [$box xMax]]]} continue
-    set name [$row getName]
-    set orient [$row getOrient]
-    set y [$box yMin]
-    odb::dbRow_destroy $row
-    set index 0
-    foreach piece $kept {
-      lassign $piece low high
-      set sites [expr {($high - $low) / $step}]
-      if {$sites > 0} {
-        odb::dbRow_create $block ${name}_$index $site $low $y $orient HORIZONTAL $sites $step
-        incr index
-      }
-    }
-  }
+# Channels carry routing, repeaters and clock buffers only. Each is marked
+# by a soft placement blockage, which the placement stages read to keep
+# logic out of it.
+proc channel_blockage {left bottom right top} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set blockage [odb::dbBlockage_create [ord::get_db_block] \
+    [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}] [expr {round($right * $dbu)}] [expr {round($top * $dbu)}]]
+  $blockage setSoft
 }
-
 set channel_left [expr {$west_column + $partition_width}]
 set channel_bottom [expr {$south_row + $partition_height}]
-cut_channel_rows [list \
-  [list $channel_left $core_bottom $east_column $core_top] \
-  [list $west_column $channel_bottom [expr {$east_column + $partition_width}] $north_row]]
+channel_blockage $channel_left $core_bottom $east_column $core_top
+channel_blockage $west_column $channel_bottom [expr {$east_column + $partition_width}] $north_row
 
 # PINS
 # Header pins on the west edge beside the ingress, verdict pins on the east
 # edge, slow-path pins on the north edge above the west strip, clocks and
-# reset at the middle of the south edge, under the channel crossing.
+# reset at the middle of the south edge, at the foot of the vertical channel.
 proc ports_matching {patterns} {
   set names {}
   foreach bterm [[ord::get_db_block] getBTerms] {

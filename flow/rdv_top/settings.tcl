@@ -17,9 +17,7 @@ set west_strip 20.0
 set east_strip 36.0
 set core_margin 2.16             ;# eight rows
 set sram_arrangement east_column
-set sram_pin_gap 13.0            ;# free track width west of each queue SRAM
 set sram_halo 1.0
-set block_halo 0.54              ;# rows cut around each partition
 
 # PINS
 set pin_sides {
@@ -49,7 +47,6 @@ set scan_keep {*u_reset_sync*}
 # above 80% at the top, while the strips themselves stay near half full.
 set place_density 0.60
 set repair_max_utilization 95
-set legalize_displacement {200 200}  ;# um, from mid-channel to a strip
 
 # BUMPS
 # One array per rail on a 50 um pitch over the whole outline, VSS offset by
