@@ -67,10 +67,12 @@ Open:
   simulation of the final netlists, and flat timing across the hierarchy.
 - Coverage is measured (99.6% of lines, 99.7% of branches before the last
   bench additions) but not yet part of CI.
-- Four mutants survive at the top and the partition's draw; the bar of 26 of 30
-  and 14 of 20 is met. Survivors: a sweep-done term, the arbiter's reset
+- Mutants: both levels meet the bars (26 of 30 and 14 of 20). Survivors still
+  want better tests. At the top: a sweep-done term, the arbiter's reset
   pointer, a write-buffer term in the partition's root-gate enable and a bank
-  busy term.
+  busy term. In the partition's draw: two miss-queue room terms, one
+  write-buffer data bit, a March C- address compare, a miss-queue valid bit
+  and the request counter's reset.
 - The partition is 6,800 cells against an estimate of 22,000, and the design
   about 45,000 against 105,000. Every unit of the plan is built; no logic was
   added to reach a size.
