@@ -16,6 +16,7 @@ module reset_x_tb;
   logic bist_fail;
   integer errors = 0;
   integer cycle = 0;
+  integer verdicts = 0;
 
   always #0.5 clk = ~clk;
 
@@ -55,6 +56,11 @@ module reset_x_tb;
     end
   end
 
+  // A netlist that simulates at all returns the packet's verdict.
+  always @(posedge clk)
+    if (rst_n && verdict_valid === 1'b1)
+      verdicts = verdicts + 1;
+
   // SEQUENCE
   // Reset is held for 16 cycles; outputs are judged from the fifth cycle of
   // reset on, since the reset needs four edges to reach every unit.
@@ -79,6 +85,10 @@ module reset_x_tb;
     @(negedge clk);
     hdr_valid = 1'b0;
     repeat (40) @(posedge clk);
+    if (verdicts != 1) begin
+      $display("%0d verdicts for one configuration packet", verdicts);
+      errors = errors + 1;
+    end
 
     if (errors == 0)
       $display("RESET X PASS: no control output unknown after reset");
