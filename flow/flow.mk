@@ -68,15 +68,15 @@ $(PART_DIR)/3_3_place.odb: $(PART_DIR)/place_detail.hash
 	$(call openroad_stage,$(FLOW_DIR)/common/place_detail.tcl,3_3_place,$(PART_SETTINGS))
 
 # ABSTRACTS
-# Views of the partition for the top, from the placed database until the
-# partition is routed.
-PART_ABSTRACT_SOURCE ?= 3_3_place.odb
+# Views of the routed partition for the top. PART_ABSTRACT_SOURCE=3_3_place.odb
+# gives estimated views from the placed partition, to start the top early.
+PART_ABSTRACT_SOURCE ?= 6_final.odb
 PART_VIEWS := $(PART_DIR)/rdv_part.lef $(foreach corner,slow typical fast,$(PART_DIR)/rdv_part_$(corner).lib)
 
 part-abstract: $(PART_VIEWS)
 
 $(PART_DIR)/abstract.hash: $(PART_DIR)/$(PART_ABSTRACT_SOURCE) FORCE
-	@$(STAMP) $@ $(PART_DIR)/$(PART_ABSTRACT_SOURCE) $(PART_COMMON) $(FLOW_DIR)/sdc/rdv_part_abstract.sdc $(FLOW_DIR)/rdv_part/abstract.tcl
+	@$(STAMP) $@ $(PART_DIR)/$(PART_ABSTRACT_SOURCE) $(wildcard $(PART_DIR)/6_final.spef) $(PART_COMMON) $(FLOW_DIR)/sdc/rdv_part_abstract.sdc $(FLOW_DIR)/rdv_part/abstract.tcl
 
 $(PART_VIEWS) &: $(PART_DIR)/abstract.hash
 	for corner in slow typical fast; do \
@@ -157,3 +157,64 @@ top-check: $(TOP_DIR)/3_3_place.odb
 # Source points of the bumps for signoff/rdv_top.toml
 top-bumps: $(TOP_DIR)/2_floorplan.odb
 	$(OPENROAD_RUN) $(FLOW_DIR)/rdv_top/bump_sources.tcl
+
+# LAYOUT
+# Clock tree, global and detailed route, fill and GDS, the same stages at
+# both levels. Arguments: build folder, settings, files that every stage
+# of the level reads, LEFs and GDS files that the stream-out merges.
+define layout_stages
+$(1)/cts.hash: $(1)/3_3_place.odb FORCE
+	@$(STAMP) $$@ $(1)/place_detail.hash $(3) $(FLOW_DIR)/common/clock.tcl $(FLOW_DIR)/common/cts.tcl $(dir $(2))clock_route.tcl
+
+$(1)/4_cts.odb: $(1)/cts.hash
+	$$(call openroad_stage,$(FLOW_DIR)/common/cts.tcl,4_cts,$(2))
+
+$(1)/route_global.hash: $(1)/4_cts.odb FORCE
+	@$(STAMP) $$@ $(1)/cts.hash $(FLOW_DIR)/common/route_global.tcl
+
+$(1)/5_1_route_global.odb: $(1)/route_global.hash
+	$$(call openroad_stage,$(FLOW_DIR)/common/route_global.tcl,5_1_route_global,$(2))
+	grep -h "Total\|overflow" $(1)/reports/5_1_congestion*.rpt $(1)/logs/5_1_route_global.log | tail -6 || true
+
+$(1)/route_detail.hash: $(1)/5_1_route_global.odb FORCE
+	@$(STAMP) $$@ $(1)/route_global.hash $(FLOW_DIR)/common/route_detail.tcl
+
+$(1)/5_2_route.odb: $(1)/route_detail.hash
+	$$(call openroad_stage,$(FLOW_DIR)/common/route_detail.tcl,5_2_route,$(2))
+	grep -h "violation\|Number of" $(1)/logs/5_2_route.log | tail -4 || true
+
+$(1)/finish.hash: $(1)/5_2_route.odb FORCE
+	@$(STAMP) $$@ $(1)/route_detail.hash $(FLOW_DIR)/common/finish.tcl
+
+$(1)/6_final.odb: $(1)/finish.hash
+	$$(call openroad_stage,$(FLOW_DIR)/common/finish.tcl,6_final,$(2))
+
+# The LEF paths in the layer file are absolute, so the DEF may lie anywhere.
+$(1)/6_final.gds: $(1)/6_final.odb $(5)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  --output $(1)/klayout.lyt --reference-dir $(1) --lef-files $(4) > $(1)/logs/6_gds.log 2>&1
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$$(basename $(1)) -rd in_def=$(1)/6_final.def \
+	  -rd in_files="$(5)" -rd seal_file="" -rd out_file=$$@ -rd tech_file=$(1)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py >> $(1)/logs/6_gds.log 2>&1 || { tail -20 $(1)/logs/6_gds.log; exit 1; }
+	grep -h "ERROR\|WARNING" $(1)/logs/6_gds.log | sort | uniq -c | head || true
+endef
+
+KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
+KIT_GDS := $(FLOW_HOME)/platforms/asap7/gds
+CELL_LEFS := $(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef
+CELL_GDS := $(KIT_GDS)/asap7sc7p5t_28_L_220121a.gds $(KIT_GDS)/asap7sc7p5t_28_R_220121a.gds
+
+$(eval $(call layout_stages,$(PART_DIR),$(PART_SETTINGS),$(PART_COMMON),$(CELL_LEFS) $(KIT_LEF)/fakeram_256x128.lef,$(CELL_GDS)))
+$(eval $(call layout_stages,$(TOP_DIR),$(TOP_SETTINGS),$(TOP_COMMON),$(CELL_LEFS) $(KIT_LEF)/fakeram_256x64.lef $(PART_DIR)/rdv_part.lef,$(CELL_GDS) $(PART_DIR)/6_final.gds))
+
+.PHONY: part-cts part-route-global part-route part-final part-gds top-cts top-route-global top-route top-final top-gds
+part-cts: $(PART_DIR)/4_cts.odb
+part-route-global: $(PART_DIR)/5_1_route_global.odb
+part-route: $(PART_DIR)/5_2_route.odb
+part-final: $(PART_DIR)/6_final.odb
+part-gds: $(PART_DIR)/6_final.gds
+top-cts: $(TOP_DIR)/4_cts.odb
+top-route-global: $(TOP_DIR)/5_1_route_global.odb
+top-route: $(TOP_DIR)/5_2_route.odb
+top-final: $(TOP_DIR)/6_final.odb
+top-gds: $(TOP_DIR)/6_final.gds

@@ -1,6 +1,11 @@
 include = "signoff/rdv_part.limits.toml"
 design = "designs/rdv_part.json"
 
+# Power and drop are signed off at SS in the main run, and at FF by a second
+# run of this configuration with -D power_corner=FF.
+[vars]
+power_corner = "SS"
+
 [files]
 synth = "build/rdv_part/1_synth.v"
 odb = "build/rdv_part/6_final.odb"
@@ -66,3 +71,4 @@ reason = "scan flops are swapped in and stitched into two chains after placement
 [power]
 workload = "test=workload"
 mode = "func"
+corner = "$power_corner"

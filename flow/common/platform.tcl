@@ -225,11 +225,15 @@ proc set_parasitic_model {} {
 }
 
 # REPORTS
-proc report_stage {name} {
+# Parasitics come from placement, global routes, or an extraction that
+# the caller has already read (none).
+proc report_stage {name {parasitics placement}} {
   set report_dir $::env(STAGE_REPORTS)
   file mkdir $report_dir
 
-  estimate_parasitics -placement
+  if {$parasitics ne "none"} {
+    estimate_parasitics -$parasitics
+  }
   report_checks -path_delay max -group_path_count 5 -fields {slew cap input_pins fanout} \
     -format full_clock_expanded -corner slow > $report_dir/${name}_setup.rpt
   report_checks -path_delay min -group_path_count 5 -corner fast > $report_dir/${name}_hold.rpt

@@ -7,9 +7,18 @@ set corner $::env(ABSTRACT_CORNER)
 # slow corner's clock-to-output and hide hold at the top.
 load_libraries $flavours $macro_masters {} [list $corner]
 read_db $build_dir/$::env(ABSTRACT_SOURCE)
-read_constraints flow/sdc/rdv_part_abstract.sdc
-set_parasitic_model
-estimate_parasitics -placement
+
+# A routed partition is timed with its tree and extracted parasitics, a
+# placed one with ideal clocks and estimates.
+if {$::env(ABSTRACT_SOURCE) eq "6_final.odb"} {
+  set ::clock_tree_built 1
+  read_constraints flow/sdc/rdv_part_abstract.sdc
+  read_spef $build_dir/6_final.spef
+} else {
+  read_constraints flow/sdc/rdv_part_abstract.sdc
+  set_parasitic_model
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name rdv_part_$corner -cell_name $design $build_dir/rdv_part_$corner.lib
 

@@ -1,0 +1,35 @@
+source flow/common/platform.tcl
+source $::env(FLOW_SETTINGS)
+source [file dirname $::env(FLOW_SETTINGS)]/clock_route.tcl
+set build_dir $::env(BUILD_DIR)
+
+load_libraries $flavours $macro_masters $block_views
+read_db $build_dir/5_2_route.odb
+
+# FILL
+# Fillers only: decaps placed after routing can break spacing to wires.
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# The database and DEF are written before extraction, which drops the
+# router's patches.
+write_db $build_dir/6_final.odb
+write_def $build_dir/6_final.def
+write_verilog $build_dir/6_final.v
+
+# EXTRACTION
+# The kit has one set of extraction rules, so both corners read the same
+# parasitics.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/6_final.spef
+
+set ::clock_tree_built 1
+read_constraints $flow_sdc
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/6_final.spef
+}
+report_stage 6_final none
+report_clock_skew -setup -corner slow
+report_clock_skew -hold -corner fast
+report_check_types -max_slew -max_capacitance -max_fanout -violators

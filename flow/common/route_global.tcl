@@ -1,0 +1,43 @@
+source flow/common/platform.tcl
+source flow/common/clock.tcl
+source $::env(FLOW_SETTINGS)
+source [file dirname $::env(FLOW_SETTINGS)]/clock_route.tcl
+set build_dir $::env(BUILD_DIR)
+set report_dir $::env(STAGE_REPORTS)
+file mkdir $report_dir
+
+load_libraries $flavours $macro_masters $block_views
+read_db $build_dir/4_cts.odb
+set ::clock_tree_built 1
+read_constraints $flow_sdc
+set_parasitic_model
+set_dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
+
+# GLOBAL ROUTE
+# The stock quarter of every layer is held back for the detailed router.
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $report_dir/5_1_congestion.rpt -verbose
+
+# REPAIR ON ROUTES
+# Slew and capacitance first, then setup at SS and hold at FF, each
+# followed by legalization and a route of the nets that moved.
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+legalize_outside_channels
+global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100 -max_utilization $repair_max_utilization
+repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
+global_route -start_incremental
+legalize_outside_channels
+global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_repair_timing.rpt
+check_placement -verbose
+
+write_db $build_dir/5_1_route_global.odb
+report_stage 5_1_route_global global_routing
+report_clock_skew -setup -corner slow
+report_clock_skew -hold -corner fast

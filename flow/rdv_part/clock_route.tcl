@@ -1,0 +1,16 @@
+# CLOCK TREE
+set root_gate_pattern *u_root_gate.u_icg
+set root_gate_cell ICGx4_ASAP7_75t_R
+set clock_routing_layers M4-M6
+set cts_root_buffer BUFx12f_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_cluster_size 20
+set cts_cluster_diameter 40
+set hold_margin 8                ;# ps, for flat timing at the top
+set detach_macro_clocks 0
+
+# ROUTING
+set routing_adjustment 0.25
+
+# FILL
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
