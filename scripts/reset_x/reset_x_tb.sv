@@ -80,7 +80,7 @@ module reset_x_tb;
     hdr_data = {2'd1, 28'd5, 10'd1, 24'd0, 4'd0, 4'd0, 32'h1234, 24'd0};
     hdr_valid = 1'b1;
     @(posedge clk);
-    while (hdr_ready !== 1'b1)
+    for (int waited = 0; hdr_ready !== 1'b1 && waited < 100; waited++)
       @(posedge clk);
     @(negedge clk);
     hdr_valid = 1'b0;
