@@ -33,6 +33,8 @@ else
 fi
 
 # BUILD AND RUN
+# Seen to fail on the placed netlists with the partition's rst_n buffer input
+# left open: 537 cycles with unknown control outputs and no verdict.
 iverilog -g2012 -o "$out/sim" -s reset_x_tb \
   "$root/tb/fakeram_256x128.v" "$root/tb/fakeram_256x64.v" "${sources[@]}" \
   "$root/scripts/reset_x/reset_x_tb.sv" > "$out/build.log" 2>&1 || { cat "$out/build.log"; fail "" build; }

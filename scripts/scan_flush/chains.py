@@ -218,7 +218,7 @@ def trace_chain(modules, module, start, cache):
             inner_out = int(inner[0][len("scan_out["):-1])
             flops += inner[1]
             inversions += inner[2]
-            members.add(f"{instance}/{inner_out}")
+            members.add((instance, inner_out))
             net = pin_net(module, instance, "scan_out", inner_out)
         if net is None:
             raise NetlistError(f"ends at an open output after {flops} flops")
@@ -236,7 +236,7 @@ def command_trace(paths, top):
     chains = trace(modules, top)
     scan, plain = flop_counts(modules[top])
     on_chains = sum(1 for chain in chains.values() if not isinstance(chain, str)
-                    for member in chain[3] if "/" not in member)
+                    for member in chain[3] if isinstance(member, str))
     print(f"module {top} scan_flops {scan} on_chains {on_chains} plain_flops {len(plain)}")
     for instance in plain:
         print(f"plain {instance}")
@@ -255,12 +255,14 @@ def command_report(expected_path, log_path):
     level = None
     for line in open(expected_path):
         fields = line.split()
-        if not fields or fields[0] == "plain":
+        if not fields:
             continue
-        if fields[0] == "level":
+        if fields[0] == "plain":
+            counts[-1][3].append(fields[1])
+        elif fields[0] == "level":
             level = fields[1]
         elif fields[0] == "module":
-            counts.append((fields[1], int(fields[3]), int(fields[5]), int(fields[7])))
+            counts.append((fields[1], int(fields[3]), int(fields[5]), []))
         elif fields[0] == "chain" and fields[2] == "error":
             expected[(level, int(fields[1]))] = " ".join(fields[3:])
         elif fields[0] == "chain":
@@ -274,6 +276,8 @@ def command_report(expected_path, log_path):
         match = re.match(r"flush (\w+) chain (\d+) out (\d+) length (-?\d+) inverted (\w) pattern (\w+)$", line.strip())
         if match:
             level, chain, out, length, inverted, pattern = match.groups()
+            if (level, int(chain)) in measured:
+                pattern = "duplicate"
             measured[(level, int(chain))] = (int(out), int(length), inverted, pattern)
         elif line.startswith("flush done "):
             finished.add(line.split()[2])
@@ -296,14 +300,17 @@ def command_report(expected_path, log_path):
         out, length, inversions = expected[key]
         polarity = "inverted" if inversions % 2 else "true"
         problems = []
-        if pattern != "ok":
+        if sim_length < 0:
             problems.append(f"pattern {pattern}")
-        if sim_out is not None and sim_out != out:
-            problems.append(f"arrives at scan_out[{sim_out}], netlist says {out}")
-        if sim_length != length:
-            problems.append("length")
-        if inverted != str(inversions % 2):
-            problems.append("polarity")
+        else:
+            if pattern != "ok":
+                problems.append(f"pattern {pattern}")
+            if sim_out != out:
+                problems.append(f"arrives at scan_out[{sim_out}], netlist says {out}")
+            if sim_length != length:
+                problems.append("length")
+            if inverted != str(inversions % 2):
+                problems.append("polarity")
         result = "pass" if not problems else "FAIL (" + ", ".join(problems) + ")"
         failures += bool(problems)
         print(f"{level:6} {chain:5} {length:8} {sim_length:8}  {polarity:9} {result}")
@@ -311,7 +318,9 @@ def command_report(expected_path, log_path):
         print(f"{key[0]:6} {key[1]:5} FAIL (shifted, but not traced in the netlist)")
         failures += 1
     for name, scan, on_chains, plain in counts:
-        line = f"{name}: {scan} scan flops, {on_chains} on its own chains, {plain} plain flops"
+        line = f"{name}: {scan} scan flops, {on_chains} on its own chains, {len(plain)} plain flops"
+        if plain:
+            line += f" ({', '.join(plain)})"
         if on_chains != scan:
             line += f", FAIL ({scan - on_chains} scan flops on no chain)"
             failures += 1

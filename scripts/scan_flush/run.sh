@@ -33,10 +33,10 @@ bash "$here/cell_models.sh" "$out/cells.v" || fail "cannot write the cell models
   python3 "$here/chains.py" trace "$part" "$top" rdv_top || exit 1
 ) > "$out/chains.txt" || { cat "$out/chains.txt"; fail "cannot trace the chains"; }
 
-# The window is twice the longest traced chain, so that a chain that came
-# out longer in simulation is still measured.
-longest=$(awk '$1 == "chain" && $4 == "length" && $5 > max { max = $5 } END { print max + 0 }' "$out/chains.txt")
-limit=$((2 * longest + 64))
+# The window is half as long again as the longest traced chain, so that a
+# chain that came out somewhat longer in simulation is still measured.
+longest=$(awk '$1 == "chain" && $5 == "length" && $6 > max { max = $6 } END { print max + 0 }' "$out/chains.txt")
+limit=$((longest + longest / 2 + 64))
 
 # SHIFT
 # Icarus, four-state: a flop left unknown by the flush spoils the pattern.
@@ -59,6 +59,9 @@ for level in part top; do
 done
 
 # TABLE
+# Seen to fail on the placed partition's netlist with one flop's SI moved to
+# another flop's QN (the chain forks in the netlist and shifts 482 of 522
+# flops), and with one flop's SE tied low (no marker arrives).
 echo "run time $((SECONDS - start)) s"
 cat "$out/sim_part.log" "$out/sim_top.log" > "$out/sim.log"
 python3 "$here/chains.py" report "$out/chains.txt" "$out/sim.log" | tee "$out/report.txt"

@@ -122,6 +122,10 @@ module scan_flush_tb;
     logic [15:0] received;
 
     steady = samples[LIMIT][out];
+    if ($isunknown(steady)) begin
+      $display("flush %s chain %0d out %0d length -1 inverted x pattern unknown", LEVEL, out, out);
+      return;
+    end
     length = -1;
     for (int cycle = LIMIT + 1; cycle <= TOTAL && length < 0; cycle++)
       if (samples[cycle][out] !== steady)
@@ -133,11 +137,11 @@ module scan_flush_tb;
 
     for (int bit_index = 0; bit_index < 16; bit_index++)
       received[15 - bit_index] = samples[LIMIT + length + 1 + bit_index][out] ^ steady;
-    source = received[7:0];
-    if (received[15:8] != 8'b0011_0101 || source >= CHAINS) begin
+    if ($isunknown(received) || received[15:8] !== 8'b0011_0101 || received[7:0] >= CHAINS) begin
       $display("flush %s chain %0d out %0d length %0d inverted %0d pattern unreadable", LEVEL, out, out, length, steady);
       return;
     end
+    source = received[7:0];
 
     errors = 0;
     for (int cycle = LIMIT; cycle + length <= TOTAL; cycle++)
