@@ -76,12 +76,12 @@ PART_VIEWS := $(PART_DIR)/rdv_part.lef $(foreach corner,slow typical fast,$(PART
 part-abstract: $(PART_VIEWS)
 
 $(PART_DIR)/abstract.hash: $(PART_DIR)/$(PART_ABSTRACT_SOURCE) FORCE
-	@$(STAMP) $@ $(PART_DIR)/$(PART_ABSTRACT_SOURCE) $(wildcard $(PART_DIR)/6_final.spef) $(PART_COMMON) $(FLOW_DIR)/sdc/rdv_part_abstract.sdc $(FLOW_DIR)/rdv_part/abstract.tcl
+	@$(STAMP) $@ $(PART_DIR)/$(PART_ABSTRACT_SOURCE) $(wildcard $(PART_DIR)/6_final.spef) $(PART_COMMON) $(FLOW_DIR)/sdc/rdv_part_abstract.sdc $(FLOW_DIR)/common/abstract.tcl
 
 $(PART_VIEWS) &: $(PART_DIR)/abstract.hash
 	for corner in slow typical fast; do \
 	  ABSTRACT_CORNER=$$corner ABSTRACT_SOURCE=$(PART_ABSTRACT_SOURCE) FLOW_SETTINGS=$(PART_SETTINGS) BUILD_DIR=$(PART_DIR)/ STAGE_REPORTS=$(PART_DIR)/reports \
-	    $(OPENROAD_RUN) $(FLOW_DIR)/rdv_part/abstract.tcl > $(PART_DIR)/logs/abstract_$$corner.log 2>&1 \
+	    $(OPENROAD_RUN) $(FLOW_DIR)/common/abstract.tcl > $(PART_DIR)/logs/abstract_$$corner.log 2>&1 \
 	    || { tail -20 $(PART_DIR)/logs/abstract_$$corner.log; exit 1; }; \
 	done
 
@@ -193,7 +193,7 @@ $(1)/6_final.odb: $(1)/finish.hash
 $(1)/6_final.gds: $(1)/6_final.odb $(5)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
 	  --output $(1)/klayout.lyt --reference-dir $(1) --lef-files $(4) > $(1)/logs/6_gds.log 2>&1
-	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$$(basename $(1)) -rd in_def=$(1)/6_final.def \
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(notdir $(1)) -rd in_def=$(1)/6_final.def \
 	  -rd in_files="$(5)" -rd seal_file="" -rd out_file=$$@ -rd tech_file=$(1)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py >> $(1)/logs/6_gds.log 2>&1 || { tail -20 $(1)/logs/6_gds.log; exit 1; }
 	grep -h "ERROR\|WARNING" $(1)/logs/6_gds.log | sort | uniq -c | head || true
@@ -218,3 +218,20 @@ top-route-global: $(TOP_DIR)/5_1_route_global.odb
 top-route: $(TOP_DIR)/5_2_route.odb
 top-final: $(TOP_DIR)/6_final.odb
 top-gds: $(TOP_DIR)/6_final.gds
+
+# TOP VIEWS
+# The hand-off views of the whole block, written like the partition's.
+TOP_VIEWS := $(TOP_DIR)/rdv_top.lef $(foreach corner,slow typical fast,$(TOP_DIR)/rdv_top_$(corner).lib)
+
+.PHONY: top-abstract
+top-abstract: $(TOP_VIEWS)
+
+$(TOP_DIR)/abstract.hash: $(TOP_DIR)/6_final.odb FORCE
+	@$(STAMP) $@ $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef $(TOP_COMMON) $(FLOW_DIR)/sdc/rdv_top_abstract.sdc $(FLOW_DIR)/common/abstract.tcl
+
+$(TOP_VIEWS) &: $(TOP_DIR)/abstract.hash
+	for corner in slow typical fast; do \
+	  ABSTRACT_CORNER=$$corner ABSTRACT_SOURCE=6_final.odb FLOW_SETTINGS=$(TOP_SETTINGS) BUILD_DIR=$(TOP_DIR)/ STAGE_REPORTS=$(TOP_DIR)/reports \
+	    $(OPENROAD_RUN) $(FLOW_DIR)/common/abstract.tcl > $(TOP_DIR)/logs/abstract_$$corner.log 2>&1 \
+	    || { tail -20 $(TOP_DIR)/logs/abstract_$$corner.log; exit 1; }; \
+	done

@@ -239,6 +239,16 @@ proc side_of {block bterm} {
   return $sides
 }
 
+# Middle pins stand at the die's middle, or at the foot of the vertical
+# channel where the level has one.
+set middle_x [expr {($die_left + $die_right) / 2}]
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$blockage isSoft] && [$box getDY] > [$box getDX]} {
+    set middle_x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+  }
+}
+
 set wrong {}
 set signal_ports 0
 foreach bterm [$block getBTerms] {
@@ -263,7 +273,7 @@ foreach bterm [$block getBTerms] {
     lappend wrong "$name on $side $layer"
   } elseif {$south_half_sides ne "" && $side in $south_half_sides && $position > ($die_bottom + $die_top) / 2} {
     lappend wrong [format "%s at y %.1f, north of the middle" $name $position]
-  } elseif {$name in $middle_pins && abs($position - ($die_left + $die_right) / 2) > 3} {
+  } elseif {$name in $middle_pins && abs($position - $middle_x) > 3} {
     lappend wrong [format "%s at x %.1f, away from the middle" $name $position]
   }
 }

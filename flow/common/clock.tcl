@@ -85,3 +85,47 @@ proc attach_clock_pins {detached} {
       [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
   }
 }
+
+# CLOCK ROOT CELLS
+proc make_buffer {master_name name input_net output_net} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $output_net
+  return $buffer
+}
+
+# Places the cells side by side in the first row above a pin on the
+# south edge, centred on it, on the site grid, and fixes them there.
+proc place_at_pin {cells pin_name} {
+  set block [ord::get_db_block]
+  set pin_box [[$block findBTerm $pin_name] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+
+  set row NULL
+  foreach candidate [$block getRows] {
+    set box [$candidate getBBox]
+    if {$row eq "NULL" || [$box yMin] < [[$row getBBox] yMin]} {
+      if {[$box xMin] <= $pin_x && [$box xMax] >= $pin_x} {
+        set row $candidate
+      }
+    }
+  }
+  set site_width [[$row getSite] getWidth]
+  set row_box [$row getBBox]
+
+  set total 0
+  foreach inst $cells {
+    incr total [[$inst getMaster] getWidth]
+  }
+  set x [expr {$pin_x - $total / 2}]
+  set x [expr {[$row_box xMin] + (($x - [$row_box xMin]) / $site_width) * $site_width}]
+  foreach inst $cells {
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x [$row_box yMin]
+    $inst setPlacementStatus FIRM
+    set dbu [expr {double([$block getDbUnitsPerMicron])}]
+    puts [format "%s at %.3f %.3f um" [$inst getName] [expr {$x / $dbu}] [expr {[$row_box yMin] / $dbu}]]
+    incr x [[$inst getMaster] getWidth]
+  }
+}

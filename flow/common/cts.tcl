@@ -11,6 +11,54 @@ set_parasitic_model
 set_dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
 
+# CLOCK ROOT
+# Where the level has a clock mux, the mux, a root buffer, the buffer that
+# starts the register tree and the root gates stand in one row at the clk
+# pin, so that every branch starts there. The tree is then built only from
+# the register net and the clock gates' nets. Left to itself, the tree
+# builder buffered the port net ahead of the mux, cloned the mux, and hung
+# the root gate at a leaf of the register tree, 150 ps after its flops.
+set clock_nets {}
+if {[info exists clock_source_cells]} {
+  set block [ord::get_db_block]
+  set mux [$block findInst [lindex $clock_source_cells 0]]
+  set source_net [[$mux findITerm Y] getNet]
+
+  set trunk [odb::dbNet_create $block clock_trunk]
+  set registers [odb::dbNet_create $block clock_registers]
+  foreach net [list $trunk $registers] {
+    $net setSigType CLOCK
+  }
+  foreach iterm [$source_net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    $iterm disconnect
+    if {[string match $root_gate_pattern [$inst getName]] || [[$inst getMaster] isBlock]} {
+      $iterm connect $trunk
+    } else {
+      $iterm connect $registers
+    }
+  }
+  set root_buffer [make_buffer $clock_root_buffer clock_root_buffer $source_net $trunk]
+  set register_buffer [make_buffer $clock_root_buffer clock_register_buffer $trunk $registers]
+
+  set row_cells [lmap name $clock_source_cells {$block findInst $name}]
+  lappend row_cells $root_buffer $register_buffer
+  foreach inst [$block getInsts] {
+    if {[string match $root_gate_pattern [$inst getName]]} {
+      lappend row_cells $inst
+    }
+  }
+  place_at_pin $row_cells $clock_source_pin
+
+  lappend clock_nets clock_registers
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend clock_nets [[[$inst findITerm GCLK] getNet] getName]
+    }
+  }
+}
+
 # SRAM CLOCK PINS
 # The tree builder would give the SRAMs a macro tree of their own, clocked
 # well before the flops. Their clock pins are taken off the net here and
@@ -42,9 +90,15 @@ foreach inst [[ord::get_db_block] getInsts] {
 # The platform estimates clock wires at the M3 resistance. The tree is
 # routed on M5 and M6, so it is estimated on M5.
 set_wire_rc -clock -layer M5
+set tree_options {}
+if {[llength $clock_nets]} {
+  # The tree builder splits the names at spaces itself, so the list goes
+  # in as plain text without Tcl's braces.
+  set tree_options [list -clk_nets [join $clock_nets " "]]
+}
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
-  -sink_clustering_max_diameter $cts_cluster_diameter -repair_clock_nets
+  -sink_clustering_max_diameter $cts_cluster_diameter -repair_clock_nets {*}$tree_options
 attach_clock_pins $detached
 foreach entry $block_pins {
   lassign $entry pin net_name
@@ -53,6 +107,19 @@ foreach entry $block_pins {
 if {[llength $block_pins]} {
   repair_clock_nets
 }
+
+# CLOCK BUFFER SPREADING
+# Clock buffers switch every cycle, and the tree builder stacks its delay
+# buffers side by side. In the partition that gave the worst static drop,
+# 4.3 mV at delaybuf_1_clk against 1.5 mV elsewhere. Each clock buffer
+# keeps free sites on both sides when it is legalized.
+set clock_buffers {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^(clkbuf|delaybuf|clock_)} [$inst getName]]} {
+    lappend clock_buffers [$inst getName]
+  }
+}
+set_placement_padding -instances [get_cells $clock_buffers] -left $clock_buffer_padding -right $clock_buffer_padding
 
 # PORT BUDGETS
 # The budgets count from the mean arrival at the registers, so the SDC is

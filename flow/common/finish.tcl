@@ -1,6 +1,5 @@
 source flow/common/platform.tcl
 source $::env(FLOW_SETTINGS)
-source [file dirname $::env(FLOW_SETTINGS)]/clock_route.tcl
 set build_dir $::env(BUILD_DIR)
 
 load_libraries $flavours $macro_masters $block_views
@@ -8,6 +7,7 @@ read_db $build_dir/5_2_route.odb
 
 # FILL
 # Fillers only: decaps placed after routing can break spacing to wires.
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 filler_placement $fill_cells
 global_connect
 check_placement -verbose

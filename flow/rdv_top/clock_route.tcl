@@ -1,4 +1,7 @@
 # CLOCK TREE
+set clock_source_pin clk
+set clock_source_cells {u_clock_mux.u_mux u_clock_mux.u_select_inv}
+set clock_root_buffer BUFx24_ASAP7_75t_L   ;# also starts the register tree
 set root_gate_pattern *u_clock_gate.u_icg
 set root_gate_cell ICGx4_ASAP7_75t_R
 set clock_routing_layers M4-M7
@@ -6,11 +9,9 @@ set cts_root_buffer BUFx12f_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_cluster_size 20
 set cts_cluster_diameter 40
+set clock_buffer_padding 8       ;# sites on each side of a clock buffer
 set hold_margin 8
 set detach_macro_clocks 1          ;# SRAMs onto the register tree
 
 # ROUTING
 set routing_adjustment 0.25
-
-# FILL
-set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

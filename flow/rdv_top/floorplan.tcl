@@ -111,7 +111,7 @@ channel_blockage $west_column $channel_bottom [expr {$east_column + $partition_w
 # PINS
 # Header pins on the west edge beside the ingress, verdict pins on the east
 # edge, slow-path pins on the north edge above the west strip, clocks and
-# reset at the middle of the south edge, at the foot of the vertical channel.
+# reset at the foot of the vertical channel, where the clock root stands.
 proc ports_matching {patterns} {
   set names {}
   foreach bterm [[ord::get_db_block] getBTerms] {
@@ -127,7 +127,7 @@ proc ports_matching {patterns} {
   return $names
 }
 
-set middle_x [expr {$die_width / 2}]
+set middle_x [expr {($channel_left + $east_column) / 2}]
 set middle_y [expr {$die_height / 2}]
 set_io_pin_constraint -pin_names [ports_matching [dict get $pin_sides west]] \
   -region [format "left:%.3f-%.3f" [expr {$middle_y - 60}] [expr {$middle_y + 60}]]

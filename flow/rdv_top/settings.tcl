@@ -28,7 +28,7 @@ set pin_sides {
 }
 set side_layers {west M4 east M4 north M5 south M5}
 set south_half_sides {}
-set middle_pins {clk scan_clk rst_n}
+set middle_pins {clk scan_clk rst_n}    ;# at the foot of the vertical channel
 
 # ROUTING
 # Top signals may cross the partitions on M7 only.
