@@ -40,7 +40,7 @@ class Module:
 
 
 def tokens(text):
-    text = re.sub(r"//[^\n]*|/\*.*?\*/", " ", text, flags=re.S)
+    text = re.sub(r"//[^\n]*|/\*.*?\*/|\(\*.*?\*\)", " ", text, flags=re.S)
     for token in TOKEN.findall(text):
         yield token[1:] if token.startswith("\\") else token
 
@@ -53,7 +53,7 @@ def statements(text):
             statement = []
         else:
             statement.append(token)
-            if token in ("endmodule", "endcelldefine"):
+            if token == "endmodule":
                 yield statement
                 statement = []
 
@@ -74,6 +74,10 @@ def expression(items, position, module):
         return [f"const:{token}"], position + 1
     if position + 3 < len(items) and items[position + 1] == "[" and items[position + 3] == "]":
         return [f"{token}[{items[position + 2]}]"], position + 4
+    if position + 5 < len(items) and items[position + 1] == "[" and items[position + 3] == ":":
+        msb, lsb = int(items[position + 2]), int(items[position + 4])
+        step = -1 if msb >= lsb else 1
+        return [f"{token}[{i}]" for i in range(msb, lsb + step, step)], position + 6
     return module.bits(token), position + 1
 
 
@@ -320,7 +324,7 @@ def command_report(expected_path, log_path):
     for name, scan, on_chains, plain in counts:
         line = f"{name}: {scan} scan flops, {on_chains} on its own chains, {len(plain)} plain flops"
         if plain:
-            line += f" ({', '.join(plain)})"
+            line += f" ({', '.join(plain[:4])}{', ...' if len(plain) > 4 else ''})"
         if on_chains != scan:
             line += f", FAIL ({scan - on_chains} scan flops on no chain)"
             failures += 1
