@@ -23,8 +23,8 @@ def open_text(path):
 
 
 # LIBERTY
-# Only the groups and attributes that carry function are kept: cell, pin,
-# ff, latch and statetable, with their simple attributes.
+# Each cell is read as a tree of groups with their simple attributes.
+# Tables and other complex attributes are skipped.
 def read_liberty(path, wanted):
     cells = {}
     stack = []

@@ -14,6 +14,7 @@ out=$1
 part_netlist=$2
 top_netlist=$3
 declare -A spef=([part_slow]=$4 [part_fast]=$5 [top_slow]=$6 [top_fast]=$7)
+# A top netlist that has not been written yet fails here.
 for file in "$part_netlist" "$top_netlist" "${spef[@]}"; do
   if [ ! -s "$file" ]; then
     echo "IDLE POWER FAIL: $file is missing or empty"
@@ -103,7 +104,7 @@ for test in workload idle; do
     /^#[0-9]+$/ {
       time = substr($0, 2) + 0
       if (!started) { started = 1; if (time != from_ps) { print "first time " time " ps, not " from_ps > "/dev/stderr"; exit 2 } }
-      if (time > to_ps) { print "#" to_ps; ended = 1; exit 0 }
+      if (time >= to_ps) { print "#" to_ps; ended = 1; exit 0 }
     }
     { print }
     END { if (!ended) { print "dump ends before " to_ps " ps" > "/dev/stderr"; exit 3 } }

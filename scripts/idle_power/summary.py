@@ -24,6 +24,7 @@ def read_log(path):
     for match in re.finditer(r"^POWER (\S+) (\d+) (\S+) (\S+) (\S+) (\S+)$", text, re.M):
         name, count, *values = match.groups()
         levels[name] = {"cells": int(count), "watts": [float(value) for value in values]}
+    # A log with one partition's line removed fails here.
     if "top" not in levels or len(levels) != 5:
         raise Unread(f"{path}: expected the top and four partitions, found {sorted(levels)}")
 

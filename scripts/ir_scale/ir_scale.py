@@ -23,6 +23,7 @@ def rail_drops(path, design):
         raise Missing(f"{path}: {error}")
     if report.get("name") != design:
         raise Missing(f"{path}: report of {report.get('name')!r}, expected {design}")
+    # The report of a bench-only run has no ir check, and fails here.
     check = report.get("checks", {}).get("ir")
     if not check:
         reason = "was not run" if "ir" in report.get("not_run", []) else "is not in the report"
