@@ -795,6 +795,7 @@ module rdv_tb;
     localparam int HOT_HEADERS = 1200;
     localparam int BANK_HEADERS = 800;
     localparam int SETTLE = 200;
+    localparam int BANK_ORDER[4] = '{2, 0, 1, 3};
     longint first_cycle;
     longint last_cycle;
 
@@ -824,25 +825,29 @@ module rdv_tb;
       fail($sformatf("one hot queue: %0d verdicts took %0d cycles, expected one a cycle", HOT_HEADERS - 2 * SETTLE,
                      last_cycle - first_cycle));
 
-    // Distinct queues, all in bank 2
-    for (int k = 0; k < PEERS; k++) begin
-      pool_queue[k] = {8'(k * 3 + 1), 2'b10};
-      send(install(pool_peer[k], k / 16 % 4, pool_queue[k], pool_psn[k]), CODE_CONFIG, "bank install");
+    // Distinct queues, all in one bank, bank 2 first for the figure
+    foreach (BANK_ORDER[order]) begin
+      int bank = BANK_ORDER[order];
+      for (int k = 0; k < PEERS; k++) begin
+        pool_queue[k] = {8'(k * 3 + 1), 2'(bank)};
+        send(install(pool_peer[k], k / 16 % 4, pool_queue[k], pool_psn[k]), CODE_CONFIG, "bank install");
+      end
+      drain();
+      accept_cycles.delete();
+      for (int i = 0; i < BANK_HEADERS; i++) begin
+        int k = i % PEERS;
+        send(data_to(pool_peer[k], pool_queue[k], pool_psn[k]), CODE_NEW, "one bank");
+        pool_psn[k]++;
+      end
+      drain(BANK_HEADERS * 6);
+      first_cycle = accept_cycles[SETTLE];
+      last_cycle = accept_cycles[BANK_HEADERS - SETTLE];
+      if (order == 0)
+        $display("FIGURE one_bank_headers_per_cycle %0.4f", rate(first_cycle, last_cycle, BANK_HEADERS - 2 * SETTLE));
+      if (2 * (BANK_HEADERS - 2 * SETTLE) < last_cycle - first_cycle - 2)
+        fail($sformatf("bank %0d: %0d headers took %0d cycles, the specification gives at least one hit in two cycles",
+                       bank, BANK_HEADERS - 2 * SETTLE, last_cycle - first_cycle));
     end
-    drain();
-    accept_cycles.delete();
-    for (int i = 0; i < BANK_HEADERS; i++) begin
-      int k = i % PEERS;
-      send(data_to(pool_peer[k], pool_queue[k], pool_psn[k]), CODE_NEW, "one bank");
-      pool_psn[k]++;
-    end
-    drain(BANK_HEADERS * 6);
-    first_cycle = accept_cycles[SETTLE];
-    last_cycle = accept_cycles[BANK_HEADERS - SETTLE];
-    $display("FIGURE one_bank_headers_per_cycle %0.4f", rate(first_cycle, last_cycle, BANK_HEADERS - 2 * SETTLE));
-    if (2 * (BANK_HEADERS - 2 * SETTLE) < last_cycle - first_cycle - 2)
-      fail($sformatf("one bank: %0d headers took %0d cycles, the specification gives at least one hit in two cycles",
-                     BANK_HEADERS - 2 * SETTLE, last_cycle - first_cycle));
     send_isolated(data_to(pool_peer[5], pool_queue[5], expected_of(pool_peer[5])), CODE_NEW, "bank isolated");
   endtask
 
@@ -1042,6 +1047,7 @@ module rdv_tb;
     drain(4000);
     $display("FIGURE max_in_flight %0d", max_in_flight);
     case_slowpath_room();
+    case_miss_queue_full();
     send_isolated(data_to(pool_peer[2], pool_queue[2], expected_of(pool_peer[2])), CODE_NEW, "backpressure isolated");
   endtask
 
@@ -1205,6 +1211,7 @@ module rdv_tb;
 
   task automatic test_bist();
     logic [27:0] peer = make_peer(1, 20'h0B15D, 6'h05);
+    logic [27:0] last_peer[4];
     longint full_test;
     longint again;
 
@@ -1244,15 +1251,28 @@ module rdv_tb;
     bist_early(1600);
     bist_early(40);
 
-    // Raised while idle, with no reset: the sweep that follows clears the tables
+    // Raised while idle, with no reset: the sweep that follows clears the tables.
+    // An install is the last request of every partition, so its write-back is
+    // the only work left in the partition when the traffic stops.
     send(data_to(pool_peer[0], pool_queue[0], pool_psn[0] + 24'd1), CODE_NEW, "before an idle BIST");
+    for (int partition = 0; partition < 4; partition++) begin
+      last_peer[partition] = make_set_peer(partition, 20'h0B1D0 + 20'(partition), 8'h6A);
+      send(install(last_peer[partition], partition, 10'h1C0 + 10'(partition), 24'h000100), CODE_CONFIG,
+           "install before an idle BIST");
+    end
     drain();
+    // An install is acknowledged at dispatch, so the partitions get time to write it first.
+    step(20);
     bist_mode = 1'b1;
     step(4);
     send(data_to(pool_peer[0], pool_queue[0], pool_psn[0] + 24'd2), CODE_MISS, "held through an idle BIST");
     step(800);
     bist_mode = 1'b0;
     wait_ready();
+    drain();
+    for (int partition = 0; partition < 4; partition++)
+      send(data_to(last_peer[partition], 10'h1C0 + 10'(partition), 24'h000100), CODE_MISS,
+           "peer installed just before an idle BIST");
     drain();
     install_pool(8);
     for (int k = 0; k < 8; k++)
@@ -1540,6 +1560,20 @@ module rdv_tb;
     step(1000);
     slowpath_hold = 0;
     drain();
+  endtask
+
+  // Misses of one partition pile up behind a held slow path until its miss
+  // queue is full and one more lookup waits at its issue stage.
+  task automatic case_miss_queue_full();
+    for (int partition = 0; partition < 4; partition++) begin
+      slowpath_hold = 1;
+      for (int index = 0; index < 16; index++)
+        send(data_to(make_set_peer(partition, 20'hDE100 + 20'(partition * 16 + index), 8'h40 + 8'(index)), 10'h3C6,
+                     24'(index)), CODE_MISS, "miss behind a full miss queue");
+      step(300);
+      slowpath_hold = 0;
+      drain();
+    end
   endtask
 
   // Install, then the same peer after 0 to 3 idle cycles
