@@ -12,12 +12,15 @@ set_dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
 
 # CLOCK ROOT
-# Where the level has a clock mux, the mux, a root buffer, the buffer that
-# starts the register tree and the root gates stand in one row at the clk
-# pin, so that every branch starts there. The tree is then built only from
-# the register net and the clock gates' nets. Left to itself, the tree
-# builder buffered the port net ahead of the mux, cloned the mux, and hung
-# the root gate at a leaf of the register tree, 150 ps after its flops.
+# Where the level has a clock mux, the mux, a root buffer and the buffer
+# that starts the register tree stand in one row at the clk pin. The root
+# buffer drives a trunk to the root gates and the partitions, which is
+# repeated after the tree is built. The root gates stay beside the logic
+# of their enables: at the clk pin, the east gate's enable crossed 130 um
+# unbuffered and missed setup by 410 ps. The tree is built only from the
+# register net and the clock gates' nets. Left to itself, the tree builder
+# buffered the port net ahead of the mux, cloned the mux, and hung the
+# root gate at a leaf of the register tree, 150 ps after its flops.
 set clock_nets {}
 if {[info exists clock_source_cells]} {
   set block [ord::get_db_block]
@@ -44,11 +47,6 @@ if {[info exists clock_source_cells]} {
 
   set row_cells [lmap name $clock_source_cells {$block findInst $name}]
   lappend row_cells $root_buffer $register_buffer
-  foreach inst [$block getInsts] {
-    if {[string match $root_gate_pattern [$inst getName]]} {
-      lappend row_cells $inst
-    }
-  }
   place_at_pin $row_cells $clock_source_pin
 
   lappend clock_nets clock_registers
@@ -105,14 +103,15 @@ foreach entry $block_pins {
   $pin connect [[ord::get_db_block] findNet $net_name]
 }
 if {[llength $block_pins]} {
-  repair_clock_nets
+  repair_clock_nets -max_wire_length 100
 }
 
 # CLOCK BUFFER SPREADING
 # Clock buffers switch every cycle, and the tree builder stacks its delay
-# buffers side by side. In the partition that gave the worst static drop,
-# 4.3 mV at delaybuf_1_clk against 1.5 mV elsewhere. Each clock buffer
-# keeps free sites on both sides when it is legalized.
+# buffers side by side, so each keeps free sites on both sides when it is
+# legalized. In the partition, eight sites moved the worst drop only from
+# 4.3 to 4.0 mV and stretched leaf nets past the clock slew limit (84 ps at
+# TT), so the partition has none and its straps carry the fix.
 set clock_buffers {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[regexp {^(clkbuf|delaybuf|clock_)} [$inst getName]]} {
