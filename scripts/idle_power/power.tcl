@@ -12,6 +12,7 @@ if {![info exists ::env(CORNER)] || $::env(CORNER) ni {slow fast}} {
   exit 1
 }
 source flow/common/platform.tcl
+
 # The kit's timing groups on output ports and the later FF SIMPLE release's
 # extra arcs are known and harmless here.
 suppress_msg 1212 1111
