@@ -22,7 +22,7 @@ if {[llength $unlinked]} {
 }
 set missing [unannotated_drivers]
 if {[llength $missing]} {
-  lappend problems "[llength $missing] loaded drivers unannotated, such as [lrange $missing 0 2]"
+  lappend problems "[llength $missing] drivers of loaded nets unannotated, such as [lrange $missing 0 2]"
 }
 
 # The derates are taken off, so that each arrival is the tree's own

@@ -31,7 +31,7 @@ session() {
   CLOCK_LEVEL=$level CLOCK_CORNER=$corner CLOCK_REPORTS=$out/reports CLOCK_LIBERTY=$out/liberty \
   CLOCK_PART_NETLIST=$part_netlist CLOCK_TOP_NETLIST=$top_netlist \
   CLOCK_PART_SPEF=$part_spef/$corner.spef CLOCK_TOP_SPEF=$top_spef/$corner.spef \
-    timeout 1800 sta -no_init -no_splash -exit -threads 1 scripts/clock_report/clock.tcl > "$out/logs/${level}_$corner.log" 2>&1
+    timeout --foreground 1800 sta -no_init -no_splash -exit -threads 1 scripts/clock_report/clock.tcl > "$out/logs/${level}_$corner.log" 2>&1
   echo $? > "$out/logs/${level}_$corner.rc"
 }
 export -f session

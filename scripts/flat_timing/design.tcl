@@ -71,33 +71,46 @@ proc unannotated_drivers {} {
   report_parasitic_annotation -report_unannotated
   set text [sta::redirect_string_end]
 
-  set missing {}
+  set names {}
   set totals 0
   foreach line [split $text "\n"] {
     if {[regexp {^Found \d+ } $line]} {
       incr totals
-      continue
-    }
-    set name [string trim $line]
-    if {$name eq ""} continue
-    set pin [get_pins -quiet $name]
-    if {![llength $pin] && ![llength [get_ports -quiet $name]]} {
-      lappend missing "$name (unparsed)"
-    } elseif {![llength $pin] || [loaded $pin]} {
-      lappend missing $name
+    } elseif {[string trim $line] ne ""} {
+      lappend names [string trim $line]
     }
   }
   if {$totals != 2} {
-    lappend missing "annotation report unparsed"
+    return [list "annotation report unparsed"]
+  }
+
+  # Each look-up searches the whole design, so a long list, which fails
+  # anyway, is returned as it stands.
+  if {[llength $names] > 200} {
+    return $names
+  }
+  set missing {}
+  foreach name $names {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin]} {
+      set loaded [loaded [get_nets -quiet -of_objects $pin]]
+    } elseif {[llength [get_ports -quiet $name]]} {
+      # An unused input port keeps a net of its own name with no pin on it.
+      set loaded [loaded [get_nets -quiet $name]]
+    } else {
+      lappend missing "$name (unparsed)"
+      continue
+    }
+    if {$loaded} {
+      lappend missing $name
+    }
   }
   return $missing
 }
 
-proc loaded {pin} {
-  set net [get_nets -quiet -of_objects $pin]
+proc loaded {net} {
   if {![llength $net] || $net eq "NULL"} {
     return 0
   }
-  set others [expr {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]]}]
-  return [expr {$others > 1}]
+  return [expr {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1}]
 }

@@ -13,7 +13,18 @@ if {[llength $unlinked]} {
 read_parasitics $::env(FLAT_TOP_SPEF) $::env(FLAT_PART_SPEF)
 set missing [unannotated_drivers]
 if {[llength $missing]} {
-  lappend problems "[llength $missing] loaded drivers unannotated, such as [lrange $missing 0 2]"
+  lappend problems "[llength $missing] drivers of loaded nets unannotated, such as [lrange $missing 0 2]"
+}
+
+# A design that is not fully linked and annotated is not timed. Paths
+# through the gaps can take very long and their slack means nothing.
+if {[llength $problems]} {
+  set summary [open $report_dir/$name.summary w]
+  foreach problem $problems {
+    puts $summary "problem $problem"
+  }
+  close $summary
+  exit
 }
 
 # CONSTRAINTS

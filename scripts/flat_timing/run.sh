@@ -2,6 +2,9 @@
 # Usage: scripts/flat_timing/run.sh OUT_DIR PART_NETLIST PART_SPEF_DIR TOP_NETLIST TOP_SPEF_DIR
 # Each SPEF folder holds SS.spef and FF.spef. CLOCKS=ideal times a design
 # that has no clock tree yet, and its verdict is then FAIL.
+# Seen to fail on a bad input: with the top's SPEF given for the partition,
+# every session reported pins not found and unannotated drivers, and none
+# was timed.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 if [ $# -ne 5 ]; then
@@ -35,7 +38,7 @@ session() {
   FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_CLOCKS=$clocks FLAT_REPORTS=$out/reports FLAT_LIBERTY=$out/liberty \
   FLAT_PART_NETLIST=$part_netlist FLAT_TOP_NETLIST=$top_netlist \
   FLAT_PART_SPEF=$part_spef/$corner.spef FLAT_TOP_SPEF=$top_spef/$corner.spef \
-    timeout 1800 sta -no_init -no_splash -exit -threads 1 scripts/flat_timing/flat.tcl > "$out/logs/${mode}_$corner.log" 2>&1
+    timeout --foreground 1800 sta -no_init -no_splash -exit -threads 1 scripts/flat_timing/flat.tcl > "$out/logs/${mode}_$corner.log" 2>&1
   echo $? > "$out/logs/${mode}_$corner.rc"
 }
 export -f session
@@ -64,6 +67,10 @@ for mode in func shift bist; do
     while read -r line; do
       problems+=("$name: ${line#problem }")
     done < <(grep '^problem ' "$summary")
+    if ! grep -q '^setup_wns ' "$summary"; then
+      printf '%-6s %-6s %10s\n' $mode $corner "not timed"
+      continue
+    fi
     values=()
     for key in setup_wns setup_tns hold_wns hold_tns into_setup out_setup into_hold out_hold; do
       value=$(awk -v key=$key '$1 == key { print $2 }' "$summary")

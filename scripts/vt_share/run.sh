@@ -2,6 +2,8 @@
 # Usage: scripts/vt_share/run.sh LEVEL=FILE ...
 # FILE is a flat netlist (.v) or a database (.odb), for example
 # rdv_part=build/signoff/rdv_part/layout/final.v rdv_top=build/rdv_top/6_final.odb
+# Seen to fail on a bad input: the partition's netlist with every RVT cell
+# renamed to SLVT read 72.1% SLVT.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 work=$(mktemp -d)

@@ -32,7 +32,8 @@ def count(path, macros):
 
 def main():
     if len(sys.argv) < 2:
-        sys.exit("usage: vt_share.py LEVEL=NETLIST.v ...")
+        print("usage: vt_share.py LEVEL=NETLIST.v ...\nVT SHARE FAIL")
+        return 1
     failures = []
     print(f"{'Level':<10} {'Cells':>7} " + " ".join(f"{name:>13}" for name in FLAVOURS.values()) + "  Macros")
     for argument in sys.argv[1:]:
