@@ -25,6 +25,16 @@ if {[llength $missing]} {
   lappend problems "[llength $missing] drivers of loaded nets unannotated, such as [lrange $missing 0 2]"
 }
 
+# A design that is not fully linked and annotated gives no tree figures.
+if {[llength $problems]} {
+  set summary [open $::env(CLOCK_REPORTS)/${level}_$corner.summary w]
+  foreach problem $problems {
+    puts $summary "problem $problem"
+  }
+  close $summary
+  exit
+}
+
 # The derates are taken off, so that each arrival is the tree's own
 # insertion delay at the corner and not an on-chip variation bound.
 set_propagated_clock [all_clocks]

@@ -1,6 +1,8 @@
 #!/bin/bash
 # Usage: scripts/clock_report/run.sh OUT_DIR PART_NETLIST PART_SPEF_DIR TOP_NETLIST TOP_SPEF_DIR
 # Each SPEF folder holds SS.spef and FF.spef.
+# Seen to fail on a bad input: with the top's SPEF given for the partition,
+# every session reported pins not found and unannotated drivers.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 if [ $# -ne 5 ]; then
