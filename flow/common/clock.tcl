@@ -129,3 +129,120 @@ proc place_at_pin {cells pin_name} {
     incr x [[$inst getMaster] getWidth]
   }
 }
+
+# SCAN ORDER BY CLOCK ARRIVAL
+# After the tree, each chain keeps its flops but visits them leaf net by
+# leaf net, latest leaf first, so that a shift hop never runs from an early
+# flop into a later one. Within a leaf the flops keep the placement order.
+proc scan_input_pin {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# The next scan input along a chain, through any buffers that repair put
+# on the way. Gives the scan input pin (or NULL) and the buffers passed.
+proc follow_to_scan_input {net} {
+  set buffers {}
+  set nets [list $net]
+  for {set step 0} {$step < 16 && [llength $nets]} {incr step} {
+    set next {}
+    foreach net $nets {
+      set pin [scan_input_pin $net]
+      if {$pin ne "NULL"} {
+        return [list $pin $buffers]
+      }
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+          lappend next [[$inst findITerm Y] getNet]
+          lappend buffers $inst
+        }
+      }
+    }
+    set nets $next
+  }
+  return [list NULL {}]
+}
+
+proc reorder_scan_chains_by_clock {chain_count} {
+  set block [ord::get_db_block]
+
+  # Latest arrival at FF, where hold is judged, for every register clock pin
+  set arrival {}
+  dict for {clock pins} [::clock_arrival::latencies] {
+    dict for {pin corners} $pins {
+      dict set arrival [sta::sta_to_db_inst [$pin instance]] [dict get $corners fast]
+    }
+  }
+
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    lassign [follow_to_scan_input [[$block findBTerm "scan_in\[$chain\]"] getNet]] pin head_buffers
+    set head_net [$pin getNet]
+    set members {}
+    set hop_buffers {}
+    while {$pin ne "NULL"} {
+      set inst [$pin getInst]
+      lappend members $inst
+      lassign [follow_to_scan_input [[$inst findITerm QN] getNet]] pin buffers
+      lappend hop_buffers {*}$buffers
+    }
+
+    # Leaf groups, latest first
+    set groups {}
+    set order 0
+    foreach inst $members {
+      set leaf [[[$inst findITerm CLK] getNet] getName]
+      dict lappend groups $leaf [list $order $inst]
+      incr order
+    }
+    set keyed {}
+    dict for {leaf entries} $groups {
+      set sum 0.0
+      foreach entry $entries {
+        set sum [expr {$sum + [dict get $arrival [lindex $entry 1]]}]
+      }
+      lappend keyed [list [expr {$sum / [llength $entries]}] [lmap entry [lsort -integer -index 0 $entries] {lindex $entry 1}]]
+    }
+    set ordered {}
+    foreach group [lsort -real -decreasing -index 0 $keyed] {
+      lappend ordered {*}[lindex $group 1]
+    }
+
+    # Restitch
+    # scan_out is driven by the last QN, straight or through buffers that
+    # serve it alone.
+    set tail_pin [$block findBTerm "scan_out\[$chain\]"]
+    while 1 {
+      set net [$tail_pin getNet]
+      set driver [$net getFirstOutput]
+      set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+      if {$driver eq "NULL" || $pins != 2 || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} break
+      set tail_pin [[$driver getInst] findITerm A]
+    }
+    foreach inst $ordered {
+      [$inst findITerm SI] disconnect
+    }
+    $tail_pin disconnect
+    set previous $head_net
+    foreach inst $ordered {
+      [$inst findITerm SI] connect $previous
+      set previous [[$inst findITerm QN] getNet]
+    }
+    $tail_pin connect $previous
+
+    # Buffers that served only the old hops now drive nothing.
+    set removed 0
+    foreach buffer [lreverse $hop_buffers] {
+      set net [[$buffer findITerm Y] getNet]
+      if {$net eq "NULL" || [llength [$net getBTerms]] || [llength [$net getITerms]] > 1} continue
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+      incr removed
+    }
+    puts "Scan chain $chain: [llength $ordered] flops in [llength $keyed] leaf groups, $removed hop buffers removed"
+  }
+}

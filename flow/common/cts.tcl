@@ -114,7 +114,7 @@ if {[llength $block_pins]} {
 # TT), so the partition has none and its straps carry the fix.
 set clock_buffers {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[regexp {^(clkbuf|delaybuf|clock_)} [$inst getName]]} {
+  if {[regexp {^(clkbuf|delaybuf)} [$inst getName]]} {
     lappend clock_buffers [$inst getName]
   }
 }
@@ -130,6 +130,15 @@ estimate_parasitics -placement
 legalize_outside_channels
 report_clock_skew -setup -corner slow
 report_clock_skew -hold -corner fast
+
+# SCAN ORDER
+# At the top the gated and free branches reach their flops up to 100 ps
+# apart at FF, and 2,286 shift hops missed hold by up to 79 ps, more than
+# hold repair could mend with 5,000 buffers. The chains are put in order
+# of clock arrival instead.
+if {$reorder_scan_chains} {
+  reorder_scan_chains_by_clock $scan_chains
+}
 
 # TIMING REPAIR
 # Both corners are loaded, so setup is repaired at SS and hold at FF in

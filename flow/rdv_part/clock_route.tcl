@@ -9,6 +9,7 @@ set cts_cluster_diameter 40
 set clock_buffer_padding 0       ;# sites on each side of a clock buffer
 set hold_margin 8                ;# ps, for flat timing at the top
 set detach_macro_clocks 0
+set reorder_scan_chains 0
 
 # ROUTING
 set routing_adjustment 0.25

@@ -12,6 +12,7 @@ set cts_cluster_diameter 40
 set clock_buffer_padding 4       ;# sites on each side of a clock buffer
 set hold_margin 8
 set detach_macro_clocks 1          ;# SRAMs onto the register tree
+set reorder_scan_chains 1        ;# shift hops in order of clock arrival
 
 # ROUTING
 set routing_adjustment 0.25

@@ -40,7 +40,7 @@ set supply_pin_layer M9
 # The reset synchronizer's flops stay plain and off the chains.
 set scan_chains 4
 set scan_flop_masters {SDFHx*}
-set scan_keep {*u_reset_sync*}
+set scan_keep {*u_reset_sync* *u_reset.sync_rst_n*}
 
 # PLACEMENT
 # The partitions count as cells in the resizer's utilization, which starts

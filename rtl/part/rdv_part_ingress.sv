@@ -54,14 +54,15 @@ module rdv_part_ingress (
 
   // FIFO
   // An empty FIFO is bypassed, so a request accepted in one cycle is in the issue register in
-  // the next. The free tail entry samples the pins in every cycle and only the tail pointer
-  // waits for a transfer, which keeps req_valid and the issue decision off the entry enables.
+  // the next. The free tail entry samples the pins whenever req_valid is high and only the tail
+  // pointer waits for a transfer, which keeps the issue decision off the entry enables. With
+  // no traffic the entry and the issue register hold, so their clock gates stay closed.
   logic full;
 
   assign full = (count == 3'd4);
 
   always_ff @(posedge clk) begin
-    if (!full)
+    if (!full && req_valid)
       entry[tail] <= request;
   end
 
@@ -87,8 +88,8 @@ module rdv_part_ingress (
   end
 
   // ISSUE REGISTER
-  // The data loads whenever the register is free, with or without a request, because
-  // s1_valid alone says whether it holds one.
+  // s1_valid alone says whether the register holds a request, so the data loads whenever
+  // the register is free and a request is waiting or at the pins, accepted or not.
   logic [REQUEST_BITS-1:0] next_request;
 
   assign next_request = queued ? entry[head] : request;
@@ -99,7 +100,7 @@ module rdv_part_ingress (
   end
 
   always_ff @(posedge clk) begin
-    if (s1_free)
+    if (s1_free && (queued || req_valid))
       {s1_kind, s1_way, s1_peer, s1_psn, s1_queue, s1_slot} <= next_request;
   end
 
