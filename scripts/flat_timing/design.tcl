@@ -84,9 +84,9 @@ proc unannotated_drivers {} {
     return [list "annotation report unparsed"]
   }
 
-  # Each look-up searches the whole design, so a long list, which fails
-  # anyway, is returned as it stands.
-  if {[llength $names] > 200} {
+  # A name with escaped brackets is looked up by a search of the whole
+  # design, so a long list, which fails anyway, is returned as it stands.
+  if {[llength $names] > 1000} {
     return $names
   }
   set missing {}
