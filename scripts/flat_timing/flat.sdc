@@ -2,6 +2,10 @@
 # ::rdv_mode is func, shift or bist. The top's constraints hold the clocks,
 # the ports, the reset bound and the derates. Only what the partitions'
 # own constraints add on their pins is repeated here.
+# Note that sta has no database to tell macros by, so the mean clock
+# arrival that the port budgets count from takes in the SRAMs and the
+# partitions' registers, which the top's own sign-off leaves out. Port paths
+# here differ from sign-off's by the difference of the two means.
 source flow/sdc/rdv_top.sdc
 
 # DERATES
