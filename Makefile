@@ -48,3 +48,71 @@ views: $(PART_DIR)/6_final.gds $(PART_VIEWS) $(TOP_DIR)/6_final.gds $(TOP_VIEWS)
 	    || { tail -20 build/$$level/logs/views_sdc.log; exit 1; }; \
 	done
 	ls -l $(VIEW_DIR)
+
+# OWN CHECKS
+# The figures that the sign-off command does not measure, on the final
+# netlists and parasitics that sign-off wrote for each level. Each script
+# ends in a PASS or FAIL line of its own.
+PART_SIGNOFF := build/signoff/rdv_part
+TOP_SIGNOFF := build/signoff/rdv_top
+FF_SIGNOFF := build/signoff_ff
+CHECK_DIR := build/checks
+OWN_CHECKS := scan-flush reset-x-netlist flat-timing clock-report vt-share idle-power ir-scale throughput
+
+.PHONY: checks $(OWN_CHECKS) ir-maps
+
+scan-flush:
+	bash scripts/scan_flush/run.sh $(PART_SIGNOFF)/layout/final.v $(TOP_SIGNOFF)/layout/final.v $(CHECK_DIR)/scan_flush
+
+reset-x-netlist:
+	RESET_X_OUT=$(CHECK_DIR)/reset_x bash scripts/reset_x/run.sh $(TOP_SIGNOFF)/layout/final.v $(PART_SIGNOFF)/layout/final.v
+
+flat-timing:
+	bash scripts/flat_timing/run.sh $(CHECK_DIR)/flat_timing $(PART_SIGNOFF)/layout/final.v $(PART_SIGNOFF)/parasitics \
+	  $(TOP_SIGNOFF)/layout/final.v $(TOP_SIGNOFF)/parasitics
+
+clock-report:
+	bash scripts/clock_report/run.sh $(CHECK_DIR)/clock_report $(PART_SIGNOFF)/layout/final.v $(PART_SIGNOFF)/parasitics \
+	  $(TOP_SIGNOFF)/layout/final.v $(TOP_SIGNOFF)/parasitics
+
+vt-share:
+	bash scripts/vt_share/run.sh rdv_part=$(PART_SIGNOFF)/layout/final.v rdv_top=$(TOP_SIGNOFF)/layout/final.v
+
+idle-power:
+	bash scripts/idle_power/run.sh $(CHECK_DIR)/idle_power \
+	  $(PART_SIGNOFF)/layout/final.v $(TOP_SIGNOFF)/layout/final.v \
+	  $(PART_SIGNOFF)/parasitics/SS.spef $(PART_SIGNOFF)/parasitics/FF.spef \
+	  $(TOP_SIGNOFF)/parasitics/SS.spef $(TOP_SIGNOFF)/parasitics/FF.spef
+
+ir-scale:
+	python3 scripts/ir_scale/ir_scale.py --out $(CHECK_DIR)/ir_scale.txt \
+	  --case SS $(PART_SIGNOFF)/report.json $(TOP_SIGNOFF)/report.json \
+	  --case FF $(FF_SIGNOFF)/rdv_part/report.json $(FF_SIGNOFF)/rdv_top/report.json
+
+# Every check runs, and the last lines name those that failed.
+checks:
+	mkdir -p $(CHECK_DIR)
+	failed=""; for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check > $(CHECK_DIR)/$$check.log 2>&1 || failed="$$failed $$check"; \
+	  tail -1 $(CHECK_DIR)/$$check.log; \
+	done; \
+	echo "own checks failed:$${failed:- none}"; [ -z "$$failed" ]
+
+ir-maps:
+	for level in rdv_part rdv_top; do for net in VDD VSS; do \
+	  python3 scripts/ir_map/ir_map.py build/signoff/$$level/ir/$$net.voltage.csv runs/pictures/$${level}_ir_$$net.png 0.63; \
+	done; done
+
+# SIGN-OFF
+# Every level from a clean checkout to GDS, the sign-off command on each
+# level (power and drop at SS in the main run, at FF in a second run of the
+# same configuration), then our own checks. Every step runs, and the last
+# lines give each verdict.
+signoff: views
+	mkdir -p build/logs
+	-signoff run signoff/rdv_part.toml -j $(NUM_CORES) > build/logs/signoff_rdv_part.log 2>&1
+	-signoff run signoff/rdv_part.toml -D power_corner=FF --only power,ir -j $(NUM_CORES) --out $(FF_SIGNOFF)/rdv_part > build/logs/signoff_ff_rdv_part.log 2>&1
+	-signoff run signoff/rdv_top.toml -j $(NUM_CORES) > build/logs/signoff_rdv_top.log 2>&1
+	-signoff run signoff/rdv_top.toml -D power_corner=FF --only power,ir -j $(NUM_CORES) --out $(FF_SIGNOFF)/rdv_top > build/logs/signoff_ff_rdv_top.log 2>&1
+	-$(MAKE) --no-print-directory checks
+	tail -qn 1 build/logs/signoff_*.log

@@ -69,7 +69,9 @@ if {$detach_macro_clocks} {
 # PARTITION CLOCK PINS
 # A partition's own tree is about 200 ps deep at FF, so its clock pin is
 # fed from the root net, ahead of the top's tree, and not balanced with the
-# top's registers.
+# top's registers. Repeaters every 50 um keep the pin's slew low, because
+# every arc of the partition's timing view grows with it (347 ps of slew
+# at 100 um gave a 592 ps clock-to-scan_out arc).
 set block_pins {}
 if {[info exists block_masters]} {
   set block_pins [detach_clock_pins $block_masters]
@@ -103,7 +105,7 @@ foreach entry $block_pins {
   $pin connect [[ord::get_db_block] findNet $net_name]
 }
 if {[llength $block_pins]} {
-  repair_clock_nets -max_wire_length 100
+  repair_clock_nets -max_wire_length 50
 }
 
 # CLOCK BUFFER SPREADING

@@ -19,18 +19,18 @@ if not points:
     sys.exit(f"{voltage_file}: no M1 pin voltages")
 
 # GRID
-# One pixel for each square of the layout, holding the worst drop in it.
-width_um = max(x for x, _, _ in points) + 1
-height_um = max(y for _, y, _ in points) + 1
-scale = 400 / max(width_um, height_um)
-columns = int(width_um * scale) + 1
-rows = int(height_um * scale) + 1
-worst = [[-1.0] * columns for _ in range(rows)]
+# One bin for each square micron, holding the worst drop in it, drawn as a
+# block of pixels so that the picture is about 400 pixels across.
+width_um = int(max(x for x, _, _ in points)) + 1
+height_um = int(max(y for _, y, _ in points)) + 1
+worst = [[-1.0] * width_um for _ in range(height_um)]
 for x, y, drop in points:
-    column = int(x * scale)
-    row = rows - 1 - int(y * scale)
-    worst[row][column] = max(worst[row][column], drop)
+    row = height_um - 1 - int(y)
+    worst[row][int(x)] = max(worst[row][int(x)], drop)
 peak = max(drop for _, _, drop in points)
+zoom = max(1, 400 // max(width_um, height_um))
+columns = width_um * zoom
+rows = height_um * zoom
 
 
 def colour(drop):
@@ -41,7 +41,11 @@ def colour(drop):
 
 
 # PNG
-raw = b"".join(b"\x00" + bytes(channel for drop in line for channel in colour(drop)) for line in worst)
+lines = []
+for line in worst:
+    pixels = bytes(channel for drop in line for channel in colour(drop) * zoom)
+    lines.extend([b"\x00" + pixels] * zoom)
+raw = b"".join(lines)
 
 
 def chunk(kind, data):
