@@ -15,8 +15,9 @@ Connections
   directions of the handshake.
 * The slow-path stream leaves on the north edge, above the west strip, with
   500 ps outside, because the firmware queues are far away.
-* ``clk``, ``scan_clk`` and ``rst_n`` enter at the middle of the south edge,
-  next to the scan and BIST pins.
+* ``clk``, ``scan_clk`` and ``rst_n`` enter on the south edge at the foot of the
+  vertical channel between the partitions, next to the scan and BIST pins.
+  The clock root stands there, so the chip's clock should arrive at that pin.
 * Every port is driven and loaded as by a ``BUFx2_ASAP7_75t_R`` with 5 fF.
 
 Firmware and neighbours
@@ -52,3 +53,24 @@ Test
   The chains invert, because the ASAP7 scan flops have only QN.
 * Memory BIST: hold ``bist_mode`` at 1 after reset and wait for ``bist_done``.
   ``bist_fail`` is valid while ``bist_done`` is 1.
+
+Views
+-----
+
+``make views`` writes the hand-off views of both levels into build/views/:
+
+============================  ==================================================
+File                          Content
+============================  ==================================================
+``rdv_top.gds``               the block, with the partitions' layout merged in
+``rdv_part.gds``              the partition alone
+``rdv_top.lef``, ``rdv_part.lef``  abstracts, supply pins on M9 and M6
+``*_slow.lib`` and so on      timing models at SS, TT and FF, one corner a session
+``rdv_top.v``, ``rdv_part.v``  final netlists, the partition a black box at the top
+``rdv_top.spef``, ``rdv_part.spef``  extracted parasitics (one rule set serves every corner)
+``*_func.sdc`` and so on      each mode's constraints as resolved on the layout
+============================  ==================================================
+
+The timing models leave the input driver out, so the chip's own drivers
+apply. The SRAM views are typical only, so paths through them are estimates,
+and SRAM power is the figure stated under Power.

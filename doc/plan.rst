@@ -170,6 +170,38 @@ Clock gating and test
   the top ports, balanced within each level. The ICG test enable is
   ``scan_en``.
 
+Clock trees
+-----------
+
+The trees are built by our own stage after placement, and the SDC is read
+again once they exist, so that the port budgets count from the mean clock
+arrival of the built tree.
+
+* Partition: the tree builder grows the tree from the root gate at the
+  ``clk`` port. The wrapper's ICGx1 gave 160 ps of slew at SS when it drove
+  the whole tree, so the stage sizes the root gate to ICGx4. The SRAM clock
+  pins stay on the builder's macro tree, because moving them to the nearest
+  leaf of the register tree clocked them later than the flops and cost hold
+  buffers. Registers are clocked about 360 ps after the port at SS.
+* Top: the clock mux, a root buffer and the buffer that starts the register
+  tree stand in one row at the ``clk`` pin. The clock, scan clock and reset
+  pins are at the foot of the vertical channel, because the middle of the
+  south edge lies under the south-east partition. The root buffer drives a
+  trunk, repeated every 50 um, to the east root gate and to the four
+  partitions' ``clk`` pins. The partitions take the clock ahead of the top's
+  own registers because their own trees are deep, and the east root gate
+  stays beside the logic of its enable. The tree builder works only from the
+  register net and the clock gates' nets. Given the whole clock network, it
+  buffered the port ahead of the mux, cloned the mux and hung the root gate at
+  a leaf, which put the top's registers at 600 to 900 ps.
+* The top's SRAM clock pins are moved to the nearest leaf of the register
+  tree after it is built.
+* The gated and free branches at the top reach their flops up to 100 ps apart
+  at FF. Each top chain is therefore put back in order after the tree, leaf
+  net by leaf net with the latest first, so that no shift hop runs from an
+  early flop into a later one. The partitions' chains keep their placement
+  order.
+
 Floorplan
 ---------
 
@@ -230,8 +262,10 @@ The west half is the crowded one, at 57%.
 Power grid and IR drop
 ----------------------
 
-* Partition: M1 and M2 rails, M5 and M6 straps, supply pins on M6. M5 straps
-  over the SRAMs meet their M4 supply pins.
+* Partition: M1 and M2 rails, M5 straps on a 2.7 um pitch and M6 straps on
+  5.4 um, supply pins on M6. M5 straps over the SRAMs meet their M4 supply
+  pins. Each rail reaches M5 through a stack of three single-cut vias, which
+  holds most of the partition's drop, so M5 has half the pitch of M6.
 * Top: M7 straps over the partitions meet their M6 pins. M8 and M9 carry power
   only, as a dense mesh under the bumps.
 * Bumps: one array for each rail on a 50 um pitch over the whole top outline,
@@ -244,11 +278,11 @@ drops of the two levels add, and we share it as 0.6% in the partition and
 1.8% at the top. The SRAM models carry no power, so 4.0 mW is used for each
 256x128 and 2.2 mW for each 256x64, and the IR figures are estimates.
 
-The clock roots (the partition gates and the top's root buffer and gate) sit at
-the channel crossing under the densest crossbar routing, where we expect the
-hot spots. They are cleared with added straps and vias and by spreading clock
-buffers, without giving back timing, and each move is recorded with the hot
-spot that it cleared.
+The clock roots are where we expect the hot spots: each partition's root
+gate and the first levels of its tree, and the top's root row at the foot of
+the vertical channel. They are cleared with added straps and vias and by
+spreading clock buffers, without giving back timing, and each move is
+recorded with the hot spot that it cleared (see the run records).
 
 Figures measured by our own scripts
 -----------------------------------

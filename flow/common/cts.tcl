@@ -88,8 +88,11 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 # CLOCK TREE
 # The platform estimates clock wires at the M3 resistance. The tree is
-# routed on M5 and M6, so it is estimated on M5.
+# routed on M5 and M6, so it is estimated on M5. The builder's slew target
+# comes from Liberty's limit unless it is set; left so, leaf nets in the
+# partition reached 99 ps at TT against sign-off's 60 ps.
 set_wire_rc -clock -layer M5
+configure_cts_characterization -max_slew $cts_max_slew
 set tree_options {}
 if {[llength $clock_nets]} {
   # The tree builder splits the names at spaces itself, so the list goes
