@@ -23,7 +23,7 @@ set pin_sides {
   east  {hit_valid hit_ready hit_slot* hit_code* hit_queue*}
   south {clk rst_n scan_en scan_in* scan_out* bist_mode bist_done bist_fail init_done}
 }
-set side_layers {west M4 east M4 south M5}
+set side_layers {west M4 east M4 south M3}   ;# M5 carries the supply straps
 set south_half_sides {west east}
 set middle_pins {clk}
 
