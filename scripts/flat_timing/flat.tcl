@@ -55,23 +55,47 @@ proc ps {seconds} {
   return [format %.1f [expr {$seconds * 1e12}]]
 }
 
-proc worst_path {side args} {
-  set ends [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack {*}$args]
-  if {![llength $ends]} {
-    return [list - - -]
+# The worst crossing is read from pin slacks, the worst path through each
+# pin. Path search with -through on the partition pins did not end within
+# 15 minutes at FF with propagated clocks.
+proc worst_pin {side pins} {
+  set worst {}
+  foreach pin $pins {
+    set slack [get_property $pin slack_$side]
+    if {$slack eq "" || abs($slack) > 1e6} continue
+    if {![llength $worst] || $slack < [lindex $worst 0]} {
+      set worst [list $slack [get_full_name $pin]]
+    }
   }
-  set end [lindex $ends 0]
-  return [list [format %.1f [get_property $end slack]] \
-    [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+  if {![llength $worst]} {
+    return [list none -]
+  }
+  return [list [format %.1f [lindex $worst 0]] [lindex $worst 1]]
 }
 
+# Into a partition: the loads inside on each input. Out of one: the loads
+# outside on each output, which only paths from the partition reach.
 set part_inputs {}
 set part_outputs {}
 foreach pin [get_pins [lmap part $partitions { string cat $part/* }]] {
+  if {[get_property $pin lib_pin_name] eq "clk"} continue
+  set inside [get_nets -quiet [get_full_name $pin]]
+  set outside [get_nets -quiet -of_objects $pin]
   if {[get_property $pin direction] eq "input"} {
-    lappend part_inputs $pin
+    foreach load [get_pins -quiet -of_objects $inside] {
+      if {![get_property $load is_hierarchical] && [get_property $load direction] eq "input"} {
+        lappend part_inputs $load
+      }
+    }
   } else {
-    lappend part_outputs $pin
+    foreach load [get_pins -quiet -of_objects $outside] {
+      if {![get_property $load is_hierarchical] && [get_property $load direction] eq "input"} {
+        lappend part_outputs $load
+      }
+    }
+    foreach port [get_ports -quiet -of_objects $outside] {
+      lappend part_outputs $port
+    }
   }
 }
 
@@ -82,7 +106,7 @@ puts $summary "hold_wns [ps [sta::worst_slack_cmd min]]"
 puts $summary "hold_tns [ps [sta::total_negative_slack_cmd min]]"
 foreach {label side pins} [list into_setup max $part_inputs out_setup max $part_outputs \
                              into_hold min $part_inputs out_hold min $part_outputs] {
-  puts $summary "$label [worst_path $side -through $pins]"
+  puts $summary "$label [worst_pin $side $pins]"
 }
 foreach problem $problems {
   puts $summary "problem $problem"
@@ -93,8 +117,4 @@ close $summary
 set fields {-fields {slew cap fanout} -format full_clock_expanded -digits 1}
 report_checks -path_delay max -group_path_count 5 {*}$fields > $report_dir/${name}_setup.rpt
 report_checks -path_delay min -group_path_count 5 {*}$fields > $report_dir/${name}_hold.rpt
-foreach {direction pins} [list into $part_inputs out $part_outputs] {
-  report_checks -path_delay max -through $pins -group_path_count 5 {*}$fields > $report_dir/${name}_${direction}_setup.rpt
-  report_checks -path_delay min -through $pins -group_path_count 5 {*}$fields > $report_dir/${name}_${direction}_hold.rpt
-}
 puts [exec cat $report_dir/$name.summary]

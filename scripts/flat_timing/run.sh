@@ -84,15 +84,15 @@ for mode in func shift bist; do
     printf '%-6s %-6s %10s %10s %10s %10s %12s %12s %12s %12s\n' $mode $corner "${values[@]}"
   done
 done
-echo "Slack in ps. Into and out: the worst path through the partitions' input and output pins."
+echo "Slack in ps. Into and out: the worst slack at the loads of the partitions' inputs (inside) and outputs (outside)."
 
 echo
-echo "Worst crossing paths at SS (setup) and FF (hold), func:"
+echo "Worst crossing pins at SS (setup) and FF (hold), func:"
 for key in into_setup out_setup; do
-  awk -v key=$key '$1 == key { printf "  %-10s %8s  %s -> %s\n", key, $2, $3, $4 }' "$out/reports/func_SS.summary" 2>/dev/null
+  awk -v key=$key '$1 == key { printf "  %-10s %8s  %s\n", key, $2, $3 }' "$out/reports/func_SS.summary" 2>/dev/null
 done
 for key in into_hold out_hold; do
-  awk -v key=$key '$1 == key { printf "  %-10s %8s  %s -> %s\n", key, $2, $3, $4 }' "$out/reports/func_FF.summary" 2>/dev/null
+  awk -v key=$key '$1 == key { printf "  %-10s %8s  %s\n", key, $2, $3 }' "$out/reports/func_FF.summary" 2>/dev/null
 done
 
 if [ ${#problems[@]} -gt 0 ]; then
