@@ -1,11 +1,11 @@
-Partition to GDS, first three sign-off runs
-============================================
+Partition to GDS, five sign-off runs
+====================================
 
 The partition went from detailed placement through the clock tree, global
 and detailed route, fill and GDS with our own stages, and the full
-``signoff run signoff/rdv_part.toml`` was run on each result. These runs
-used the RTL before the ingress change of the idle-power work, so their
-figures are not the final ones.
+``signoff run signoff/rdv_part.toml`` was run on each result. Runs 1 to 3
+used the RTL before the ingress change that the idle-power run asked for.
+Run 5 is the partition that the top was built with (commit 3a40ae5).
 
 Clock tree
 ----------
@@ -34,6 +34,8 @@ Run    Change                                Setup SS  Hold FF   Drop VDD      D
 1      first routed database                 +11.5 ps  +3.7 ps   0.685%        0.845%        FAIL: ir, record
 2      clock buffers padded by 8 sites       +9.2 ps   (pass)    0.630%        0.809%        FAIL: ir, clocks
 3      M5 straps at 2.7 um, no padding       -2.3 ps   +0.3 ps   0.314%        0.379%        FAIL: slack, record
+4      ingress holds with no traffic (RTL)   +4.9 ps   +5.4 ps   (pass)        (pass)        FAIL: clocks
+5      tree slew target 60 ps, M3 pins       +9.9 ps   -0.9 ps   0.423%        0.290%        FAIL: slack
 =====  ====================================  ========  ========  ============  ============  =================
 
 The partition's share of the drop budget is 0.6%. In run 1 the drop was
@@ -58,13 +60,26 @@ from the lookup path and left one endpoint 2.3 ps short at SS::
 
     fail setup/func/SS: -0.00227 ns (at least 0), u_lookup.s3_zero[1]$_DFF_P_/QN to u_issue.wb_head_word[46]$_DFF_P_/D
 
-Every other check passed in run 3, among them equivalence, LVS, DRC
+In run 4 the new RTL gave the tree builder other clusters, and leaf
+buffers took their slew target from Liberty's limit::
+
+    fail slew/func/TT: 99.247 ps (at most 60), hit_result[8]$_DFF_P_/CLK; 30 of 1045 pins over
+
+Run 5 gave the builder a 60 ps slew target (clock slew then 49.0 ps at TT)
+and moved the south pins from M5 to M3, because at the top two partition
+pins under the denser M5 straps had no access point (DRT-0073). It missed
+hold by 0.9 ps at the first scan input::
+
+    fail hold/func/FF: -0.000897 ns (at least 0), scan_in[0] to u_ingress.entry[0][18]$_DFF_P_/SI
+
+Every other check passed in runs 3 and 5, among them equivalence, LVS, DRC
 (9,372 markers in 14 rules that stock blocks break too), gate simulation,
-coverage (100% of lines and branches) and mutants. ``record`` fails until
-runs/signoff.csv holds a row for the level.
+coverage (100% of lines and branches) and mutants (28 of 30, 18 of 20).
+Run 5 was made with ``--record``, so runs/signoff.csv holds its figures.
 
-Drop maps of run 3 are in pictures/rdv_part_ir_VDD.png and
-pictures/rdv_part_ir_VSS.png (blue 0, red at the worst drop).
+Drop maps of run 5 are in pictures/rdv_part_ir_VDD.png and
+pictures/rdv_part_ir_VSS.png (blue 0, red at the worst drop, 2.67 mV on
+VDD at the tree's root in the top row of the third SRAM gap).
 
-Not checked here: the drop at FF, idle power and flat timing, which wait
-for the final RTL and the routed top.
+The 0.9 ps hold miss is left for an ECO on the routed database. Idle power,
+flat timing and the drop at FF are recorded with the top.
