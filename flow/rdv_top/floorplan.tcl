@@ -39,8 +39,32 @@ set partitions [instances_of $block_masters]
 lassign [master_size [lindex $partitions 0]] partition_width partition_height
 set core_width [expr {$west_strip + 2 * $partition_width + $channel_width + $east_strip}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {2 * $partition_height + $channel_width}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+
+# PARTITION ROWS
+# A partition's M4 pins lie on its own M4 tracks (offset 0.012 um, pitch
+# 0.048 um). In the top they stay on the top's tracks only where an R0
+# origin is a multiple of the pitch, and where an MX origin plus the height
+# less twice the offset is. Half a pitch off, two partition pins had no
+# access point at all. Each row origin is the nearest row of the top that
+# also meets its condition, and the channel stays within its width.
+set m4_offset 0.012
+set m4_pitch 0.048
+proc on_m4_track {value} {
+  global m4_pitch
+  set steps [expr {$value / $m4_pitch}]
+  return [expr {abs($steps - round($steps)) < 1e-3}]
+}
+set south_row $core_margin
+while {![on_m4_track [expr {$south_row + $partition_height - 2 * $m4_offset}]]} {
+  set south_row [expr {$south_row + $row_height}]
+}
+set north_row [expr {$south_row + $partition_height + $channel_width}]
+set north_row [expr {$core_margin + floor(($north_row - $core_margin) / $row_height + 1e-6) * $row_height}]
+while {![on_m4_track $north_row]} {
+  set north_row [expr {$north_row - $row_height}]
+}
+set core_height [expr {$north_row + $partition_height + ($south_row - $core_margin) - $core_margin}]
+set core_height [expr {ceil($core_height / $row_height - 1e-6) * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "Outline: partitions %.3f x %.3f um, core %.3f x %.3f um, die %.3f x %.3f um" \
@@ -64,8 +88,6 @@ proc snap {value step} {
 
 set west_column [snap [expr {$core_left + $west_strip}] $site_width]
 set east_column [snap [expr {$west_column + $partition_width + $channel_width}] $site_width]
-set south_row $core_bottom
-set north_row [snap [expr {$core_bottom + $partition_height + $channel_width}] $row_height]
 set slots [list [list $west_column $north_row R0] [list $east_column $north_row R0] \
                 [list $west_column $south_row MX] [list $east_column $south_row MX]]
 foreach name $partitions slot $slots {
