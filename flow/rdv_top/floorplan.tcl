@@ -46,7 +46,9 @@ set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 # origin is a multiple of the pitch, and where an MX origin plus the height
 # less twice the offset is. Half a pitch off, two partition pins had no
 # access point at all. Each row origin is the nearest row of the top that
-# also meets its condition, and the channel stays within its width.
+# also meets its condition, and the channel stays within its width. The
+# core then starts at the south partitions and ends at the north ones, so
+# no strip of a few rows is left beside them, where legalization failed.
 set m4_offset 0.012
 set m4_pitch 0.048
 proc on_m4_track {value} {
@@ -63,17 +65,16 @@ set north_row [expr {$core_margin + floor(($north_row - $core_margin) / $row_hei
 while {![on_m4_track $north_row]} {
   set north_row [expr {$north_row - $row_height}]
 }
-set core_height [expr {$north_row + $partition_height + ($south_row - $core_margin) - $core_margin}]
-set core_height [expr {ceil($core_height / $row_height - 1e-6) * $row_height}]
+set core_bottom $south_row
+set core_height [expr {$north_row + $partition_height - $south_row}]
 set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
+set die_height [expr {$core_bottom + $core_height + $core_margin}]
 puts [format "Outline: partitions %.3f x %.3f um, core %.3f x %.3f um, die %.3f x %.3f um" \
   $partition_width $partition_height $core_width $core_height $die_width $die_height]
 
 set core_left $core_margin
-set core_bottom $core_margin
 set core_right [expr {$core_margin + $core_width}]
-set core_top [expr {$core_margin + $core_height}]
+set core_top [expr {$core_bottom + $core_height}]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_left $core_bottom $core_right $core_top]
