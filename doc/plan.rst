@@ -284,6 +284,14 @@ the vertical channel. They are cleared with added straps and vias and by
 spreading clock buffers, without giving back timing, and each move is
 recorded with the hot spot that it cleared (see the run records).
 
+RTL freeze
+----------
+
+The RTL is frozen from commit 70127dc, the change that the first idle-power
+run asked for. From there an RTL change needs a reason from a report, a
+review finding or a failing test, and the commit that makes it names that
+reason.
+
 Figures measured by our own scripts
 -----------------------------------
 

@@ -60,7 +60,7 @@ global_route -congestion_iterations 50 -congestion_report_file $report_dir/5_1_c
 # Slew and capacitance first, then setup at SS and hold at FF, each
 # followed by legalization and a route of the nets that moved.
 estimate_parasitics -global_routing
-repair_design
+repair_design {*}$route_repair_options
 global_route -start_incremental
 move_off_partitions
 legalize_outside_channels

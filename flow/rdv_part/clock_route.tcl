@@ -14,3 +14,4 @@ set reorder_scan_chains 0
 
 # ROUTING
 set routing_adjustment 0.25
+set route_repair_options {}

@@ -17,3 +17,8 @@ set reorder_scan_chains 1        ;# shift hops in order of clock arrival
 
 # ROUTING
 set routing_adjustment 0.25
+# repair_design legalizes its own repeaters, and on routes it failed on
+# four of them on long nets over the partitions (DPL-0036), which the
+# placement stage had already repeated. It repairs slew and capacitance
+# here, but no longer breaks long wires.
+set route_repair_options {-max_wire_length 1000}
