@@ -2,17 +2,28 @@ Runs
 ====
 
 One row for each run that decided something. WNS and TNS are setup at SS,
-hold is at FF, both from the flow's own timer with ideal clocks before the
-clock tree. Overflow and DRC are blank until a level is routed.
+hold is at FF. Before the clock tree they come from the flow's own timer
+with ideal clocks, after it from the flow's timer with the built tree, and
+for sign-off runs from the sign-off command. Overflow is the global
+router's, DRC the detailed router's markers.
 
-===========  =====  ==================  ========  ========  =========  ========  ===  ========================  =====================
-Run          Level  Stage               WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area                      Record
-===========  =====  ==================  ========  ========  =========  ========  ===  ========================  =====================
-synthesis-1  part   synthesis                                                         6,545 cells               synthesis-1.rst
-synthesis-1  top    synthesis                                                         19,371 cells at 16 slots  synthesis-1.rst
-synthesis-1  top    synthesis                                                         18,073 cells at 12 slots  synthesis-1.rst
-floorplan-1  part   global placement                                                  52.5% utilization         floorplan-check-1.rst
-placement-1  part   detailed placement  +5.3      0         -7.5                      6,780 cells, 52.8%        placement-1.rst
-placement-1  top    repair, not legal   +0.2      0         +0.9                      21,414 cells              placement-1.rst
-placement-1  top    detailed placement  -5.1      -13       +1.7                      18,894 cells              placement-1.rst
-===========  =====  ==================  ========  ========  =========  ========  ===  ========================  =====================
+=================  =====  ====================  ========  ========  =========  ========  ===  ========================  =====================
+Run                Level  Stage                 WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area                      Record
+=================  =====  ====================  ========  ========  =========  ========  ===  ========================  =====================
+synthesis-1        part   synthesis                                                           6,545 cells               synthesis-1.rst
+synthesis-1        top    synthesis                                                           19,371 cells at 16 slots  synthesis-1.rst
+synthesis-1        top    synthesis                                                           18,073 cells at 12 slots  synthesis-1.rst
+floorplan-1        part   global placement                                                    52.5% utilization         floorplan-check-1.rst
+placement-1        part   detailed placement    +5.3      0         -7.5                      6,780 cells, 52.8%        placement-1.rst
+placement-1        top    repair, not legal     +0.2      0         +0.9                      21,414 cells              placement-1.rst
+placement-1        top    detailed placement    -5.1      -13       +1.7                      18,894 cells              placement-1.rst
+partition-route-1  part   sign-off run 1        +11.5     0         +3.7       0         0    8,644 cells, 54.3%        partition-route-1.rst
+partition-route-1  part   sign-off run 2        +9.2      0         met        0         0    drop 0.81%                partition-route-1.rst
+partition-route-1  part   sign-off run 3        -2.3      -2        +0.3       0         0    drop 0.38%                partition-route-1.rst
+partition-route-1  part   sign-off run 4        +4.9      0         +5.4       0         0    clock slew 99 ps          partition-route-1.rst
+partition-route-1  part   sign-off run 5        +9.9      0         -0.9       0         0    8,564 cells, drop 0.42%   partition-route-1.rst
+top-cts-1          top    tree, stock           -353                                          before repair             top-cts-1.rst
+top-cts-1          top    tree, root row        -67       -207      -60                       5,038 hold buffers        top-cts-1.rst
+top-cts-1          top    tree, chains ordered  -67       -207      +8.0                      2,376 hold buffers        top-cts-1.rst
+top-cts-1          top    tree, trunk repeated  -49       -95       +8.0                      566 hold buffers          top-cts-1.rst
+=================  =====  ====================  ========  ========  =========  ========  ===  ========================  =====================
