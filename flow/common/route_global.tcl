@@ -60,7 +60,12 @@ global_route -congestion_iterations 50 -congestion_report_file $report_dir/5_1_c
 # Slew and capacitance first, then setup at SS and hold at FF, each
 # followed by legalization and a route of the nets that moved.
 estimate_parasitics -global_routing
-repair_design {*}$route_repair_options
+# At the top, repair_design's own legalization still failed on four
+# repeaters over the partitions (DPL-0036). The repeaters stay in, and
+# are moved off the partitions and legalized below.
+if {[catch {repair_design {*}$route_repair_options} message]} {
+  puts "repair_design: $message"
+}
 global_route -start_incremental
 move_off_partitions
 legalize_outside_channels
