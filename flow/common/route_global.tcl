@@ -14,9 +14,10 @@ set_parasitic_model
 set_dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
 
-# Repeaters that repair puts on a long net over a partition are moved to
-# the nearest point just outside it, because legalization searches only
-# about 27 um around a cell and failed on four of them (DPL-0036).
+# Repeaters that repair puts on a long net over a partition, or beside a
+# south pin below one, are moved to the nearest point just outside it,
+# because legalization searches only about 27 um around a cell and failed
+# on four of them (DPL-0036).
 proc move_off_partitions {} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set core [[ord::get_db_block] getCoreArea]
@@ -30,11 +31,18 @@ proc move_off_partitions {} {
   foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
     lassign [$inst getLocation] x y
+    set width [[$inst getMaster] getWidth]
+    set clamped_x [expr {min(max($x, [$core xMin]), [$core xMax] - $width)}]
+    set clamped_y [expr {min(max($y, [$core yMin]), [$core yMax] - 1)}]
+    if {$clamped_x != $x || $clamped_y != $y} {
+      set x $clamped_x
+      set y $clamped_y
+      $inst setLocation $x $y
+    }
     foreach box $block_boxes {
       lassign $box left bottom right top
       if {$x < $left || $x >= $right || $y < $bottom || $y >= $top} continue
       set gap $dbu
-      set width [[$inst getMaster] getWidth]
       set moves [list [list [expr {$x - $left}] [expr {$left - $gap - $width}] $y] \
                       [list [expr {$right - $x}] [expr {$right + $gap}] $y] \
                       [list [expr {$y - $bottom}] $x [expr {$bottom - $gap}]] \

@@ -9,88 +9,106 @@ returns a 64-bit verdict for every header in arrival order. Peers that are not
 in the table go to firmware as 128-bit slow-path requests. The process is
 ASAP7; synthesis is ORFS and every later stage is our own OpenROAD Tcl.
 
-![rdv_part after detailed placement: four way SRAMs along the north edge, logic at their pin gaps and the south centre](runs/pictures/rdv_part_place.png)
+![rdv_part routed: four way SRAMs along the north edge, logic in their pin gaps and along the south edge](runs/pictures/rdv_part_route.png)
 
-The design is **not signed off**. Both levels are placed at 1.0 GHz, within
-the 50 ps allowed before the clock tree. Clock tree, routing, GDS and the
-sign-off run have not been done.
+The design is **not signed off**. Both levels go from RTL to GDS with our own
+flow, and the sign-off command has been run in full on each. The misses are
+listed in signoff/pending and below.
+
+RTL is frozen from commit 70127dc: a change to the RTL now needs a reason
+from a report, a review finding or a failing test.
 
 ## Targets and results
 
-Placement figures are from a rebuild with the flow of commit 8774b82 (ring
-depth 12), the others from the commit that holds this README. Records are in
-runs/.
+Figures come from the build of commit TOPCOMMIT (the partition from its sign-off
+run 5, the top from its first routed run), unless the row names another run.
+Records are in runs/.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, placed, SS | setup slack >= -50 ps | +5.3 ps partition, -5.1 ps top | runs/placement-1.rst |
+| Partition timing, every mode, SS and FF, extracted | setup and hold met | setup +9.9 ps (SS); hold -0.9 ps (FF, first scan input) | partition sign-off run 5 |
+| Partition clocks | slew <= 60 ps at TT; port registers near the mean | 49.0 ps; port skew 36 ps, skew 68 ps, latency 355 ps (SS) | partition sign-off run 5 |
+| Partition static drop at the virus load | <= 0.6% (its share of 2.4%) | 0.42% VDD, 0.29% VSS at SS; 0.43% worst at FF | partition sign-off run 5, FF run |
+| Partition drop at 1.25x virus | share of 3% | 0.53% | scaled from run 5 |
+| Partition DRC, LVS, equivalence, gate simulation | clean | pass (DRC: 14,503 markers in rules that stock blocks break, not judged) | partition sign-off run 5 |
+| Top timing, every mode, SS and FF, extracted | met | TOPSLACK | TOPRUN |
+| Top static drop, both rails | <= 1.8% at the virus load | TOPIR | TOPRUN |
+| Idle standard-cell power | < 15% of virus, SS and FF | 18.4% SS, 15.1% FF (estimate: top from its tree stage) | `make checks`, idle_power |
 | Throughput, workload | >= 1.0 headers/cycle | 1.000 | bench `workload` |
 | Throughput, random spread | reported | 0.996 (12), 1.000 (16), 1.000 (24) | `make throughput` |
 | Latency, uncontended | <= 12 cycles | 11 | bench `workload` |
 | One hot queue | 1 verdict/cycle | 1.0 | bench `hot_queue` |
-| Distinct queues in one bank | 0.5 headers/cycle (stated) | 0.5 | bench `hot_queue` |
-| Control outputs after reset | never unknown | none unknown (RTL) | `make reset-x` |
-| Partition cells | about 22,000 (estimate) | 6,545 synthesized, 6,780 placed | runs/synthesis-1.rst |
-| Top own cells | about 17,000 (estimate) | 18,073 synthesized at 12 slots, 18,894 placed | runs/synthesis-1.rst |
-| SLVT share | <= 32% each level | 0% at both levels | runs/placement-1.rst |
-| Partition utilization | 52% at floorplan, near square | 52.5%, 121 x 108 um | runs/floorplan-check-1.rst |
-| Channels | <= 12 um, plain | 11.99 and 11.88 um, no logic in them | runs/placement-1.rst |
-| Timing in every mode, SS and FF, extracted | met | not run | |
-| Idle power | < 15% of virus | not run | |
-| Static IR drop at 1.25x virus | <= 3% each rail | not run | |
-| Sign-off | SIGNOFF PASS | not run | |
+| Distinct queues in one bank | 0.5 headers/cycle (stated) | 0.5 in every bank | bench `hot_queue` |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off coverage, in CI |
+| Mutants | 26 of 30 and 14 of 20 | top 29 and 19; partition 28 and 18 | sign-off mutants, in CI |
+| Control outputs after reset | never unknown | none unknown (RTL; placed and partition final netlists) | `make reset-x`, reset_x |
+| Scan chains | every chain flushes | 14 chains pass (placed top, final partition) | scan_flush |
+| SLVT share | <= 32% each level | 0% (partition 25.7% LVT, 74.3% RVT) | vt_share |
+| Partition cells | about 22,000 (estimate) | 6,038 logic cells synthesized, 8,564 placed with tree and repair | partition sign-off run 5 |
+| Top own cells | about 17,000 (estimate) | 18,073 synthesized at 12 slots | runs/synthesis-1.rst |
+| Partition utilization | 52% at floorplan, near square | 54.4% routed, 121.1 x 107.7 um | partition sign-off run 5 |
+| Channels | <= 12 um, plain | 11.88 um (horizontal), 11.99 um (vertical) | top floorplan |
+| Sign-off | SIGNOFF PASS | partition FAIL (slack); top TOPVERDICT | |
 
 ## What is closed and what is open
 
 Closed:
 - Specification (doc/interface.rst), plan (doc/plan.rst), review table
   (doc/design_review.rst) and integration notes (doc/integration.rst).
-- Full RTL of both levels, the reference model and the self-checking
-  top-level testbench (all twelve runs pass).
-- Constraints for the modes `func`, `shift` and `bist` at both levels, held by
-  `signoff --early` in CI.
-- Synthesis, floorplan, power grid, scan swap and stitch, and placement with
-  repair at SS and FF at both levels; the partition is held to its floorplan
-  and scan targets in CI.
-- Ring depth set to 12 from the first synthesis; throughput holds at 12, 16
-  and 24.
-- Two Murphi models (`make model`), whose decisions are in the specification
-  and whose error traces replay as directed bench sequences.
+- Full RTL of both levels, frozen from commit 70127dc; the reference model and
+  the self-checking testbench (twelve runs, all pass); two Murphi models
+  (`make model`).
+- Our own flow at both levels from synthesis to GDS: floorplan, power grid,
+  scan swap and stitch, placement, clock tree, global and detailed route,
+  fill, GDS, abstracts one corner a session, and the hand-off views
+  (`make views`).
+- The partition's full sign-off run passes every check but slack: timing in
+  every mode at SS and FF but one hold endpoint, clocks, electrical, drop at
+  SS and FF, DRC, LVS, equivalence, gate simulation, coverage and mutants.
+- CI runs lock, design, bench, mutants and coverage at both levels, the
+  partition through detailed placement with its floorplan and scan check, and
+  signoff's early checks on both levels.
 
-Open:
-- Clock tree, routing, fill and GDS at both levels. The partition abstracts
-  are written from the placed database for now.
-- The full sign-off run has not been run, so nothing stands in
-  signoff/pending yet. CI runs only lock, design, bench and mutants, and
-  signoff's early checks, which pass at both levels.
-- Idle power, IR drop, the scan flush simulation, four-state and gate-level
-  simulation of the final netlists, and flat timing across the hierarchy.
-- Coverage is measured (99.6% of lines, 99.7% of branches before the last
-  bench additions) but not yet part of CI.
-- Mutants: both levels meet the bars (26 of 30 and 14 of 20). Survivors still
-  want better tests. At the top: a sweep-done term, the arbiter's reset
-  pointer, a write-buffer term in the partition's root-gate enable and a bank
-  busy term. In the partition's draw: two miss-queue room terms, one
-  write-buffer data bit, a March C- address compare, a miss-queue valid bit
-  and the request counter's reset.
-- The partition is 6,800 cells against an estimate of 22,000, and the design
-  about 45,000 against 105,000. Every unit of the plan is built; no logic was
-  added to reach a size.
+Open (signoff/pending lists each sign-off miss with its figure):
+- Partition hold: 0.9 ps short at the first scan input at FF after routing.
+  An ECO stage on the routed database is the next step.
+- Idle power: 18.4% of virus power at SS and 15.1% at FF against 15%, from a
+  run with the top at its tree stage. In idle each partition still clocks
+  the delay buffers ahead of its root gate, and the top's free register
+  tree spans the whole die.
+- TOPOPEN
+- Flat timing across the hierarchy and the clock report have run only on
+  stand-ins so far (routed partition, top at its tree stage), where flat
+  setup at SS read -90 ps on scan_in[4] into a partition's first scan flop:
+  the top's 500 ps budget on that port and the partition's 350 ps on its
+  scan inputs do not agree.
+- Mutant survivors, each explained by the testbench's author as not seen at
+  the ports: the partition sweep's init_done term, a bank's busy read term,
+  a miss-queue room term, one write-buffer bitmap bit, the March engine's
+  address compare and the request counter's reset.
+- The partition is 6,000 logic cells against an estimate of 22,000, and the
+  design about 45,000 against 105,000. Every unit of the plan is built; no
+  logic was added to reach a size.
 
 ## Using it
 
 Tools: the machine's `signoff` command (the project's sign-off; only SIGNOFF
-PASS counts), OpenROAD, ORFS in `$FLOW_HOME`, Yosys, Verilator, Icarus Verilog
-and rumur (Debian package, for `make model` only).
+PASS counts), OpenROAD, ORFS in `$FLOW_HOME`, Yosys, Verilator, Icarus Verilog,
+KLayout and rumur (Debian package, for `make model` only).
 
 | Command | What it does |
 |---|---|
 | `make` | synthesizes and places both levels under build/ |
-| `make bench` | runs the testbench on the RTL through `signoff` |
-| `make model` | runs the two Murphi models (outside CI) |
+| `make part-gds`, `make top-gds` | each level through clock tree, route, fill and GDS |
+| `make views` | hand-off views of both levels in build/views/ (GDS, LEF, Liberty, netlist, SPEF, SDC) |
+| `make signoff` | every level from the RTL, sign-off on each (SS, and FF for power and drop), then `make checks` |
+| `make checks` | our own scripts on sign-off's final netlists and parasitics |
+| `make bench` | the testbench on the RTL through `signoff` |
+| `make model` | the two Murphi models (outside CI) |
 | `make throughput` | cycle simulation at ring depths 12, 16 and 24 |
-| `make reset-x` | four-state reset simulation in Icarus |
+| `make reset-x` | four-state reset simulation of the RTL in Icarus |
 | `bash .ci/run` | the test command that CI runs |
 
 build/ may be a link to a folder outside the checkout; every result is
-rebuilt from the committed files.
+rebuilt from the committed files. A stage is redone when the content of its
+inputs changes.
