@@ -26,4 +26,7 @@ top-cts-1          top    tree, stock           -353                            
 top-cts-1          top    tree, root row        -67       -207      -60                       5,038 hold buffers        top-cts-1.rst
 top-cts-1          top    tree, chains ordered  -67       -207      +8.0                      2,376 hold buffers        top-cts-1.rst
 top-cts-1          top    tree, trunk repeated  -49       -95       +8.0                      566 hold buffers          top-cts-1.rst
+top-route-1        top    detailed placement    -55.7     -375      -44.1                     18,801 cells              top-route-1.rst
+top-route-1        top    clock tree            -2.0      -2        +8.0                      20,614 cells              top-route-1.rst
+top-route-1        top    global route          -503      -15,687              0              before repair             top-route-1.rst
 =================  =====  ====================  ========  ========  =========  ========  ===  ========================  =====================

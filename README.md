@@ -11,18 +11,19 @@ ASAP7; synthesis is ORFS and every later stage is our own OpenROAD Tcl.
 
 ![rdv_part routed: four way SRAMs along the north edge, logic in their pin gaps and along the south edge](runs/pictures/rdv_part_route.png)
 
-The design is **not signed off**. Both levels go from RTL to GDS with our own
-flow, and the sign-off command has been run in full on each. The misses are
-listed in signoff/pending and below.
+The design is **not signed off**. The partition goes from RTL to GDS with our
+own flow and has had the full sign-off run, which fails on one hold endpoint
+by 0.9 ps. The top is placed with its clock tree and globally routed, but
+not yet detail-routed. The misses are listed in signoff/pending and below.
 
 RTL is frozen from commit 70127dc: a change to the RTL now needs a reason
 from a report, a review finding or a failing test.
 
 ## Targets and results
 
-Figures come from the build of commit TOPCOMMIT (the partition from its sign-off
-run 5, the top from its first routed run), unless the row names another run.
-Records are in runs/.
+The partition's figures come from its sign-off run 5 (the flow of commit
+3a40ae5, runs/partition-route-1.rst), the top's from runs/top-route-1.rst
+(the flow of commit 6b2da20), the others from the run that the row names.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -31,8 +32,8 @@ Records are in runs/.
 | Partition static drop at the virus load | <= 0.6% (its share of 2.4%) | 0.42% VDD, 0.29% VSS at SS; 0.43% worst at FF | partition sign-off run 5, FF run |
 | Partition drop at 1.25x virus | share of 3% | 0.53% | scaled from run 5 |
 | Partition DRC, LVS, equivalence, gate simulation | clean | pass (DRC: 14,503 markers in rules that stock blocks break, not judged) | partition sign-off run 5 |
-| Top timing, every mode, SS and FF, extracted | met | TOPSLACK | TOPRUN |
-| Top static drop, both rails | <= 1.8% at the virus load | TOPIR | TOPRUN |
+| Top timing, every mode, SS and FF, extracted | met | not routed yet; -2.0 ps setup, +8.0 ps hold after the tree (flow estimate) | runs/top-route-1.rst |
+| Top static drop, both rails | <= 1.8% at the virus load | not measured | |
 | Idle standard-cell power | < 15% of virus, SS and FF | 18.4% SS, 15.1% FF (estimate: top from its tree stage) | `make checks`, idle_power |
 | Throughput, workload | >= 1.0 headers/cycle | 1.000 | bench `workload` |
 | Throughput, random spread | reported | 0.996 (12), 1.000 (16), 1.000 (24) | `make throughput` |
@@ -41,14 +42,14 @@ Records are in runs/.
 | Distinct queues in one bank | 0.5 headers/cycle (stated) | 0.5 in every bank | bench `hot_queue` |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off coverage, in CI |
 | Mutants | 26 of 30 and 14 of 20 | top 29 and 19; partition 28 and 18 | sign-off mutants, in CI |
-| Control outputs after reset | never unknown | none unknown (RTL; placed and partition final netlists) | `make reset-x`, reset_x |
-| Scan chains | every chain flushes | 14 chains pass (placed top, final partition) | scan_flush |
-| SLVT share | <= 32% each level | 0% (partition 25.7% LVT, 74.3% RVT) | vt_share |
+| Control outputs after reset | never unknown | none unknown on the RTL, the routed partition and the top at its tree stage (earlier builds) | `make reset-x`, reset_x |
+| Scan chains | every chain flushes | all 14 chains pass on the routed partition and the top at its tree stage (earlier builds) | scan_flush |
+| SLVT share | <= 32% each level | 0% at both levels (no SLVT cell is allowed to the flow) | vt_share, partition |
 | Partition cells | about 22,000 (estimate) | 6,038 logic cells synthesized, 8,564 placed with tree and repair | partition sign-off run 5 |
 | Top own cells | about 17,000 (estimate) | 18,073 synthesized at 12 slots | runs/synthesis-1.rst |
 | Partition utilization | 52% at floorplan, near square | 54.4% routed, 121.1 x 107.7 um | partition sign-off run 5 |
 | Channels | <= 12 um, plain | 11.88 um (horizontal), 11.99 um (vertical) | top floorplan |
-| Sign-off | SIGNOFF PASS | partition FAIL (slack); top TOPVERDICT | |
+| Sign-off | SIGNOFF PASS | partition SIGNOFF FAIL (slack only); top not run | |
 
 ## What is closed and what is open
 
@@ -76,7 +77,12 @@ Open (signoff/pending lists each sign-off miss with its figure):
   run with the top at its tree stage. In idle each partition still clocks
   the delay buffers ahead of its root gate, and the top's free register
   tree spans the whole die.
-- TOPOPEN
+- The top is placed, has its clock tree and is globally routed with no
+  overflow, but it is not detail-routed. Before repair on the routes, the
+  slow-path outputs on the north edge missed setup by up to 503 ps: their
+  pins stand above the north-west partition, which now reaches the core's
+  top edge. The top's GDS, its sign-off run (at SS and FF), its drop and
+  flat timing on final views are open.
 - Flat timing across the hierarchy and the clock report have run only on
   stand-ins so far (routed partition, top at its tree stage), where flat
   setup at SS read -90 ps on scan_in[4] into a partition's first scan flop:
