@@ -29,4 +29,7 @@ top-cts-1          top    tree, trunk repeated  -49       -95       +8.0        
 top-route-1        top    detailed placement    -55.7     -375      -44.1                     18,801 cells              top-route-1.rst
 top-route-1        top    clock tree            -2.0      -2        +8.0                      20,614 cells              top-route-1.rst
 top-route-1        top    global route          -503      -15,687              0              before repair             top-route-1.rst
+top-route-1        top    placed, pins moved    -5.1      -26       -46.2                                               top-route-1.rst
+top-route-1        top    clock tree            -20.6     -24       +8.0                      507 hold buffers          top-route-1.rst
+top-route-1        top    global route, repair  -40.4     -68                  0              scan_out in func          top-route-1.rst
 =================  =====  ====================  ========  ========  =========  ========  ===  ========================  =====================

@@ -1,4 +1,4 @@
-Top to global route, first pass
+Top to global route, two passes
 ===============================
 
 The top was built from the floorplan with the views of the partition's
@@ -54,10 +54,37 @@ on the north edge::
 
     0* | ... | -503.281 | -15687.1 | -28697.7 | 276 | slowpath_data[119]
 
-Those pins stand above the north-west partition, and the north partitions
-now reach the core's top edge, so their routes must pass over the partition
-on M7 or around it. This is the next thing to read in the routed top.
+Those pins stood above the north-west partition, and the north partitions
+now reach the core's top edge, so their routes had to pass over the
+partition on M7 or around it. The same held for scan and BIST pins below the
+south partitions, beside which repair had put its repeaters.
 
-Not done: repair on the routes had not finished when this was recorded,
-and detailed route, GDS, the top's sign-off run, flat timing on final views
-and the drop at the top are still to come.
+Second pass: pins beside the strips
+-----------------------------------
+
+The slow-path pins now stand above the west strip only, and the scan and
+BIST pins at the foot of the vertical channel with the clocks. The run was
+stopped before detailed route, to land on a finished stage.
+
+==============================  ========  ========  =========  ========  ======
+Stage                           WNS (ps)  TNS (ps)  Hold (ps)  Overflow  Cells
+==============================  ========  ========  =========  ========  ======
+detailed placement              -5.1      -26       -46.2
+clock tree                      -20.6     -24       +8.0                 
+global route, before repair     -42.1     -986                 0
+global route, setup repaired    -40.4     -68
+==============================  ========  ========  =========  ========  ======
+
+The tree stage inserted 507 hold buffers, global route used 17.5% of the
+resources with no overflow (317,622 um of wire), and 21 of repair's
+repeaters were moved off the partitions. The two endpoints left are the
+partition scan chains' outputs in func mode::
+
+    final | 4 | 84 | 6 | 0 | 17 | +0.0% | -40.407 | -5107.7 | -67.6 | 2 | scan_out[5]
+
+Each goes from a partition's last chain flop through its timing view
+(about 520 ps from the clock pin at SS) to a port with the 500 ps budget
+that the specification gives every other port of the core clock.
+
+Not done: hold repair on the routes, detailed route, GDS, the top's
+sign-off run, flat timing on final views and the drop at the top.

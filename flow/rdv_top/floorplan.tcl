@@ -133,8 +133,11 @@ channel_blockage $west_column $channel_bottom [expr {$east_column + $partition_w
 
 # PINS
 # Header pins on the west edge beside the ingress, verdict pins on the east
-# edge, slow-path pins on the north edge above the west strip, clocks and
-# reset at the foot of the vertical channel, where the clock root stands.
+# edge, slow-path pins on the north edge above the west strip, and clocks,
+# reset, scan and BIST pins at the foot of the vertical channel, where the
+# clock root stands. The partitions reach the core's north and south edges,
+# so a pin beside one is reached only around it: the slow-path outputs over
+# the north-west partition missed setup by 503 ps on global routes.
 proc ports_matching {patterns} {
   set names {}
   foreach bterm [[ord::get_db_block] getBTerms] {
@@ -157,11 +160,11 @@ set_io_pin_constraint -pin_names [ports_matching [dict get $pin_sides west]] \
 set_io_pin_constraint -pin_names [ports_matching [dict get $pin_sides east]] \
   -region [format "right:%.3f-%.3f" [expr {$middle_y - 40}] [expr {$middle_y + 40}]]
 set_io_pin_constraint -pin_names [ports_matching [dict get $pin_sides north]] \
-  -region [format "top:%.3f-%.3f" $core_left [expr {$west_column + 20}]]
+  -region [format "top:%.3f-%.3f" $core_left $west_column]
 set_io_pin_constraint -pin_names {clk scan_clk rst_n} \
   -region [format "bottom:%.3f-%.3f" [expr {$middle_x - 3}] [expr {$middle_x + 3}]]
 set_io_pin_constraint -pin_names [ports_matching [lsearch -all -inline -not -regexp [dict get $pin_sides south] {^(clk|scan_clk|rst_n)$}]] \
-  -region [format "bottom:%.3f-%.3f" [expr {$middle_x - 60}] [expr {$middle_x + 60}]]
+  -region [format "bottom:%.3f-%.3f" [expr {$middle_x - 5}] [expr {$middle_x + 5}]]
 place_pins -hor_layers [dict get $side_layers west] -ver_layers [dict get $side_layers south] \
   -min_distance 2 -min_distance_in_tracks
 

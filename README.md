@@ -22,8 +22,9 @@ from a report, a review finding or a failing test.
 ## Targets and results
 
 The partition's figures come from its sign-off run 5 (the flow of commit
-3a40ae5, runs/partition-route-1.rst), the top's from runs/top-route-1.rst
-(the flow of commit 6b2da20), the others from the run that the row names.
+3a40ae5, runs/partition-route-1.rst), the top's from the second pass of
+runs/top-route-1.rst (the flow of commit 6b2da20 with the pin regions of
+the commit that follows it), the others from the run that the row names.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -32,7 +33,7 @@ The partition's figures come from its sign-off run 5 (the flow of commit
 | Partition static drop at the virus load | <= 0.6% (its share of 2.4%) | 0.42% VDD, 0.29% VSS at SS; 0.43% worst at FF | partition sign-off run 5, FF run |
 | Partition drop at 1.25x virus | share of 3% | 0.53% | scaled from run 5 |
 | Partition DRC, LVS, equivalence, gate simulation | clean | pass (DRC: 14,503 markers in rules that stock blocks break, not judged) | partition sign-off run 5 |
-| Top timing, every mode, SS and FF, extracted | met | not routed yet; -2.0 ps setup, +8.0 ps hold after the tree (flow estimate) | runs/top-route-1.rst |
+| Top timing, every mode, SS and FF, extracted | met | not detail-routed yet; -40.4 ps setup on global routes (two scan_out ports in func), +8.0 ps hold after the tree (flow estimates) | runs/top-route-1.rst, second pass |
 | Top static drop, both rails | <= 1.8% at the virus load | not measured | |
 | Idle standard-cell power | < 15% of virus, SS and FF | 18.4% SS, 15.1% FF (estimate: top from its tree stage) | `make checks`, idle_power |
 | Throughput, workload | >= 1.0 headers/cycle | 1.000 | bench `workload` |
@@ -78,11 +79,12 @@ Open (signoff/pending lists each sign-off miss with its figure):
   the delay buffers ahead of its root gate, and the top's free register
   tree spans the whole die.
 - The top is placed, has its clock tree and is globally routed with no
-  overflow, but it is not detail-routed. Before repair on the routes, the
-  slow-path outputs on the north edge missed setup by up to 503 ps: their
-  pins stand above the north-west partition, which now reaches the core's
-  top edge. The top's GDS, its sign-off run (at SS and FF), its drop and
-  flat timing on final views are open.
+  overflow, but it is not detail-routed. With the slow-path pins moved
+  above the west strip (they stood above a partition and missed by 503 ps),
+  setup on the global routes is -40.4 ps on two endpoints: the partitions'
+  scan_out in func mode, against the 500 ps budget of other ports. The
+  top's GDS, its sign-off run (at SS and FF), its drop and flat timing on
+  final views are open.
 - Flat timing across the hierarchy and the clock report have run only on
   stand-ins so far (routed partition, top at its tree stage), where flat
   setup at SS read -90 ps on scan_in[4] into a partition's first scan flop:
