@@ -23,8 +23,7 @@ from a report, a review finding or a failing test.
 
 The partition's figures come from its sign-off run 5 (the flow of commit
 3a40ae5, runs/partition-route-1.rst), the top's from the second pass of
-runs/top-route-1.rst (the flow of commit 6b2da20 with the pin regions of
-the commit that follows it), the others from the run that the row names.
+runs/top-route-1.rst (the flow of commit 4a18dd7), the others from the run that the row names.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
