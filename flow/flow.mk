@@ -183,8 +183,15 @@ $(1)/5_2_route.odb: $(1)/route_detail.hash
 	$$(call openroad_stage,$(FLOW_DIR)/common/route_detail.tcl,5_2_route,$(2))
 	grep -h "violation\|Number of" $(1)/logs/5_2_route.log | tail -4 || true
 
-$(1)/finish.hash: $(1)/5_2_route.odb FORCE
-	@$(STAMP) $$@ $(1)/route_detail.hash $(FLOW_DIR)/common/finish.tcl
+$(1)/eco.hash: $(1)/5_2_route.odb FORCE
+	@$(STAMP) $$@ $(1)/route_detail.hash $(FLOW_DIR)/common/eco.tcl
+
+$(1)/5_3_eco.odb: $(1)/eco.hash
+	$$(call openroad_stage,$(FLOW_DIR)/common/eco.tcl,5_3_eco,$(2))
+	grep -h "^ECO:\|violation" $(1)/logs/5_3_eco.log | tail -4 || true
+
+$(1)/finish.hash: $(1)/5_3_eco.odb FORCE
+	@$(STAMP) $$@ $(1)/eco.hash $(FLOW_DIR)/common/finish.tcl
 
 $(1)/6_final.odb: $(1)/finish.hash
 	$$(call openroad_stage,$(FLOW_DIR)/common/finish.tcl,6_final,$(2))
@@ -207,15 +214,17 @@ CELL_GDS := $(KIT_GDS)/asap7sc7p5t_28_L_220121a.gds $(KIT_GDS)/asap7sc7p5t_28_R_
 $(eval $(call layout_stages,$(PART_DIR),$(PART_SETTINGS),$(PART_COMMON),$(CELL_LEFS) $(KIT_LEF)/fakeram_256x128.lef,$(CELL_GDS)))
 $(eval $(call layout_stages,$(TOP_DIR),$(TOP_SETTINGS),$(TOP_COMMON),$(CELL_LEFS) $(KIT_LEF)/fakeram_256x64.lef $(PART_DIR)/rdv_part.lef,$(CELL_GDS) $(PART_DIR)/6_final.gds))
 
-.PHONY: part-cts part-route-global part-route part-final part-gds top-cts top-route-global top-route top-final top-gds
+.PHONY: part-cts part-route-global part-route part-eco part-final part-gds top-cts top-route-global top-route top-eco top-final top-gds
 part-cts: $(PART_DIR)/4_cts.odb
 part-route-global: $(PART_DIR)/5_1_route_global.odb
 part-route: $(PART_DIR)/5_2_route.odb
+part-eco: $(PART_DIR)/5_3_eco.odb
 part-final: $(PART_DIR)/6_final.odb
 part-gds: $(PART_DIR)/6_final.gds
 top-cts: $(TOP_DIR)/4_cts.odb
 top-route-global: $(TOP_DIR)/5_1_route_global.odb
 top-route: $(TOP_DIR)/5_2_route.odb
+top-eco: $(TOP_DIR)/5_3_eco.odb
 top-final: $(TOP_DIR)/6_final.odb
 top-gds: $(TOP_DIR)/6_final.gds
 

@@ -3,7 +3,7 @@ source $::env(FLOW_SETTINGS)
 set build_dir $::env(BUILD_DIR)
 
 load_libraries $flavours $macro_masters $block_views
-read_db $build_dir/5_2_route.odb
+read_db $build_dir/5_3_eco.odb
 
 # FILL
 # Fillers only: decaps placed after routing can break spacing to wires.

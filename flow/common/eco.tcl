@@ -1,0 +1,90 @@
+source flow/common/platform.tcl
+source $::env(FLOW_SETTINGS)
+source [file dirname $::env(FLOW_SETTINGS)]/clock_route.tcl
+set build_dir $::env(BUILD_DIR)
+set report_dir $::env(STAGE_REPORTS)
+file mkdir $report_dir
+
+load_libraries $flavours $macro_masters $block_views
+read_db $build_dir/5_2_route.odb
+set_dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
+set block [ord::get_db_block]
+
+# PARASITICS
+# The routed wires are extracted, so that repair sees about what sign-off
+# sees. Global routing reads the guides that the detailed router saved.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/5_3_eco_input.spef
+set ::clock_tree_built 1
+read_constraints $flow_sdc
+set_parasitic_model
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/5_3_eco_input.spef
+}
+report_stage 5_3_eco_input none
+
+# REPAIR
+# Each cell's master is noted first, so that new and resized cells can be
+# told from the rest afterwards.
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+repair_timing -setup -repair_tns 100 -max_utilization $repair_max_utilization
+repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
+
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  }
+}
+puts "ECO: [llength $changed] new or resized cells"
+if {![llength $changed]} {
+  write_db $build_dir/5_3_eco.odb
+  exit
+}
+
+# PLACEMENT
+# Cells that repair left alone are locked, so that legalization moves only
+# the new and resized ones, and their wires stay valid.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED" || [lsearch -exact $changed $inst] >= 0} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ROUTING
+# The detailed router routes every net again in a new session, over any
+# wires left in place (101,500 violations in its first pass on the
+# partition), so every signal wire is removed. The nets on changed cells
+# get new guides, and the others keep those of the first detailed route.
+set rerouted 0
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      incr rerouted
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO: $rerouted pins on changed cells"
+global_route -end_incremental -congestion_report_file $report_dir/5_3_eco_congestion.rpt
+detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+write_db $build_dir/5_3_eco.odb
