@@ -174,6 +174,116 @@ tapcell -distance 25 \
   -endcap_master TAPCELL_ASAP7_75t_[string map {VT ""} [lindex $flavours 0]] \
   -halo_width_x $sram_halo -halo_width_y $sram_halo -row_min_width 1
 
+# CHANNEL REPEATERS
+# A net from a south pin straight to a partition pin is otherwise buffered
+# along its Steiner tree, over a south partition, and its repeaters end up
+# in the west strip: the north-west partition's scan outputs ran about
+# 300 um and missed setup by 40 ps on global routes. Each such net gets
+# fixed repeaters about every 40 um along the horizontal channel to the
+# crossing and down the vertical channel, one lane a net.
+set repeater_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_[string map {VT ""} [lindex $flavours 0]]]
+set repeater_spacing 40.0
+set crossing_y [expr {($channel_bottom + $north_row) / 2}]
+
+proc row_at {y} {
+  foreach row [[ord::get_db_block] getRows] {
+    if {[[$row getBBox] yMin] == $y} {
+      return $row
+    }
+  }
+  error "no row at [expr {$y / 1000.0}] um"
+}
+
+# Moves a repeater right, a site at a time, until it overlaps no placed cell.
+proc place_repeater {inst x y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set row [row_at $y]
+  set site_width [[$row getSite] getWidth]
+  set row_left [[$row getBBox] xMin]
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set x [expr {$row_left + (($x - $row_left) / $site_width) * $site_width}]
+  set neighbours {}
+  foreach other [$block getInsts] {
+    if {$other eq $inst || ![$other isPlaced]} continue
+    set box [$other getBBox]
+    if {[$box yMax] <= $y || [$box yMin] >= $y + $height} continue
+    lappend neighbours [list [$box xMin] [$box xMax]]
+  }
+  set moved 1
+  while {$moved} {
+    set moved 0
+    foreach span $neighbours {
+      lassign $span left right
+      if {$x < $right && $x + $width > $left} {
+        set x [expr {$row_left + (($right - $row_left + $site_width - 1) / $site_width) * $site_width}]
+        set moved 1
+      }
+    }
+  }
+  $inst setOrient [$row getOrient]
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+}
+
+set lane 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1 || [$bterm getSigType] in {POWER GROUND CLOCK}} continue
+  set partition_pin [lindex [$net getITerms] 0]
+  if {![[[$partition_pin getInst] getMaster] isBlock]} continue
+  set pin_box [$bterm getBBox]
+  if {[$pin_box yMin] > 0} continue
+
+  # Points from the partition pin to the south pin, in um
+  set pin_x [expr {([[$partition_pin getBBox] xMin] + [[$partition_pin getBBox] xMax]) / 2.0 / $dbu}]
+  set points {}
+  set steps [expr {max(1, int(ceil(abs($middle_x - $pin_x) / $repeater_spacing)))}]
+  for {set step 1} {$step <= $steps} {incr step} {
+    lappend points [list [expr {$pin_x + ($middle_x - $pin_x) * $step / $steps}] $crossing_y horizontal]
+  }
+  for {set y [expr {$crossing_y - $repeater_spacing}]} {$y > $core_bottom + $repeater_spacing / 2} {set y [expr {$y - $repeater_spacing}]} {
+    lappend points [list $middle_x $y vertical]
+  }
+
+  # Each repeater goes in next to the port's net: partition side first on
+  # an output, port side first on an input.
+  set outward [$partition_pin isOutputSignal]
+  if {!$outward} {
+    set points [lreverse $points]
+  }
+  set port_net $net
+  set index 0
+  foreach point $points {
+    lassign $point x y channel
+    if {$channel eq "horizontal"} {
+      set row_index [expr {int(round(($y - $core_bottom) / $row_height)) - 16 + 2 * $lane}]
+    } else {
+      set row_index [expr {int(round(($y - $core_bottom) / $row_height)) + $lane / 8}]
+      set x [expr {$channel_left + 1.0 + ($lane % 8) * 1.3}]
+    }
+    set name [format "channel_repeater_%s_%d" [string map {[ _ ] ""} [$bterm getName]] $index]
+    set inst [odb::dbInst_create $block $repeater_master $name]
+    set next_net [odb::dbNet_create $block ${name}_net]
+    if {$outward} {
+      $bterm connect $next_net
+      [$inst findITerm A] connect $port_net
+      [$inst findITerm Y] connect $next_net
+    } else {
+      $partition_pin disconnect
+      $partition_pin connect $next_net
+      [$inst findITerm A] connect $port_net
+      [$inst findITerm Y] connect $next_net
+    }
+    set port_net $next_net
+    place_repeater $inst [expr {round($x * $dbu)}] [expr {round(($core_bottom + $row_index * $row_height) * $dbu)}]
+    incr index
+  }
+  puts [format "Channel repeaters: %s, %d" [$bterm getName] $index]
+  incr lane
+}
+
 # POWER GRID
 source flow/rdv_top/pdn.tcl
 check_power_grid -net VDD
