@@ -24,6 +24,19 @@ foreach corner {slow fast} {
 }
 report_stage 5_3_eco_input none
 
+# A level that meets setup at SS and hold at FF on its extracted wires, by
+# the 0.9 ps that sign-off's extraction read below ours on the partition's
+# worst hold path and a little more, is written unchanged. The route after
+# any repair takes about as long as the first one.
+set extraction_margin 2.0
+set worst_setup [sta::worst_slack -corner slow -max]
+set worst_hold [sta::worst_slack -corner fast -min]
+puts [format "ECO: setup %.1f ps at SS, hold %.1f ps at FF before repair" $worst_setup $worst_hold]
+if {$worst_setup >= $extraction_margin && $worst_hold >= $extraction_margin} {
+  write_db $build_dir/5_3_eco.odb
+  exit
+}
+
 # REPAIR
 # Each cell's master is noted first, so that new and resized cells can be
 # told from the rest afterwards.
