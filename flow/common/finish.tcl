@@ -12,6 +12,20 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
+# PORT NET NAMES
+# A repeater inserted between a port and its driver leaves the driver's net
+# with the port's name, and the netlist writer then joins that net to the
+# port as well (eight scan outputs at the top had two drivers and a loop
+# through their repeaters). Such a net is renamed.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set net [$block findNet $name]
+  if {$net eq "NULL" || $net eq [$bterm getNet]} continue
+  $net rename ${name}_driver
+  puts "Net $name renamed ${name}_driver, away from its port"
+}
+
 # The database and DEF are written before extraction, which drops the
 # router's patches.
 write_db $build_dir/6_final.odb
