@@ -59,17 +59,18 @@ Views
 
 ``make views`` writes the hand-off views of both levels into build/views/:
 
-============================  ==================================================
-File                          Content
-============================  ==================================================
-``rdv_top.gds``               the block, with the partitions' layout merged in
-``rdv_part.gds``              the partition alone
-``rdv_top.lef``, ``rdv_part.lef``  abstracts, supply pins on M9 and M6
-``*_slow.lib`` and so on      timing models at SS, TT and FF, one corner a session
-``rdv_top.v``, ``rdv_part.v``  final netlists, the partition a black box at the top
+===================================  =======================================================
+File                                 Content
+===================================  =======================================================
+``rdv_top.gds``                      the block, with the partitions' layout merged in
+``rdv_part.gds``                     the partition alone
+``rdv_top.lef``                      abstract of the block, supply pins on M9
+``rdv_part.lef``                     abstract of the partition, supply pins on M6
+``*_slow.lib`` and so on             timing models at SS, TT and FF, one corner a session
+``rdv_top.v``, ``rdv_part.v``        final netlists, the partition a black box at the top
 ``rdv_top.spef``, ``rdv_part.spef``  extracted parasitics (one rule set serves every corner)
-``*_func.sdc`` and so on      each mode's constraints as resolved on the layout
-============================  ==================================================
+``*_func.sdc`` and so on             each mode's constraints as resolved on the layout
+===================================  =======================================================
 
 The timing models leave the input driver out, so the chip's own drivers
 apply. The SRAM views are typical only, so paths through them are estimates,

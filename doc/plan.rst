@@ -16,12 +16,12 @@ Yosys script, and every later stage is our own OpenROAD Tcl.
 Levels
 ------
 
-=====================  ==========  =====================  ===================
-Level                  Module      Instances              Cell estimate
-=====================  ==========  =====================  ===================
+=====================  ============  ==========================  ===================
+Level                  Module        Instances                   Cell estimate
+=====================  ============  ==========================  ===================
 partition (hardened)   ``rdv_part``  ``u_part0`` to ``u_part3``  22,000 each
-top                    ``rdv_top``   1                      17,000 own
-=====================  ==========  =====================  ===================
+top                    ``rdv_top``   1                           17,000 own
+=====================  ============  ==========================  ===================
 
 About 105,000 placed cells and 20 SRAMs in all: four ``fakeram_256x128`` in
 each partition and four ``fakeram_256x64`` at the top. The verdict ring depth
@@ -114,6 +114,7 @@ These rules, and the bank's below, were settled with the pipeline model
 (``make model``), which compares every verdict with a one-at-a-time machine.
 Each error trace that the model gave while a rule was missing is a directed
 test in the bench.
+
 * After reset and after BIST, a sweep writes every word invalid, and
   ``req_ready`` stays low until it ends.
 
@@ -258,6 +259,14 @@ Total                                  249           119
 The horizontal channel has 250 tracks on M4 (48 nm pitch) and 187 on M6
 (64 nm pitch) in 12 um, 437 in all before the power straps take their share.
 The west half is the crowded one, at 57%.
+
+The partitions' scan ports run to the south pins at the foot of the vertical
+channel, up to 190 um away. Repair buffers such a net along its Steiner tree,
+which crosses a south partition, so the floorplan places fixed repeaters on
+each of these 16 nets instead: about every 40 um along the horizontal channel
+to the crossing and down the vertical channel, one lane a net. At 0.5 ps/um of
+repeated wire that leaves about 100 ps for the longest net, inside the 500 ps
+budget of these ports in the functional modes.
 
 Power grid and IR drop
 ----------------------

@@ -32,4 +32,12 @@ top-route-1        top    global route          -503      -15,687              0
 top-route-1        top    placed, pins moved    -5.1      -26       -46.2                                               top-route-1.rst
 top-route-1        top    clock tree            -20.6     -24       +8.0                      507 hold buffers          top-route-1.rst
 top-route-1        top    global route, repair  -40.4     -68                  0              scan_out in func          top-route-1.rst
+partition-eco-1    part   sign-off run 6, ECO   +9.1      0         +5.1       0         0    8,594 cells, PASS         partition-eco-1.rst
+top-route-2        top    first route, final    -36.4     -379      -19.0                0    flow's extraction         top-route-2.rst
+top-route-2        top    1st route, sign-off   -64.8               -20.4                0    port skew 162 ps          top-route-2.rst
+top-route-2        top    repeaters, placed     +3.8      0         -45.2                                               top-route-2.rst
+top-route-2        top    repeaters, tree       -1.4      -2        +8.0                      232 hold buffers          top-route-2.rst
+top-route-2        top    repeaters, global rt  +0.4      0         +7.8       0                                        top-route-2.rst
+top-route-2        top    second route, final   -20.7     -84       -38.9                0    flow's extraction         top-route-2.rst
+top-route-2        top    2nd route, sign-off   -33.2     -117      -11.9                0    20,981 cells, 83.0%       top-route-2.rst
 =================  =====  ====================  ========  ========  =========  ========  ===  ========================  =====================

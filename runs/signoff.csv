@@ -23,3 +23,28 @@ rdv_part,setup_slack_ns,0.00913
 rdv_part,synth_cells,6450
 rdv_part,timed_endpoints,8092
 rdv_part,wire_length_um,76150.1
+rdv_top,bench_bist_cycles,2570
+rdv_top,bench_cycles,8405
+rdv_top,bench_headers_per_cycle,1
+rdv_top,bench_hot_queue_headers_per_cycle,1
+rdv_top,bench_idle_end_ns,8405
+rdv_top,bench_idle_start_ns,6405
+rdv_top,bench_latency_cycles,11
+rdv_top,bench_max_in_flight,16
+rdv_top,bench_one_bank_headers_per_cycle,0.5
+rdv_top,bench_resubmitted,31
+rdv_top,bench_virus_end_ns,5844.5
+rdv_top,bench_virus_start_ns,2844.5
+rdv_top,cell_area_um2,3379.69
+rdv_top,core_area_um2,70515.4
+rdv_top,die_area_um2,73280.7
+rdv_top,excepted_endpoints,6
+rdv_top,exceptions,9
+rdv_top,hold_slack_ns,-0.012067
+rdv_top,max_delays_ns,1
+rdv_top,period_ns,1
+rdv_top,power_mw,116.662
+rdv_top,setup_slack_ns,-0.033177
+rdv_top,synth_cells,18074
+rdv_top,timed_endpoints,30505
+rdv_top,wire_length_um,270638

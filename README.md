@@ -12,44 +12,49 @@ ASAP7; synthesis is ORFS and every later stage is our own OpenROAD Tcl.
 ![rdv_part routed: four way SRAMs along the north edge, logic in their pin gaps and along the south edge](runs/pictures/rdv_part_route.png)
 
 The design is **not signed off**. The partition goes from RTL to GDS with our
-own flow and has had the full sign-off run, which fails on one hold endpoint
-by 0.9 ps. The top is placed with its clock tree and globally routed, but
-not yet detail-routed. The misses are listed in signoff/pending and below.
+own flow and passes the full sign-off run (SIGNOFF PASS). The top goes to GDS
+as well, and its sign-off run fails on timing, clocks and slew, as listed
+below and in signoff/pending.
 
 RTL is frozen from commit 70127dc: a change to the RTL now needs a reason
 from a report, a review finding or a failing test.
 
 ## Targets and results
 
-The partition's figures come from its sign-off run 5 (the flow of commit
-3a40ae5, runs/partition-route-1.rst), the top's from the second pass of
-runs/top-route-1.rst (the flow of commit 4a18dd7), the others from the run that the row names.
+The partition's figures come from its sign-off run after the ECO stage
+(runs/partition-eco-1.rst), the top's from its first sign-off run on the
+second detailed route, before the top's ECO stage (runs/top-route-2.rst).
+Both are the flow of commit ed69978; the other rows name their run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Partition timing, every mode, SS and FF, extracted | setup and hold met | setup +9.9 ps (SS); hold -0.9 ps (FF, first scan input) | partition sign-off run 5 |
-| Partition clocks | slew <= 60 ps at TT; port registers near the mean | 49.0 ps; port skew 36 ps, skew 68 ps, latency 355 ps (SS) | partition sign-off run 5 |
-| Partition static drop at the virus load | <= 0.6% (its share of 2.4%) | 0.42% VDD, 0.29% VSS at SS; 0.43% worst at FF | partition sign-off run 5, FF run |
-| Partition drop at 1.25x virus | share of 3% | 0.53% | scaled from run 5 |
-| Partition DRC, LVS, equivalence, gate simulation | clean | pass (DRC: 14,503 markers in rules that stock blocks break, not judged) | partition sign-off run 5 |
-| Top timing, every mode, SS and FF, extracted | met | not detail-routed yet; -40.4 ps setup on global routes (two scan_out ports in func), +8.0 ps hold after the tree (flow estimates) | runs/top-route-1.rst, second pass |
-| Top static drop, both rails | <= 1.8% at the virus load | not measured | |
-| Idle standard-cell power | < 15% of virus, SS and FF | 18.4% SS, 15.1% FF (estimate: top from its tree stage) | `make checks`, idle_power |
+| Partition timing, every mode, SS and FF, extracted | setup and hold met | setup +9.1 ps (SS), hold +5.1 ps (FF) | partition sign-off, after ECO |
+| Partition clocks | slew <= 60 ps at TT; port registers within 50 ps of the mean | 46.2 ps; port skew 36 ps, skew 67 ps, latency 355 ps (SS) | partition sign-off, after ECO |
+| Partition static drop at the virus load | <= 0.6% (its share of 2.4%) | 0.42% VDD, 0.29% VSS at SS; 0.43% and 0.30% at FF | partition sign-off and FF run |
+| Top timing, every mode, SS and FF, extracted | met | setup -33.2 ps (SS, 9 endpoints, the east root gate's enable); hold -11.9 ps (FF, 53 endpoints into the east strip) | top sign-off, before its ECO |
+| Top clocks | slew <= 60 ps at TT; port registers within 50 ps of the mean | 67.1 ps (3 pins); port skew 161 ps at SS | top sign-off, before its ECO |
+| Top slew and capacitance | slew <= 320 ps | 142 pins over at SS, worst 521 ps | top sign-off, before its ECO |
+| Top static drop at the virus load | <= 1.8% (its share of 2.4%) | 0.93% VDD, 1.14% VSS at SS | top sign-off, before its ECO |
+| Drop at 1.25x virus, both levels | <= 3% | 1.79% VSS, 1.69% VDD at SS; 1.40% at FF (partition and top added) | `make checks`, ir_scale |
+| DRC, LVS, equivalence, gate simulation | clean | pass at both levels (DRC: markers in rules that stock blocks break are not judged) | both sign-off runs |
+| Idle standard-cell power | < 15% of virus, SS and FF | 18.5% SS, 15.2% FF | `make checks`, idle_power |
+| Flat timing across the hierarchy | met, every mode, SS and FF | setup -33.2 ps (SS), hold -11.7 ps (FF), the top's own misses; across the boundary setup +21.6 ps in, +31.6 ps out, hold -4.8 ps into a partition | `make checks`, flat_timing |
+| Clock insertion and skew (no derates) | reported | partition flops 336 to 402 ps (SS); top flops 343 to 616 ps (SS); partition clock pins 195 to 229 ps | `make checks`, clock_report |
 | Throughput, workload | >= 1.0 headers/cycle | 1.000 | bench `workload` |
 | Throughput, random spread | reported | 0.996 (12), 1.000 (16), 1.000 (24) | `make throughput` |
 | Latency, uncontended | <= 12 cycles | 11 | bench `workload` |
 | One hot queue | 1 verdict/cycle | 1.0 | bench `hot_queue` |
 | Distinct queues in one bank | 0.5 headers/cycle (stated) | 0.5 in every bank | bench `hot_queue` |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off coverage, in CI |
-| Mutants | 26 of 30 and 14 of 20 | top 29 and 19; partition 28 and 18 | sign-off mutants, in CI |
-| Control outputs after reset | never unknown | none unknown on the RTL, the routed partition and the top at its tree stage (earlier builds) | `make reset-x`, reset_x |
-| Scan chains | every chain flushes | all 14 chains pass on the routed partition and the top at its tree stage (earlier builds) | scan_flush |
-| SLVT share | <= 32% each level | 0% at both levels (no SLVT cell is allowed to the flow) | vt_share, partition |
-| Partition cells | about 22,000 (estimate) | 6,038 logic cells synthesized, 8,564 placed with tree and repair | partition sign-off run 5 |
-| Top own cells | about 17,000 (estimate) | 18,073 synthesized at 12 slots | runs/synthesis-1.rst |
-| Partition utilization | 52% at floorplan, near square | 54.4% routed, 121.1 x 107.7 um | partition sign-off run 5 |
+| Mutants | 26 of 30 and 14 of 20 | partition 28 and 18; top 29 and 19 | sign-off mutants, in CI |
+| Control outputs after reset | never unknown | none unknown on both final netlists | `make checks`, reset_x |
+| Scan chains | every chain flushes | all 14 chains pass on both final netlists | `make checks`, scan_flush |
+| SLVT share | <= 32% each level | 0% at both levels (no SLVT cell is allowed to the flow) | `make checks`, vt_share |
+| Partition cells | about 22,000 (estimate) | 5,979 logic cells synthesized, 8,594 placed with tree and repair | partition sign-off |
+| Top own cells | about 17,000 (estimate) | 18,074 synthesized at 12 slots, 20,981 placed | top sign-off, vt_share |
+| Partition utilization | 52% at floorplan, near square | 54.5% routed, 121.1 x 107.7 um | partition sign-off |
 | Channels | <= 12 um, plain | 11.88 um (horizontal), 11.99 um (vertical) | top floorplan |
-| Sign-off | SIGNOFF PASS | partition SIGNOFF FAIL (slack only); top not run | |
+| Sign-off | SIGNOFF PASS | partition PASS; top FAIL (slack, clocks, electrical) | |
 
 ## What is closed and what is open
 
@@ -59,36 +64,42 @@ Closed:
 - Full RTL of both levels, frozen from commit 70127dc; the reference model and
   the self-checking testbench (twelve runs, all pass); two Murphi models
   (`make model`).
-- Our own flow at both levels from synthesis to GDS: floorplan, power grid,
-  scan swap and stitch, placement, clock tree, global and detailed route,
-  fill, GDS, abstracts one corner a session, and the hand-off views
-  (`make views`).
-- The partition's full sign-off run passes every check but slack: timing in
-  every mode at SS and FF but one hold endpoint, clocks, electrical, drop at
-  SS and FF, DRC, LVS, equivalence, gate simulation, coverage and mutants.
+- Our own flow at both levels from synthesis to GDS: floorplan with fixed
+  channel repeaters on the partitions' scan nets, power grid, scan swap and
+  stitch, placement, clock tree, global and detailed route, an ECO stage on
+  the routed database (extract, repair at SS and FF, route again), fill,
+  GDS, abstracts one corner a session, and the hand-off views (`make views`).
+- The partition passes the full sign-off run (SIGNOFF PASS); its last hold
+  miss (0.9 ps) was closed by the ECO stage with 30 buffers.
+- At the top: structure, equivalence, crossings, LVS, placement, routing,
+  grid, drop at SS, bench, gate simulation, coverage and mutants pass.
+- Scan flush, four-state reset, VT share and drop at 1.25 times the virus
+  load (1.79% of 3%) pass on both final netlists; the clock report and the
+  throughput figures are written.
 - CI runs lock, design, bench, mutants and coverage at both levels, the
   partition through detailed placement with its floorplan and scan check, and
   signoff's early checks on both levels.
 
-Open (signoff/pending lists each sign-off miss with its figure):
-- Partition hold: 0.9 ps short at the first scan input at FF after routing.
-  An ECO stage on the routed database is the next step.
-- Idle power: 18.4% of virus power at SS and 15.1% at FF against 15%, from a
-  run with the top at its tree stage. In idle each partition still clocks
-  the delay buffers ahead of its root gate, and the top's free register
-  tree spans the whole die.
-- The top is placed, has its clock tree and is globally routed with no
-  overflow, but it is not detail-routed. With the slow-path pins moved
-  above the west strip (they stood above a partition and missed by 503 ps),
-  setup on the global routes is -40.4 ps on two endpoints: the partitions'
-  scan_out in func mode, against the 500 ps budget of other ports. The
-  top's GDS, its sign-off run (at SS and FF), its drop and flat timing on
-  final views are open.
-- Flat timing across the hierarchy and the clock report have run only on
-  stand-ins so far (routed partition, top at its tree stage), where flat
-  setup at SS read -90 ps on scan_in[4] into a partition's first scan flop:
-  the top's 500 ps budget on that port and the partition's 350 ps on its
-  scan inputs do not agree.
+Open (signoff/pending lists each miss with its figure):
+- The top's figures come from its routed database before the ECO stage,
+  which `make` runs: the stage's repair and second detailed route (about an
+  hour and a half at the top) had not finished when these figures were
+  taken, so `make signoff` on a clean checkout gives a different top.
+- Top port skew 161 ps at SS against 50 ps: the east strip's registers sit
+  behind the east root gate and the register-level gates, and the tree
+  builder does not balance gated branches against the free register tree.
+  The same spread gives the hold misses from the scan inputs into the east
+  strip at FF.
+- Top setup -33.2 ps at SS on the east root gate's enable, which comes from
+  the slow path in the west strip.
+- Top data slew over 320 ps on 142 pins at SS: repeaters that repair put over
+  the partitions are moved off them by up to 58 um, which leaves the long
+  wires unbuffered again. The clock slew at TT is 67 ps on three leaf pins.
+- Idle power is 18.5% of virus power at SS and 15.2% at FF against 15%. In
+  idle the top's BUFx12f tree and trunk buffers toggle, and each partition's
+  free branch carries the tree builder's BUFx12f delay buffers.
+- Flat timing shows the top's own misses and, across the boundary, hold
+  into a partition at -4.8 ps (FF), where the partition alone reads +5.1 ps.
 - Mutant survivors, each explained by the testbench's author as not seen at
   the ports: the partition sweep's init_done term, a bank's busy read term,
   a miss-queue room term, one write-buffer bitmap bit, the March engine's
@@ -106,7 +117,7 @@ KLayout and rumur (Debian package, for `make model` only).
 | Command | What it does |
 |---|---|
 | `make` | synthesizes and places both levels under build/ |
-| `make part-gds`, `make top-gds` | each level through clock tree, route, fill and GDS |
+| `make part-gds`, `make top-gds` | each level through clock tree, route, ECO, fill and GDS |
 | `make views` | hand-off views of both levels in build/views/ (GDS, LEF, Liberty, netlist, SPEF, SDC) |
 | `make signoff` | every level from the RTL, sign-off on each (SS, and FF for power and drop), then `make checks` |
 | `make checks` | our own scripts on sign-off's final netlists and parasitics |
