@@ -40,4 +40,6 @@ top-route-2        top    repeaters, tree       -1.4      -2        +8.0        
 top-route-2        top    repeaters, global rt  +0.4      0         +7.8       0                                        top-route-2.rst
 top-route-2        top    second route, final   -20.7     -84       -38.9                0    flow's extraction         top-route-2.rst
 top-route-2        top    2nd route, sign-off   -33.2     -117      -11.9                0    20,981 cells, 83.0%       top-route-2.rst
+top-route-2        top    2nd route, ECO        -9.8      -26       +5.9                 0    flow's extraction         top-route-2.rst
+top-route-2        top    ECO, sign-off         -55.1               +6.4                 0    21,158 cells, 83.0%       top-route-2.rst
 =================  =====  ====================  ========  ========  =========  ========  ===  ========================  =====================

@@ -55,4 +55,5 @@ for this hold miss, which sign-off reports once nothing fails under it::
     fail pending/hold/*/FF: nothing fails under the pending row rdv_part:slack:hold/*/FF: remove the row
 
 The row was removed. This run used 6 threads for the ECO's route, while the
-flow pins 8, so its figures are repeated by the release build.
+flow pins 8, so a clean build may route the partition slightly differently;
+that build has not been run.

@@ -95,6 +95,27 @@ So an ECO at the top costs a second full detailed route, about an hour and
 a half. The run was stopped, and the stage skips repair and route for a
 level that meets timing by 2 ps on its extracted wires.
 
+On the second route the stage ran in full. Setup repair resized 7 cells and
+swapped pins on 5 (-20.7 ps to +1.5 ps on the crossbar's gate enables), and
+hold repair, from -41.0 ps, reported 2 inserted buffers (RSZ-0032). The
+stage counted 183 new or resized cells, and the top grew from 20,981 to
+21,158 cells, so repair made more insertions than its summary lines show;
+this was not traced further. The block was routed again in 1 h 18 min at
+8 threads (no violations after the seventh pass). After the final stage our own
+extraction read::
+
+    setup WNS slow       -9.8 ps
+    hold WNS fast         5.9 ps
+
+========================  ===============  ===============
+Flow's extraction         Before the ECO   After the ECO
+========================  ===============  ===============
+setup WNS, SS             -20.7 ps         -9.8 ps
+setup TNS, SS             -83.9 ps         -25.9 ps
+hold WNS, FF              -38.9 ps         +5.9 ps
+hold TNS, FF              -301.4 ps        0
+========================  ===============  ===============
+
 Sign-off structure check
 ------------------------
 
@@ -113,23 +134,35 @@ Sign-off runs
 -------------
 
 The first route was signed off as it stood (the flow before the channel
-repeaters, partition run 5). The second route was taken to GDS through the
-final stage by hand, with its routed database standing in for the ECO
-stage's output, because the ECO's second detailed route had not finished.
+repeaters, partition run 5). The second route was signed off twice: first
+with its routed database standing in for the ECO stage's output, while the
+ECO's second detailed route was still running, and then after the ECO
+stage, as the flow builds it.
 
-=====================  =======================  =========================
-Check                  First route              Second route, before ECO
-=====================  =======================  =========================
-structure              FAIL (reserved bits)     pass
-setup, SS              -64.8 ps (scan_out[5])   -33.2 ps (9 endpoints)
-hold, FF               -20.4 ps (53)            -11.9 ps (53)
-port skew, SS          162 ps                   161 ps
-clock slew, TT         72.9 ps (19 pins)        67.1 ps (3 pins)
-data slew, SS          128 pins over 320 ps     142 pins over 320 ps
-drop VDD / VSS, SS     0.93% / 1.14%            0.93% / 1.14%
-DRC, LVS               pass                     pass
-levels                 FAIL (partition run 5)   pass
-=====================  =======================  =========================
+=====================  =====================  =====================  =====================
+Check                  First route            Second, before ECO     Second, after ECO
+=====================  =====================  =====================  =====================
+structure              FAIL (reserved bits)   pass                   pass
+setup, SS              -64.8 ps (3)           -33.2 ps (9)           -55.1 ps (8)
+hold, FF               -20.4 ps (53)          -11.9 ps (53)          pass
+port skew, SS          162 ps                 161 ps                 162 ps
+clock slew, TT         72.9 ps (19 pins)      67.1 ps (3 pins)       66.7 ps (3 pins)
+data slew, SS          128 pins over          142 pins over          142 pins over
+drop VDD / VSS, SS     0.93% / 1.14%          0.93% / 1.14%          0.93% / 1.14%
+DRC, LVS               pass                   pass                   pass
+levels                 FAIL (partition)       pass                   pass
+=====================  =====================  =====================  =====================
+
+After the ECO stage hold passes in every mode and corner, and the worst
+setup path is an input port into a clock-gate enable. Hold repair had put
+six buffers on slowpath_ready, because the slow path's gate is clocked early
+against the mean arrival that the port budget counts from; at SS the same
+buffers cost setup::
+
+    fail setup/func/SS: -0.05508 ns (at least 0), slowpath_ready to u_slow_path/_3644_/ENA; 8 of 9980 endpoints miss
+
+Our own extraction read -9.8 ps on this database, on the crossbar's gate
+enables, so the flow did not see this path as the worst.
 
 In the second route the scan outputs meet their budget, and the worst setup
 path is the east root gate's enable, which starts at the slow path's
@@ -149,7 +182,7 @@ so the netlist writer joined it to the port as well. The final stage now
 renames such a net (``scan_out[10]_driver``), and the check passed.
 
 Own checks on the final netlists and sign-off's parasitics (`make checks`,
-top before its ECO stage):
+top after its ECO stage):
 
 =================  ==========================================================
 Check              Result
@@ -158,17 +191,19 @@ scan flush         pass, 14 chains
 reset X            pass
 VT share           pass, no SLVT cell
 drop at 1.25x      pass, 1.79% worst (VSS at SS) of 3%
-flat timing        FAIL: the top's setup and hold misses; hold into a
-                   partition -4.8 ps at FF (+5.1 ps for the partition alone)
-clock report       top flops 343 to 616 ps at SS, partition flops flat 489
+flat timing        FAIL: setup -69.5 ps at SS on the slowpath_ready path;
+                   hold into a partition -5.0 ps at FF (+5.1 ps for the
+                   partition alone)
+clock report       top flops 343 to 617 ps at SS, partition flops flat 489
                    to 585 ps, partition clock pins 195 to 229 ps
 idle power         FAIL: 18.5% at SS, 15.2% at FF
 throughput         1.000 on the workload at 12, 16 and 24 slots
 =================  ==========================================================
 
 What is left at the top is mostly clock balance: the east strip's gated
-branches arrive 136 ps after the mean, which sets the port skew, the hold
-misses from the scan inputs and part of the setup misses. The data slews
+branches arrive 136 ps after the mean and the slow path's gate well before
+it, which sets the port skew, the hold buffers on the ports and the setup
+misses that they cause. The data slews
 come from repeaters moved off the partitions. Both need the top to be built
 again from its tree and placement stages, with the gated and free branches
 balanced and repeaters kept in the channels.

@@ -11,10 +11,10 @@ ASAP7; synthesis is ORFS and every later stage is our own OpenROAD Tcl.
 
 ![rdv_part routed: four way SRAMs along the north edge, logic in their pin gaps and along the south edge](runs/pictures/rdv_part_route.png)
 
-The design is **not signed off**. The partition goes from RTL to GDS with our
-own flow and passes the full sign-off run (SIGNOFF PASS). The top goes to GDS
-as well, and its sign-off run fails on timing, clocks and slew, as listed
-below and in signoff/pending.
+The design is **not signed off**. Both levels go from RTL to GDS with our own
+flow. The partition passes the full sign-off run (SIGNOFF PASS). The top's
+sign-off run fails on setup, port skew and slew, as listed below and in
+signoff/pending.
 
 RTL is frozen from commit 70127dc: a change to the RTL now needs a reason
 from a report, a review finding or a failing test.
@@ -22,24 +22,24 @@ from a report, a review finding or a failing test.
 ## Targets and results
 
 The partition's figures come from its sign-off run after the ECO stage
-(runs/partition-eco-1.rst), the top's from its first sign-off run on the
-second detailed route, before the top's ECO stage (runs/top-route-2.rst).
-Both are the flow of commit ed69978; the other rows name their run.
+(runs/partition-eco-1.rst), the top's from its sign-off run after its own
+ECO stage (runs/top-route-2.rst). Both are the flow of commit ed69978; the
+other rows name their run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Partition timing, every mode, SS and FF, extracted | setup and hold met | setup +9.1 ps (SS), hold +5.1 ps (FF) | partition sign-off, after ECO |
 | Partition clocks | slew <= 60 ps at TT; port registers within 50 ps of the mean | 46.2 ps; port skew 36 ps, skew 67 ps, latency 355 ps (SS) | partition sign-off, after ECO |
 | Partition static drop at the virus load | <= 0.6% (its share of 2.4%) | 0.42% VDD, 0.29% VSS at SS; 0.43% and 0.30% at FF | partition sign-off and FF run |
-| Top timing, every mode, SS and FF, extracted | met | setup -33.2 ps (SS, 9 endpoints, the east root gate's enable); hold -11.9 ps (FF, 53 endpoints into the east strip) | top sign-off, before its ECO |
-| Top clocks | slew <= 60 ps at TT; port registers within 50 ps of the mean | 67.1 ps (3 pins); port skew 161 ps at SS | top sign-off, before its ECO |
-| Top slew and capacitance | slew <= 320 ps | 142 pins over at SS, worst 521 ps | top sign-off, before its ECO |
-| Top static drop at the virus load | <= 1.8% (its share of 2.4%) | 0.93% VDD, 1.14% VSS at SS | top sign-off, before its ECO |
+| Top timing, every mode, SS and FF, extracted | met | setup -55.1 ps (SS, 8 endpoints, clock-gate enables); hold +6.4 ps (FF) | top sign-off, after its ECO |
+| Top clocks | slew <= 60 ps at TT; port registers within 50 ps of the mean | 66.7 ps (3 pins); port skew 162 ps at SS | top sign-off, after its ECO |
+| Top slew and capacitance | slew <= 320 ps | 142 pins over at SS, worst 497 ps | top sign-off, after its ECO |
+| Top static drop at the virus load | <= 1.8% (its share of 2.4%) | 0.93% VDD, 1.14% VSS at SS; 0.63% and 0.82% at FF | top sign-off and FF run |
 | Drop at 1.25x virus, both levels | <= 3% | 1.79% VSS, 1.69% VDD at SS; 1.40% at FF (partition and top added) | `make checks`, ir_scale |
 | DRC, LVS, equivalence, gate simulation | clean | pass at both levels (DRC: markers in rules that stock blocks break are not judged) | both sign-off runs |
 | Idle standard-cell power | < 15% of virus, SS and FF | 18.5% SS, 15.2% FF | `make checks`, idle_power |
-| Flat timing across the hierarchy | met, every mode, SS and FF | setup -33.2 ps (SS), hold -11.7 ps (FF), the top's own misses; across the boundary setup +21.6 ps in, +31.6 ps out, hold -4.8 ps into a partition | `make checks`, flat_timing |
-| Clock insertion and skew (no derates) | reported | partition flops 336 to 402 ps (SS); top flops 343 to 616 ps (SS); partition clock pins 195 to 229 ps | `make checks`, clock_report |
+| Flat timing across the hierarchy | met, every mode, SS and FF | setup -69.5 ps (SS, the top's slowpath_ready path); across the boundary setup +18.2 ps in, +31.3 ps out, hold -5.0 ps into a partition (FF) | `make checks`, flat_timing |
+| Clock insertion and skew (no derates) | reported | partition flops 336 to 402 ps (SS); top flops 343 to 617 ps (SS); partition clock pins 195 to 229 ps | `make checks`, clock_report |
 | Throughput, workload | >= 1.0 headers/cycle | 1.000 | bench `workload` |
 | Throughput, random spread | reported | 0.996 (12), 1.000 (16), 1.000 (24) | `make throughput` |
 | Latency, uncontended | <= 12 cycles | 11 | bench `workload` |
@@ -51,10 +51,10 @@ Both are the flow of commit ed69978; the other rows name their run.
 | Scan chains | every chain flushes | all 14 chains pass on both final netlists | `make checks`, scan_flush |
 | SLVT share | <= 32% each level | 0% at both levels (no SLVT cell is allowed to the flow) | `make checks`, vt_share |
 | Partition cells | about 22,000 (estimate) | 5,979 logic cells synthesized, 8,594 placed with tree and repair | partition sign-off |
-| Top own cells | about 17,000 (estimate) | 18,074 synthesized at 12 slots, 20,981 placed | top sign-off, vt_share |
+| Top own cells | about 17,000 (estimate) | 18,074 synthesized at 12 slots, 21,158 placed | top sign-off |
 | Partition utilization | 52% at floorplan, near square | 54.5% routed, 121.1 x 107.7 um | partition sign-off |
 | Channels | <= 12 um, plain | 11.88 um (horizontal), 11.99 um (vertical) | top floorplan |
-| Sign-off | SIGNOFF PASS | partition PASS; top FAIL (slack, clocks, electrical) | |
+| Sign-off | SIGNOFF PASS | partition PASS; top FAIL (slack, clocks, electrical) | both sign-off runs |
 
 ## What is closed and what is open
 
@@ -71,8 +71,9 @@ Closed:
   GDS, abstracts one corner a session, and the hand-off views (`make views`).
 - The partition passes the full sign-off run (SIGNOFF PASS); its last hold
   miss (0.9 ps) was closed by the ECO stage with 30 buffers.
-- At the top: structure, equivalence, crossings, LVS, placement, routing,
-  grid, drop at SS, bench, gate simulation, coverage and mutants pass.
+- At the top: hold in every mode and corner (after the ECO stage), structure,
+  equivalence, crossings, LVS, placement, routing, grid, drop at SS and FF,
+  bench, gate simulation, coverage and mutants pass.
 - Scan flush, four-state reset, VT share and drop at 1.25 times the virus
   load (1.79% of 3%) pass on both final netlists; the clock report and the
   throughput figures are written.
@@ -81,25 +82,26 @@ Closed:
   signoff's early checks on both levels.
 
 Open (signoff/pending lists each miss with its figure):
-- The top's figures come from its routed database before the ECO stage,
-  which `make` runs: the stage's repair and second detailed route (about an
-  hour and a half at the top) had not finished when these figures were
-  taken, so `make signoff` on a clean checkout gives a different top.
-- Top port skew 161 ps at SS against 50 ps: the east strip's registers sit
+- Top setup -55.1 ps at SS on clock-gate enables: slowpath_ready into the
+  slow path's gate, behind six hold buffers that its hold against the gate's
+  early clock asked for, and the crossbar's gate enables. Our own extraction
+  read -9.8 ps on the same database.
+- Top port skew 162 ps at SS against 50 ps: the east strip's registers sit
   behind the east root gate and the register-level gates, and the tree
   builder does not balance gated branches against the free register tree.
-  The same spread gives the hold misses from the scan inputs into the east
-  strip at FF.
-- Top setup -33.2 ps at SS on the east root gate's enable, which comes from
-  the slow path in the west strip.
+  The clock slew at TT is 67 ps on three leaf pins.
 - Top data slew over 320 ps on 142 pins at SS: repeaters that repair put over
   the partitions are moved off them by up to 58 um, which leaves the long
-  wires unbuffered again. The clock slew at TT is 67 ps on three leaf pins.
+  wires unbuffered again.
+- The ECO stage needs a second full detailed route at the top (1 h 18 min),
+  because the router routes every net again in a new session. The
+  partition's ECO route ran at 6 threads, while the flow pins 8, so a clean
+  build may route the partition slightly differently; it has not been run.
 - Idle power is 18.5% of virus power at SS and 15.2% at FF against 15%. In
   idle the top's BUFx12f tree and trunk buffers toggle, and each partition's
   free branch carries the tree builder's BUFx12f delay buffers.
-- Flat timing shows the top's own misses and, across the boundary, hold
-  into a partition at -4.8 ps (FF), where the partition alone reads +5.1 ps.
+- Flat timing shows the top's own setup miss and, across the boundary, hold
+  into a partition at -5.0 ps (FF), where the partition alone reads +5.1 ps.
 - Mutant survivors, each explained by the testbench's author as not seen at
   the ports: the partition sweep's init_done term, a bank's busy read term,
   a miss-queue room term, one write-buffer bitmap bit, the March engine's
