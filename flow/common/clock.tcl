@@ -246,3 +246,227 @@ proc reorder_scan_chains_by_clock {chain_count} {
     puts "Scan chain $chain: [llength $ordered] flops in [llength $keyed] leaf groups, $removed hop buffers removed"
   }
 }
+
+# DELAY CHAINS
+# The tree builder balances the free branches against the gated ones with
+# chains of its root buffer, which toggle every cycle, in idle too. Each
+# chain keeps its last stage, which drives the real load, and its other
+# stages become small buffers. Stages are then taken out at the head until
+# the chain is no slower than before.
+proc pin_arrival {inst_name pin_name} {
+  get_property [get_pins $inst_name/$pin_name] arrival_max_rise
+}
+
+proc delay_chains {} {
+  set chains {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match delaybuf* [$inst getName]]} continue
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match delaybuf* [[$driver getInst] getName]]} continue
+    set chain [list $inst]
+    while 1 {
+      set loads {}
+      foreach iterm [[[[lindex $chain end] findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      if {[llength $loads] != 1 || ![string match delaybuf* [[[lindex $loads 0] getInst] getName]]} break
+      lappend chain [[lindex $loads 0] getInst]
+    }
+    lappend chains $chain
+  }
+  return $chains
+}
+
+proc chain_delay {chain} {
+  estimate_parasitics -placement
+  expr {[pin_arrival [[lindex $chain end] getName] Y] - [pin_arrival [[lindex $chain 0] getName] A]}
+}
+
+proc slim_delay_chains {cell} {
+  set master [[ord::get_db] findMaster $cell]
+  set removed 0
+  foreach chain [delay_chains] {
+    set before [chain_delay $chain]
+    foreach inst [lrange $chain 0 end-1] {
+      $inst swapMaster $master
+    }
+    set after [chain_delay $chain]
+    while {[llength $chain] > 1} {
+      set head [lindex $chain 0]
+      set stage [expr {[pin_arrival [$head getName] Y] - [pin_arrival [$head getName] A]}]
+      if {$after - $before < 0.5 * $stage} break
+      set input_net [[$head findITerm A] getNet]
+      set output_net [[$head findITerm Y] getNet]
+      set next_input [[lindex $chain 1] findITerm A]
+      $next_input disconnect
+      $next_input connect $input_net
+      odb::dbInst_destroy $head
+      odb::dbNet_destroy $output_net
+      set chain [lrange $chain 1 end]
+      incr removed
+      set excess [expr {$after - $before}]
+      set after [chain_delay $chain]
+      if {abs($after - $before) > abs($excess)} {
+        set chain [concat [insert_delay_chain [[lindex $chain 0] findITerm A] 1 $master] $chain]
+        incr removed -1
+        set after [chain_delay $chain]
+        break
+      }
+    }
+    puts [format "Delay chain to %s: %d stages, %.1f ps, was %.1f ps" \
+      [[lindex $chain end] getName] [llength $chain] $after $before]
+  }
+  puts "Delay chains: $removed stages removed"
+}
+
+# BRANCH BALANCE
+# With the nets listed, the tree builder balances each gated branch on its
+# own, so whole branches arrive up to 150 ps apart. Every clock cell whose
+# sinks all arrive earlier than the target gets a chain of small buffers at
+# its clock input, so that the earliest of them reaches the target. Clock
+# gates pass the delay to their branch, which then stands still in idle,
+# and nothing is added above a partition's clock pin.
+proc clock_cell_output {inst} {
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master]} {
+    return [$inst findITerm GCLK]
+  }
+  if {[regexp {^(BUF|INV|CKINV|AO22)} $master]} {
+    return [$inst findITerm Y]
+  }
+  return NULL
+}
+
+proc clock_cell_input {inst} {
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master]} {
+    return [$inst findITerm CLK]
+  }
+  return [$inst findITerm A]
+}
+
+# Earliest slack to the target over the sinks below a clock cell's output.
+# Partition clock pins count as sinks that must not move.
+proc branch_room {inst target fixed_masters} {
+  global branch_room_of sink_arrival
+  set room 1e9
+  set output_net [[clock_cell_output $inst] getNet]
+  if {$output_net eq "NULL"} {
+    return $room
+  }
+  foreach iterm [$output_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set load [$iterm getInst]
+    set master [$load getMaster]
+    if {[$master getName] in $fixed_masters} {
+      set load_room 0
+    } elseif {[clock_cell_output $load] ne "NULL" && $iterm eq [clock_cell_input $load]} {
+      set load_room [branch_room $load $target $fixed_masters]
+    } elseif {[info exists sink_arrival($load)]} {
+      set load_room [expr {$target - $sink_arrival($load)}]
+    } else {
+      continue
+    }
+    set room [expr {min($room, $load_room)}]
+  }
+  if {$room < 1e9} {
+    set branch_room_of($inst) $room
+  }
+  return $room
+}
+
+proc insert_delay_chain {iterm stages master} {
+  set block [ord::get_db_block]
+  set net [$iterm getNet]
+  set inst [$iterm getInst]
+  lassign [$inst getLocation] x y
+  $iterm disconnect
+  set chain {}
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set name "clockdelay_[incr ::clock_delay_count]"
+    set buffer [odb::dbInst_create $block $master $name]
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block "${name}_out"]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend chain $buffer
+  }
+  $iterm connect $net
+  return $chain
+}
+
+proc balance_branches {clock roots fixed_masters percentile tolerance cell stage_estimate} {
+  global branch_room_of sink_arrival
+  array unset branch_room_of
+  array unset sink_arrival
+  set ::clock_delay_count 0
+  set master [[ord::get_db] findMaster $cell]
+
+  # Registers and SRAMs, latency at SS
+  set arrivals {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies $fixed_masters] $clock] {
+    set arrival [expr {[dict get $corners slow] * 1e12}]
+    set sink_arrival([sta::sta_to_db_inst [$pin instance]]) $arrival
+    lappend arrivals $arrival
+  }
+  set arrivals [lsort -real $arrivals]
+  set target [lindex $arrivals [expr {int([llength $arrivals] * $percentile / 100.0)}]]
+  puts [format "Branch balance: %d registers, %.1f to %.1f ps, target %.1f ps" \
+    [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] $target]
+
+  # Chains where the room is largest, from the roots down
+  set pending {}
+  foreach root $roots {
+    branch_room $root $target $fixed_masters
+    lappend pending [list $root 0.0]
+  }
+  set chains {}
+  while {[llength $pending]} {
+    set pending [lassign $pending entry]
+    lassign $entry inst added
+    set need [expr {$branch_room_of($inst) - $added}]
+    set is_gate [string match ICG* [[$inst getMaster] getName]]
+    if {$need > $tolerance && !$is_gate && [lsearch -exact $roots $inst] < 0} {
+      set stages [expr {max(1, int(round($need / $stage_estimate)))}]
+      lappend chains [list $inst $need [insert_delay_chain [clock_cell_input $inst] $stages $master]]
+      set added [expr {$added + $need}]
+    }
+    foreach iterm [[[clock_cell_output $inst] getNet] getITerms] {
+      set load [$iterm getInst]
+      if {[$iterm isInputSignal] && [info exists branch_room_of($load)]} {
+        lappend pending [list $load $added]
+      }
+    }
+  }
+
+  # One correction of each chain's length against its measured delay
+  estimate_parasitics -placement
+  set stages_total 0
+  foreach entry $chains {
+    lassign $entry inst need chain
+    set delay [expr {[pin_arrival [[lindex $chain end] getName] Y] - [pin_arrival [[lindex $chain 0] getName] A]}]
+    set stage [expr {$delay / [llength $chain]}]
+    set extra [expr {int(round(($need - $delay) / $stage))}]
+    if {$extra > 0} {
+      lappend chain {*}[insert_delay_chain [clock_cell_input $inst] $extra $master]
+    }
+    while {$extra < 0 && [llength $chain] > 1} {
+      set head [lindex $chain 0]
+      set output_net [[$head findITerm Y] getNet]
+      set input_net [[$head findITerm A] getNet]
+      set next_input [[lindex $chain 1] findITerm A]
+      $next_input disconnect
+      $next_input connect $input_net
+      odb::dbInst_destroy $head
+      odb::dbNet_destroy $output_net
+      set chain [lrange $chain 1 end]
+      incr extra
+    }
+    incr stages_total [llength $chain]
+  }
+  puts "Branch balance: [llength $chains] chains, $stages_total stages"
+}

@@ -132,6 +132,22 @@ set ::clock_tree_built 1
 read_constraints $flow_sdc
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+
+# DELAY CHAINS
+if {[info exists delay_buffer_cell]} {
+  slim_delay_chains $delay_buffer_cell
+  read_constraints $flow_sdc
+  estimate_parasitics -placement
+}
+
+# BRANCH BALANCE
+if {[info exists clock_balance_percentile]} {
+  balance_branches clk [list $mux] $block_masters $clock_balance_percentile $clock_balance_tolerance \
+    $delay_buffer_cell $delay_stage_estimate
+  read_constraints $flow_sdc
+  estimate_parasitics -placement
+  report_clock_skew -setup -corner slow
+}
 legalize_outside_channels
 report_clock_skew -setup -corner slow
 report_clock_skew -hold -corner fast

@@ -31,8 +31,11 @@ report_stage 5_3_eco_input none
 set extraction_margin 2.0
 set worst_setup [sta::worst_slack -corner slow -max]
 set worst_hold [sta::worst_slack -corner fast -min]
-puts [format "ECO: setup %.1f ps at SS, hold %.1f ps at FF before repair" $worst_setup $worst_hold]
-if {$worst_setup >= $extraction_margin && $worst_hold >= $extraction_margin} {
+set slew_misses [sta::max_slew_violation_count]
+set capacitance_misses [sta::max_capacitance_violation_count]
+puts [format "ECO: setup %.1f ps at SS, hold %.1f ps at FF, %d slew and %d capacitance misses before repair" \
+  $worst_setup $worst_hold $slew_misses $capacitance_misses]
+if {$worst_setup >= $extraction_margin && $worst_hold >= $extraction_margin && $slew_misses == 0 && $capacitance_misses == 0} {
   write_db $build_dir/5_3_eco.odb
   exit
 }
@@ -44,7 +47,13 @@ set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
+# Slew and capacitance are repaired on the extracted wires as well, because
+# the repeaters that repair put over the partitions on global routes were
+# moved off them, leaving long wires undriven (142 slew misses at SS).
 global_route -start_incremental
+if {[catch {repair_design {*}$route_repair_options} message]} {
+  puts "repair_design: $message"
+}
 repair_timing -setup -repair_tns 100 -max_utilization $repair_max_utilization
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
 
@@ -70,6 +79,7 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
+move_off_partitions
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED

@@ -9,9 +9,13 @@ set cts_root_buffer BUFx12f_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_cluster_size 20
 set cts_cluster_diameter 40
+set delay_buffer_cell BUFx2_ASAP7_75t_R  ;# small stages for delay chains
+set delay_stage_estimate 30      ;# ps at SS, one stage of that cell
+set clock_balance_percentile 90  ;# branches are delayed towards this register arrival
+set clock_balance_tolerance 10   ;# ps
 set cts_max_slew 60              ;# ps, the builder's target; sign-off allows 60 ps at TT
 set clock_buffer_padding 4       ;# sites on each side of a clock buffer
-set hold_margin 8
+set hold_margin 15               ;# ps; flat hold into a partition read 11 ps below the top alone
 set detach_macro_clocks 1          ;# SRAMs onto the register tree
 set reorder_scan_chains 1        ;# shift hops in order of clock arrival
 
