@@ -184,6 +184,12 @@ arrival of the built tree.
   pins stay on the builder's macro tree, because moving them to the nearest
   leaf of the register tree clocked them later than the flops and cost hold
   buffers. Registers are clocked about 360 ps after the port at SS.
+* The tree builder balances the partition's free branch (the input
+  registers and the wake logic) against the gated tree with chains of its
+  root buffer, BUFx12f. Those chains toggle in idle and took 0.23 mW of the
+  partition's 0.38 mW idle power at SS. After the tree, each chain keeps its
+  last stage and its other stages become BUFx2 RVT cells, trimmed to the old
+  delay to within one stage.
 * Top: the clock mux, a root buffer and the buffer that starts the register
   tree stand in one row at the ``clk`` pin. The clock, scan clock and reset
   pins are at the foot of the vertical channel, because the middle of the
@@ -197,6 +203,13 @@ arrival of the built tree.
   a leaf, which put the top's registers at 600 to 900 ps.
 * The top's SRAM clock pins are moved to the nearest leaf of the register
   tree after it is built.
+* With the nets listed, the tree builder balances each gated branch on its
+  own, and the top's registers spread from 353 to 600 ps at placement, with
+  the port registers early (433 ps against a mean of 502 ps). After the tree,
+  each clock branch whose registers all arrive before the 90th percentile is
+  delayed by a chain of BUFx2 RVT cells, placed after the clock gate where
+  there is one, so that most of the added stages stand still in idle.
+  Nothing is added above a partition's clock pin.
 * The gated and free branches at the top reach their flops up to 100 ps apart
   at FF. Each top chain is therefore put back in order after the tree, leaf
   net by leaf net with the latest first, so that no shift hop runs from an

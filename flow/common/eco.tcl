@@ -35,8 +35,10 @@ set slew_misses [sta::max_slew_violation_count]
 set capacitance_misses [sta::max_capacitance_violation_count]
 puts [format "ECO: setup %.1f ps at SS, hold %.1f ps at FF, %d slew and %d capacitance misses before repair" \
   $worst_setup $worst_hold $slew_misses $capacitance_misses]
+# The routed database is copied, not written again, because extraction
+# drops the router's patches (4,919 V1 enclosure markers at sign-off).
 if {$worst_setup >= $extraction_margin && $worst_hold >= $extraction_margin && $slew_misses == 0 && $capacitance_misses == 0} {
-  write_db $build_dir/5_3_eco.odb
+  file copy -force $build_dir/5_2_route.odb $build_dir/5_3_eco.odb
   exit
 }
 
@@ -66,7 +68,7 @@ foreach inst [$block getInsts] {
 }
 puts "ECO: [llength $changed] new or resized cells"
 if {![llength $changed]} {
-  write_db $build_dir/5_3_eco.odb
+  file copy -force $build_dir/5_2_route.odb $build_dir/5_3_eco.odb
   exit
 }
 

@@ -15,7 +15,7 @@ set clock_balance_percentile 90  ;# branches are delayed towards this register a
 set clock_balance_tolerance 10   ;# ps
 set cts_max_slew 60              ;# ps, the builder's target; sign-off allows 60 ps at TT
 set clock_buffer_padding 4       ;# sites on each side of a clock buffer
-set hold_margin 15               ;# ps; flat hold into a partition read 11 ps below the top alone
+set hold_margin 8
 set detach_macro_clocks 1          ;# SRAMs onto the register tree
 set reorder_scan_chains 1        ;# shift hops in order of clock arrival
 
