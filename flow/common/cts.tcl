@@ -107,9 +107,7 @@ foreach entry $block_pins {
   lassign $entry pin net_name
   $pin connect [[ord::get_db_block] findNet $net_name]
 }
-if {[llength $block_pins]} {
-  repair_clock_nets -max_wire_length 50
-}
+repair_clock_nets -max_wire_length $clock_max_wire_length
 
 # CLOCK BUFFER SPREADING
 # Clock buffers switch every cycle, and the tree builder stacks its delay

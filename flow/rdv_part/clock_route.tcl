@@ -5,7 +5,8 @@ set clock_routing_layers M4-M6
 set cts_root_buffer BUFx12f_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_cluster_size 20
-set cts_cluster_diameter 25      ;# um; a 29 um leaf routed on M2 and M3 reached 85 ps at TT
+set cts_cluster_diameter 40
+set clock_max_wire_length 30     ;# um; a 45 um leaf routed on M2 and M3 reached 85 ps at TT
 set delay_buffer_cell BUFx2_ASAP7_75t_R  ;# small stages for the latency chains
 set cts_max_slew 60              ;# ps, the builder's target; sign-off allows 60 ps at TT
 set clock_buffer_padding 0       ;# sites on each side of a clock buffer
