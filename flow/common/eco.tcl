@@ -39,6 +39,7 @@ puts [format "ECO: setup %.1f ps at SS, hold %.1f ps at FF, %d slew and %d capac
 # drops the router's patches (4,919 V1 enclosure markers at sign-off).
 if {$worst_setup >= $extraction_margin && $worst_hold >= $extraction_margin && $slew_misses == 0 && $capacitance_misses == 0} {
   file copy -force $build_dir/5_2_route.odb $build_dir/5_3_eco.odb
+  file mtime $build_dir/5_3_eco.odb [clock seconds]
   exit
 }
 
@@ -69,6 +70,7 @@ foreach inst [$block getInsts] {
 puts "ECO: [llength $changed] new or resized cells"
 if {![llength $changed]} {
   file copy -force $build_dir/5_2_route.odb $build_dir/5_3_eco.odb
+  file mtime $build_dir/5_3_eco.odb [clock seconds]
   exit
 }
 

@@ -13,7 +13,7 @@ set delay_buffer_cell BUFx2_ASAP7_75t_R  ;# small stages for delay chains
 set delay_stage_estimate 30      ;# ps at SS, one stage of that cell
 set clock_balance_percentile 90  ;# branches are delayed towards this register arrival
 set clock_balance_tolerance 10   ;# ps
-set clock_max_wire_length 30     ;# um; east strip leaves reached 67 ps at TT at 50 um
+set clock_max_wire_length 50     ;# um; at 30 um the top took 191 repeaters and 140 ps more insertion
 set cts_max_slew 60              ;# ps, the builder's target; sign-off allows 60 ps at TT
 set clock_buffer_padding 4       ;# sites on each side of a clock buffer
 set hold_margin 8
