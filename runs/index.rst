@@ -42,4 +42,8 @@ top-route-2        top    second route, final   -20.7     -84       -38.9       
 top-route-2        top    2nd route, sign-off   -33.2     -117      -11.9                0    20,981 cells, 83.0%       top-route-2.rst
 top-route-2        top    2nd route, ECO        -9.8      -26       +5.9                 0    flow's extraction         top-route-2.rst
 top-route-2        top    ECO, sign-off         -55.1               +6.4                 0    21,158 cells, 83.0%       top-route-2.rst
+partition-clock-1  part   tree, chains slimmed  +0.5      0         +8.0                      979 hold buffers          partition-clock-1.rst
+partition-clock-1  part   sign-off run 7        +2.2      0         +5.1       0         0    patches lost, 95 ps clk   partition-clock-1.rst
+partition-clock-1  part   tree, wires repeated  +0.1      0         +8.0                      1,026 hold buffers        partition-clock-1.rst
+partition-clock-1  part   sign-off run 8        +5.2      0         +4.8       0         0    8,343 cells, 54.2%        partition-clock-1.rst
 =================  =====  ====================  ========  ========  =========  ========  ===  ========================  =====================

@@ -11,18 +11,18 @@ rdv_part,bench_one_bank_headers_per_cycle,0.5
 rdv_part,bench_resubmitted,31
 rdv_part,bench_virus_end_ns,5844.5
 rdv_part,bench_virus_start_ns,2844.5
-rdv_part,cell_area_um2,1135.27
+rdv_part,cell_area_um2,1109.63
 rdv_part,core_area_um2,12553.1
 rdv_part,die_area_um2,13042.7
 rdv_part,excepted_endpoints,0
 rdv_part,exceptions,4
-rdv_part,hold_slack_ns,0.005122
+rdv_part,hold_slack_ns,0.004794
 rdv_part,period_ns,1
-rdv_part,power_mw,23.6261
-rdv_part,setup_slack_ns,0.00913
+rdv_part,power_mw,23.4482
+rdv_part,setup_slack_ns,0.00524
 rdv_part,synth_cells,6450
 rdv_part,timed_endpoints,8092
-rdv_part,wire_length_um,76150.1
+rdv_part,wire_length_um,75242.7
 rdv_top,bench_bist_cycles,2570
 rdv_top,bench_cycles,8405
 rdv_top,bench_headers_per_cycle,1

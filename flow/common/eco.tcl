@@ -50,6 +50,13 @@ set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
+# At the top, repair cloned the east root gate and a register-level gate,
+# whose clone then drove six flops with 89 ps of clock slew, so there the
+# clock gates stay as the tree left them.
+if {[info exists block_masters]} {
+  set_dont_touch [get_cells -filter "ref_name =~ ICG*" *]
+}
+
 # Slew and capacitance are repaired on the extracted wires as well, because
 # the repeaters that repair put over the partitions on global routes were
 # moved off them, leaving long wires undriven (142 slew misses at SS).
