@@ -160,18 +160,11 @@ if {$reorder_scan_chains} {
 }
 
 # TIMING REPAIR
-# At the top, repair cloned the east root gate and a register-level gate,
-# whose clone then drove six flops with 89 ps of clock slew, so there the
-# clock gates stay as the tree left them.
-if {[info exists block_masters]} {
-  set_dont_touch [get_cells -filter "ref_name =~ ICG*" *]
-}
-
 # Both corners are loaded, so setup is repaired at SS and hold at FF in
 # one pass. The hold margin covers the few picoseconds by which a block's
 # hold reads worse in flat timing than alone.
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100 -max_utilization $repair_max_utilization
+repair_timing -setup -repair_tns 100 -max_utilization $repair_max_utilization {*}$setup_repair_options
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
 legalize_outside_channels
 check_placement -verbose

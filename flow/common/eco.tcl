@@ -50,13 +50,6 @@ set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
-# At the top, repair cloned the east root gate and a register-level gate,
-# whose clone then drove six flops with 89 ps of clock slew, so there the
-# clock gates stay as the tree left them.
-if {[info exists block_masters]} {
-  set_dont_touch [get_cells -filter "ref_name =~ ICG*" *]
-}
-
 # Slew and capacitance are repaired on the extracted wires as well, because
 # the repeaters that repair put over the partitions on global routes were
 # moved off them, leaving long wires undriven (142 slew misses at SS).
@@ -64,7 +57,7 @@ global_route -start_incremental
 if {[catch {repair_design {*}$route_repair_options} message]} {
   puts "repair_design: $message"
 }
-repair_timing -setup -repair_tns 100 -max_utilization $repair_max_utilization
+repair_timing -setup -repair_tns 100 -max_utilization $repair_max_utilization {*}$setup_repair_options
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
 
 set changed {}

@@ -21,13 +21,6 @@ pin_access
 global_route -congestion_iterations 50 -congestion_report_file $report_dir/5_1_congestion.rpt -verbose
 
 # REPAIR ON ROUTES
-# At the top, repair cloned the east root gate and a register-level gate,
-# whose clone then drove six flops with 89 ps of clock slew, so there the
-# clock gates stay as the tree left them.
-if {[info exists block_masters]} {
-  set_dont_touch [get_cells -filter "ref_name =~ ICG*" *]
-}
-
 # Slew and capacitance first, then setup at SS and hold at FF, each
 # followed by legalization and a route of the nets that moved.
 estimate_parasitics -global_routing
@@ -43,7 +36,7 @@ legalize_outside_channels
 global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100 -max_utilization $repair_max_utilization
+repair_timing -setup -repair_tns 100 -max_utilization $repair_max_utilization {*}$setup_repair_options
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
 global_route -start_incremental
 move_off_partitions

@@ -11,6 +11,7 @@ set delay_buffer_cell BUFx2_ASAP7_75t_R  ;# small stages for the latency chains
 set cts_max_slew 60              ;# ps, the builder's target; sign-off allows 60 ps at TT
 set clock_buffer_padding 0       ;# sites on each side of a clock buffer
 set hold_margin 8                ;# ps, for flat timing at the top
+set setup_repair_options {}
 set detach_macro_clocks 0
 set reorder_scan_chains 0
 

@@ -17,6 +17,9 @@ set clock_max_wire_length 50     ;# um; at 30 um the top took 191 repeaters and 
 set cts_max_slew 60              ;# ps, the builder's target; sign-off allows 60 ps at TT
 set clock_buffer_padding 4       ;# sites on each side of a clock buffer
 set hold_margin 8
+# Setup repair cloned the east root gate and a register-level gate after the
+# tree, and the clone drove six flops with 89 ps of clock slew at SS.
+set setup_repair_options {-skip_gate_cloning}
 set detach_macro_clocks 1          ;# SRAMs onto the register tree
 set reorder_scan_chains 1        ;# shift hops in order of clock arrival
 
