@@ -24,6 +24,18 @@ foreach corner {slow fast} {
 }
 report_stage 5_3_eco_input none
 
+# CLOCK GATE DRIVE
+# A clock gate that drives a few flops without a tree (an ICGx1 and six
+# flops at the top) reached 67 ps of clock slew at TT against 60. A gate
+# whose output slew at SS is over 70 ps is sized up below.
+set weak_gates {}
+foreach cell [get_cells -filter "ref_name =~ ICGx1_*" *] {
+  set pin [get_pins -of_objects $cell -filter "direction == output"]
+  if {[get_property $pin slew_max] > 70} {
+    lappend weak_gates [sta::sta_to_db_inst $cell]
+  }
+}
+
 # A level that meets setup at SS and hold at FF on its extracted wires, by
 # the 0.9 ps that sign-off's extraction read below ours on the partition's
 # worst hold path and a little more, is written unchanged. The route after
@@ -33,11 +45,11 @@ set worst_setup [sta::worst_slack -corner slow -max]
 set worst_hold [sta::worst_slack -corner fast -min]
 set slew_misses [sta::max_slew_violation_count]
 set capacitance_misses [sta::max_capacitance_violation_count]
-puts [format "ECO: setup %.1f ps at SS, hold %.1f ps at FF, %d slew and %d capacitance misses before repair" \
-  $worst_setup $worst_hold $slew_misses $capacitance_misses]
+puts [format "ECO: setup %.1f ps at SS, hold %.1f ps at FF, %d slew and %d capacitance misses, %d weak clock gates before repair" \
+  $worst_setup $worst_hold $slew_misses $capacitance_misses [llength $weak_gates]]
 # The routed database is copied, not written again, because extraction
 # drops the router's patches (4,919 V1 enclosure markers at sign-off).
-if {$worst_setup >= $extraction_margin && $worst_hold >= $extraction_margin && $slew_misses == 0 && $capacitance_misses == 0} {
+if {$worst_setup >= $extraction_margin && $worst_hold >= $extraction_margin && $slew_misses == 0 && $capacitance_misses == 0 && ![llength $weak_gates]} {
   file copy -force $build_dir/5_2_route.odb $build_dir/5_3_eco.odb
   file mtime $build_dir/5_3_eco.odb [clock seconds]
   exit
@@ -50,6 +62,10 @@ set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
+foreach inst $weak_gates {
+  $inst swapMaster [[ord::get_db] findMaster [string map {ICGx1_ ICGx3_} [[$inst getMaster] getName]]]
+}
+
 # Slew and capacitance are repaired on the extracted wires as well, because
 # the repeaters that repair put over the partitions on global routes were
 # moved off them, leaving long wires undriven (142 slew misses at SS).
