@@ -21,16 +21,20 @@ from a report, a review finding or a failing test.
 
 ## Targets and results
 
-The partition's figures come from its sign-off run after the ECO stage
-(runs/partition-eco-1.rst), the top's from its sign-off run after its own
-ECO stage (runs/top-route-2.rst). Both are the flow of commit ed69978; the
-other rows name their run.
+The partition's figures come from its sign-off run 8
+(runs/partition-clock-1.rst), built by the flow of commit e53a010; the later
+commits leave the partition's stages unchanged. The top's figures still come
+from its sign-off run after its ECO stage in the flow of commit ed69978
+(runs/top-route-2.rst), with the partition views of that time; the top is
+being rebuilt with the new partition (runs/top-route-3.rst). Our own checks
+(`make checks`) last ran on that earlier build of both levels. The other
+rows name their run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Partition timing, every mode, SS and FF, extracted | setup and hold met | setup +9.1 ps (SS), hold +5.1 ps (FF) | partition sign-off, after ECO |
-| Partition clocks | slew <= 60 ps at TT; port registers within 50 ps of the mean | 46.2 ps; port skew 36 ps, skew 67 ps, latency 355 ps (SS) | partition sign-off, after ECO |
-| Partition static drop at the virus load | <= 0.6% (its share of 2.4%) | 0.42% VDD, 0.29% VSS at SS; 0.43% and 0.30% at FF | partition sign-off and FF run |
+| Partition timing, every mode, SS and FF, extracted | setup and hold met | setup +5.2 ps (SS), hold +4.8 ps (FF) | partition sign-off run 8 |
+| Partition clocks | slew <= 60 ps at TT; port registers within 50 ps of the mean | 34.4 ps; port skew 40.9 ps, skew 81 ps, latency 389 ps (SS) | partition sign-off run 8 |
+| Partition static drop at the virus load | <= 0.6% (its share of 2.4%) | 0.24% VDD, 0.23% VSS at SS; 0.25% and 0.24% at FF | partition sign-off run 8 and FF run |
 | Top timing, every mode, SS and FF, extracted | met | setup -55.1 ps (SS, 8 endpoints, clock-gate enables); hold +6.4 ps (FF) | top sign-off, after its ECO |
 | Top clocks | slew <= 60 ps at TT; port registers within 50 ps of the mean | 66.7 ps (3 pins); port skew 162 ps at SS | top sign-off, after its ECO |
 | Top slew and capacitance | slew <= 320 ps | 142 pins over at SS, worst 497 ps | top sign-off, after its ECO |
@@ -50,9 +54,9 @@ other rows name their run.
 | Control outputs after reset | never unknown | none unknown on both final netlists | `make checks`, reset_x |
 | Scan chains | every chain flushes | all 14 chains pass on both final netlists | `make checks`, scan_flush |
 | SLVT share | <= 32% each level | 0% at both levels (no SLVT cell is allowed to the flow) | `make checks`, vt_share |
-| Partition cells | about 22,000 (estimate) | 5,979 logic cells synthesized, 8,594 placed with tree and repair | partition sign-off |
+| Partition cells | about 22,000 (estimate) | 5,979 logic cells synthesized, 8,343 placed with tree and repair | partition sign-off run 8 |
 | Top own cells | about 17,000 (estimate) | 18,074 synthesized at 12 slots, 21,158 placed | top sign-off |
-| Partition utilization | 52% at floorplan, near square | 54.5% routed, 121.1 x 107.7 um | partition sign-off |
+| Partition utilization | 52% at floorplan, near square | 54.2% routed, 121.1 x 107.7 um | partition sign-off run 8 |
 | Channels | <= 12 um, plain | 11.88 um (horizontal), 11.99 um (vertical) | top floorplan |
 | Sign-off | SIGNOFF PASS | partition PASS; top FAIL (slack, clocks, electrical) | both sign-off runs |
 
@@ -66,11 +70,14 @@ Closed:
   (`make model`).
 - Our own flow at both levels from synthesis to GDS: floorplan with fixed
   channel repeaters on the partitions' scan nets, power grid, scan swap and
-  stitch, placement, clock tree, global and detailed route, an ECO stage on
-  the routed database (extract, repair at SS and FF, route again), fill,
-  GDS, abstracts one corner a session, and the hand-off views (`make views`).
-- The partition passes the full sign-off run (SIGNOFF PASS); its last hold
-  miss (0.9 ps) was closed by the ECO stage with 30 buffers.
+  stitch, placement, clock tree with its branches balanced at the top,
+  global and detailed route, an ECO stage on the routed database (extract,
+  repair slew, capacitance, setup at SS and hold at FF, route again; the
+  routed database is kept when nothing needs repair), fill, GDS, abstracts
+  one corner a session, and the hand-off views (`make views`).
+- The partition passes the full sign-off run (SIGNOFF PASS, run 8), with
+  its delay chains made of small cells for idle power and its long clock
+  wires repeated (runs/partition-clock-1.rst).
 - At the top: hold in every mode and corner (after the ECO stage), structure,
   equivalence, crossings, LVS, placement, routing, grid, drop at SS and FF,
   bench, gate simulation, coverage and mutants pass.
@@ -94,12 +101,16 @@ Open (signoff/pending lists each miss with its figure):
   the partitions are moved off them by up to 58 um, which leaves the long
   wires unbuffered again.
 - The ECO stage needs a second full detailed route at the top (1 h 18 min),
-  because the router routes every net again in a new session. The
-  partition's ECO route ran at 6 threads, while the flow pins 8, so a clean
-  build may route the partition slightly differently; it has not been run.
-- Idle power is 18.5% of virus power at SS and 15.2% at FF against 15%. In
-  idle the top's BUFx12f tree and trunk buffers toggle, and each partition's
-  free branch carries the tree builder's BUFx12f delay buffers.
+  because the router routes every net again in a new session.
+- The partition's stages were stamped again by hand after three flow edits
+  that apply only at a level with partitions (setup repair without gate
+  cloning, the ECO stage's clock-gate sizing and the date of its copied
+  database). A clean build has not been run since.
+- Idle power was 18.5% of virus power at SS and 15.2% at FF against 15% on
+  the earlier build. Each partition's free branch carried the tree
+  builder's BUFx12f delay chains (0.23 mW of its 0.38 mW in idle); they are
+  now small cells, and the figure awaits the rebuilt top. The top's trunk
+  and free tree still toggle in idle.
 - Flat timing shows the top's own setup miss and, across the boundary, hold
   into a partition at -5.0 ps (FF), where the partition alone reads +5.1 ps.
 - Mutant survivors, each explained by the testbench's author as not seen at
