@@ -78,6 +78,15 @@ Checks failed                      none            record (area)
 Run 7 is the failing run above. Run 8 failed only the record check, since
 the cell area moved by more than 2% from the recorded figure, and was then
 repeated with ``--record``. The ECO stage was skipped in run 8 (setup
-+5.7 ps, hold +4.8 ps on the flow's extraction). The idle power figures of
-this partition come with the top's run (runs/top-route-3.rst), because the
-check reads both levels.
++5.7 ps, hold +4.8 ps on the flow's extraction). The idle power check reads both levels. Run on this partition's final
+netlist with the top's final netlist of runs/top-route-2.rst, which
+instantiates the same partition ports, it passed::
+
+    slow   u_part0        8343     0.210     1.515   13.8%
+    slow   total         54530     1.977    13.642   14.5%  PASS
+    fast   total         54530     2.287    21.278   10.7%  PASS
+
+Each partition's idle power at SS fell from 0.377 mW to 0.210 mW. The top
+of runs/top-route-3.rst adds 36 small delay stages on free branches, about
+0.07 mW in idle by the same per-stage figure, so the check must be run again
+on that top.

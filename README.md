@@ -41,7 +41,7 @@ rows name their run.
 | Top static drop at the virus load | <= 1.8% (its share of 2.4%) | 0.93% VDD, 1.14% VSS at SS; 0.63% and 0.82% at FF | top sign-off and FF run |
 | Drop at 1.25x virus, both levels | <= 3% | 1.79% VSS, 1.69% VDD at SS; 1.40% at FF (partition and top added) | `make checks`, ir_scale |
 | DRC, LVS, equivalence, gate simulation | clean | pass at both levels (DRC: markers in rules that stock blocks break are not judged) | both sign-off runs |
-| Idle standard-cell power | < 15% of virus, SS and FF | 18.5% SS, 15.2% FF | `make checks`, idle_power |
+| Idle standard-cell power | < 15% of virus, SS and FF | 14.5% SS, 10.7% FF with partition run 8 and the earlier top (18.5% and 15.2% before); not yet run on the rebuilt top | `make idle-power` |
 | Flat timing across the hierarchy | met, every mode, SS and FF | setup -69.5 ps (SS, the top's slowpath_ready path); across the boundary setup +18.2 ps in, +31.3 ps out, hold -5.0 ps into a partition (FF) | `make checks`, flat_timing |
 | Clock insertion and skew (no derates) | reported | partition flops 336 to 402 ps (SS); top flops 343 to 617 ps (SS); partition clock pins 195 to 229 ps | `make checks`, clock_report |
 | Throughput, workload | >= 1.0 headers/cycle | 1.000 | bench `workload` |
@@ -109,8 +109,10 @@ Open (signoff/pending lists each miss with its figure):
 - Idle power was 18.5% of virus power at SS and 15.2% at FF against 15% on
   the earlier build. Each partition's free branch carried the tree
   builder's BUFx12f delay chains (0.23 mW of its 0.38 mW in idle); they are
-  now small cells, and the figure awaits the rebuilt top. The top's trunk
-  and free tree still toggle in idle.
+  now small cells, and with the new partition and the earlier top the check
+  passes at 14.5% (SS) and 10.7% (FF). It has not run on the rebuilt top,
+  whose balanced branches add about 0.07 mW in idle, so the margin is thin.
+  The top's trunk and free tree still toggle in idle.
 - Flat timing shows the top's own setup miss and, across the boundary, hold
   into a partition at -5.0 ps (FF), where the partition alone reads +5.1 ps.
 - Mutant survivors, each explained by the testbench's author as not seen at
