@@ -46,4 +46,10 @@ partition-clock-1  part   tree, chains slimmed  +0.5      0         +8.0        
 partition-clock-1  part   sign-off run 7        +2.2      0         +5.1       0         0    patches lost, 95 ps clk   partition-clock-1.rst
 partition-clock-1  part   tree, wires repeated  +0.1      0         +8.0                      1,026 hold buffers        partition-clock-1.rst
 partition-clock-1  part   sign-off run 8        +5.2      0         +4.8       0         0    8,343 cells, 54.2%        partition-clock-1.rst
+top-route-3        top    tree, margin 15 ps    -23.6               +15.0                     1,364 hold buffers        top-route-3.rst
+top-route-3        top    tree, 30 um clk wire                                                191 clock repeaters       top-route-3.rst
+top-route-3        top    tree, gates cloned    -100      -693      +8.0                      root gate cloned          top-route-3.rst
+top-route-3        top    tree, balanced        -41.7     -284      +7.9                      912 hold buffers          top-route-3.rst
+top-route-3        top    global route, repair  -43.8     -45       +8.1       0              21,363 cells              top-route-3.rst
+top-route-3        top    detailed route        -57.6     -316      -12.0                0    flow's extraction         top-route-3.rst
 =================  =====  ====================  ========  ========  =========  ========  ===  ========================  =====================

@@ -80,3 +80,50 @@ of clock arrival after the tree), about 200 um from its pin at the foot of
 the vertical channel, and its last wire before the output buffer carries
 74 ps of wire delay at SS. Detailed routing went ahead, since the ECO stage
 repairs that path on extracted wires.
+
+Detailed route and the ECO stage's first figures
+------------------------------------------------
+
+The detailed router took 1 h 28 min at 8 threads (292,439 um of wire, no
+violations after the last pass). The ECO stage's extraction then read::
+
+    ECO: setup -57.6 ps at SS, hold -12.0 ps at FF, 134 slew and 0 capacitance misses, 0 weak clock gates before repair
+
+* Setup: the scan output path above (-57.6 ps), then the verdict buffer's
+  slot_free into the header store's clock-gate enables (-33.3 to
+  -23.2 ps). The slow path's gate enable behind slowpath_ready, the worst
+  path of the last sign-off run, is no longer among the failing paths.
+* Hold: -12.0 ps from east_rst_n into the east strip's barrier register,
+  and up to -9.2 ps from the crossbar's skid registers into the banks.
+* The one weak clock gate of global route (86.9 ps) reads under 70 ps on
+  extracted wires, so no gate was sized.
+
+On the same extraction the registers arrive from 471 to 623 ps at SS
+(10th to 90th percentile 534 to 574 ps, mean 553 ps), and the registers on
+port paths from 544 to 573 ps (mean 550 ps), so they lie within 20 ps of
+the mean against 50 ps. Seven register clock pins in the east banks read
+over 60 ps of slew at TT, the worst 61.4 ps (u_east/g_bank[0].u_bank).
+
+The ECO stage's repair then inserted 39 buffers and resized 41 cells for
+slew, mended hold with 108 buffers (+8.1 ps), and left setup at -41.0 ps on
+scan_out[2] alone::
+
+    [WARNING RSZ-0075] makeBufferedNet failed for driver rebuffer4445/Y
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+
+Twelve of the new repeaters were moved off the partitions before
+legalization, one by 48.5 um, so some slew misses may return.
+
+Not done in this round
+----------------------
+
+The ECO stage's second detailed route (about 1 h 30 min), the final stage,
+the top's sign-off runs, flat timing and the other own checks on the
+rebuilt top were not run; the figures above come from the flow's own
+extraction only. Next steps:
+
+* End each top chain on a register near its scan output pin, so that the
+  functional path into scan_out does not cross the die.
+* Keep repair's repeaters over the partitions on their route, in the
+  channels, instead of moving them to the nearest free row.
+* Size the east banks' leaf clock buffers or split their nets (61.4 ps).

@@ -89,6 +89,15 @@ Closed:
   signoff's early checks on both levels.
 
 Open (signoff/pending lists each miss with its figure):
+- The top rebuilt with the new partition, balanced clock branches and
+  repair kept off its clock gates (runs/top-route-3.rst) has reached
+  detailed route. On the flow's own extraction its port registers lie
+  within 20 ps of the mean register arrival (162 ps at the last sign-off),
+  the slowpath_ready path no longer fails, and setup misses by 57.6 ps on
+  one functional path from an east-strip register into scan_out[2], which
+  the ECO stage's repair left at -41.0 ps. Its ECO route, final stage,
+  sign-off runs and our own checks were not run this round, so the top's
+  rows in the table above still show the earlier build.
 - Top setup -55.1 ps at SS on clock-gate enables: slowpath_ready into the
   slow path's gate, behind six hold buffers that its hold against the gate's
   early clock asked for, and the crossbar's gate enables. Our own extraction
