@@ -183,13 +183,17 @@ arrival of the built tree.
   the whole tree, so the stage sizes the root gate to ICGx4. The SRAM clock
   pins stay on the builder's macro tree, because moving them to the nearest
   leaf of the register tree clocked them later than the flops and cost hold
-  buffers. Registers are clocked about 360 ps after the port at SS.
+  buffers. Registers are clocked about 390 ps after the port at SS.
 * The tree builder balances the partition's free branch (the input
   registers and the wake logic) against the gated tree with chains of its
   root buffer, BUFx12f. Those chains toggle in idle and took 0.23 mW of the
   partition's 0.38 mW idle power at SS. After the tree, each chain keeps its
   last stage and its other stages become BUFx2 RVT cells, trimmed to the old
   delay to within one stage.
+* Clock wires longer than 30 um in the partition and 50 um at the top get
+  repeaters after the tree. The router took one 45 um partition leaf wholly
+  on M2 and M3, which gave 95 ps of clock slew at TT against 60. At 30 um the
+  top took 191 repeaters and 140 ps more insertion delay, so it keeps 50 um.
 * Top: the clock mux, a root buffer and the buffer that starts the register
   tree stand in one row at the ``clk`` pin. The clock, scan clock and reset
   pins are at the foot of the vertical channel, because the middle of the
@@ -204,12 +208,17 @@ arrival of the built tree.
 * The top's SRAM clock pins are moved to the nearest leaf of the register
   tree after it is built.
 * With the nets listed, the tree builder balances each gated branch on its
-  own, and the top's registers spread from 353 to 600 ps at placement, with
+  own, and the top's registers spread from 353 to 600 ps after the tree on
+  placement estimates, with
   the port registers early (433 ps against a mean of 502 ps). After the tree,
   each clock branch whose registers all arrive before the 90th percentile is
   delayed by a chain of BUFx2 RVT cells, placed after the clock gate where
   there is one, so that most of the added stages stand still in idle.
   Nothing is added above a partition's clock pin.
+* Setup repair at the top runs without gate cloning, because it cloned the
+  east root gate and a register-level gate after the tree. The flow SDC
+  gives the paths into a partition 20 ps of hold uncertainty, since flat
+  hold there read 11 ps worse than against the partition's timing view.
 * The gated and free branches at the top reach their flops up to 100 ps apart
   at FF. Each top chain is therefore put back in order after the tree, leaf
   net by leaf net with the latest first, so that no shift hop runs from an
