@@ -170,6 +170,13 @@ Clock gating and test
   declares two chains in its RTL and the top has four of its own, 12 in all at
   the top ports, balanced within each level. The ICG test enable is
   ``scan_en``.
+* The top's own registers all lie in the west and east strips, so each of its
+  four chains ends on a strip register whose wire to its ``scan_out`` pin
+  crosses a partition. The routed database's ECO stage puts an AND with
+  ``scan_mode`` beside each of those four pins' output buffers: outside test
+  the pins stay at 0, as the RTL's tie states, and no functional register
+  drives a port that only test reads (the register behind ``scan_out[2]``
+  missed the 500 ps budget by 57.6 ps before).
 
 Clock trees
 -----------

@@ -36,6 +36,166 @@ foreach cell [get_cells -filter "ref_name =~ ICGx1_*" *] {
   }
 }
 
+# CLOCK LEAF SPLITS
+# A leaf clock net whose wire, not its driver, sets the slew stays slow
+# when the driver is sized up: at the top a BUFx12f on 17 bank registers
+# read 61.4 ps at TT and 63.8 ps at SS against 60 ps. Such a net gets a
+# second buffer of the same size on the same input, which takes the half of
+# the registers farther from the first, along the net's longer side, and
+# stands at their centre. Both halves keep one buffer stage, so their
+# latency changes by the few ps that the smaller loads give.
+# A pin's slew at SS is never below its slew at TT, so the limit is applied
+# at SS, the corner that repair loads.
+set clock_slew_limit 60.0
+proc slow_clock_leaves {limit} {
+  set drivers {}
+  foreach pin [sta::all_registers -clock_pins] {
+    if {[get_property $pin slew_max] <= $limit} continue
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      puts "ECO: [get_full_name $pin] is over $limit ps behind [[$inst getMaster] getName], not split"
+      continue
+    }
+    if {[lsearch -exact $drivers $inst] < 0} {
+      lappend drivers $inst
+    }
+  }
+  return $drivers
+}
+
+proc split_clock_leaf {driver} {
+  set block [ord::get_db_block]
+  set out_net [[$driver findITerm Y] getNet]
+  set sinks {}
+  foreach iterm [$out_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] ok x y
+    lappend sinks [list $x $y $iterm]
+  }
+  set xs [lmap sink $sinks {lindex $sink 0}]
+  set ys [lmap sink $sinks {lindex $sink 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  lassign [$driver getLocation] driver_x driver_y
+  set driver_position [expr {$axis == 0 ? $driver_x : $driver_y}]
+  set sinks [lsort -integer -index $axis $sinks]
+  # The half whose end lies farther from the driver moves.
+  set low [lrange $sinks 0 [expr {[llength $sinks] / 2 - 1}]]
+  set high [lrange $sinks [expr {[llength $sinks] / 2}] end]
+  if {abs([lindex $low 0 $axis] - $driver_position) > abs([lindex $high end $axis] - $driver_position)} {
+    set moved $low
+  } else {
+    set moved $high
+  }
+  set name [$driver getName]_split
+  set clone [odb::dbInst_create $block [$driver getMaster] $name]
+  set clone_net [odb::dbNet_create $block ${name}_net]
+  $clone_net setSigType CLOCK
+  [$clone findITerm A] connect [[$driver findITerm A] getNet]
+  [$clone findITerm Y] connect $clone_net
+  set sum_x 0
+  set sum_y 0
+  foreach sink $moved {
+    lassign $sink x y iterm
+    $iterm disconnect
+    $iterm connect $clone_net
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $clone setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+  $clone setPlacementStatus PLACED
+  puts "ECO: clock net [$out_net getName] split, [llength $moved] of [llength $sinks] registers to $name"
+}
+set slow_leaves [slow_clock_leaves $clock_slew_limit]
+
+# SCAN OUTPUT GATES
+# At the top every own register lies in the west or east strip, so each of
+# its own chains ends on a strip register whose path to its scan_out pin at
+# the foot of the vertical channel crosses a partition (125 um, where repair
+# can place no repeater). In functional mode that register's QN, which also
+# feeds the function, reached scan_out[2] 57.6 ps late against the 500 ps
+# budget. A scan output means something only in test, so an AND with
+# scan_mode beside the pin's buffer holds it at 0 in the functional and BIST
+# modes, as the RTL's tie does, and passes the chain in test. A level
+# without a scan_mode port (the partition) has nothing to gate.
+proc scan_output_source {net} {
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set master [[$driver getMaster] getName]
+    if {![string match BUF* $master]} {
+      return $driver
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return NULL
+}
+
+proc ungated_scan_outputs {} {
+  set block [ord::get_db_block]
+  if {[$block findBTerm scan_mode] eq "NULL"} {
+    return {}
+  }
+  set ports {}
+  foreach bterm [$block getBTerms] {
+    if {![string match scan_out* [$bterm getName]]} continue
+    set source [scan_output_source [$bterm getNet]]
+    if {$source ne "NULL" && [string match SDFH* [[$source getMaster] getName]]} {
+      lappend ports $bterm
+    }
+  }
+  return $ports
+}
+
+# The AND goes between the port's output buffer and its input net, beside
+# the buffer. Its second input takes scan_mode behind the input buffer.
+proc gate_scan_outputs {ports} {
+  set block [ord::get_db_block]
+  set mode_net [[$block findBTerm scan_mode] getNet]
+  foreach iterm [$mode_net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      set mode_net [[$inst findITerm Y] getNet]
+    }
+  }
+  set and_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+  foreach bterm $ports {
+    set port_net [$bterm getNet]
+    set buffer NULL
+    foreach iterm [$port_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set buffer [$iterm getInst]
+      }
+    }
+    if {$buffer eq "NULL" || ![string match BUF* [[$buffer getMaster] getName]]} {
+      error "[$bterm getName] has no output buffer"
+    }
+    set index [string map {scan_out "" \[ "" \] ""} [$bterm getName]]
+    set buffer_input [$buffer findITerm A]
+    set data_net [$buffer_input getNet]
+    set gate [odb::dbInst_create $block $and_master scan_out_gate_$index]
+    set gated_net [odb::dbNet_create $block scan_out_gated_$index]
+    $buffer_input disconnect
+    [$gate findITerm A] connect $data_net
+    [$gate findITerm B] connect $mode_net
+    [$gate findITerm Y] connect $gated_net
+    $buffer_input connect $gated_net
+    lassign [$buffer getLocation] x y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    puts "ECO: [$bterm getName] gated with scan_mode at [$gate getName]"
+  }
+}
+set scan_outputs [ungated_scan_outputs]
+
 # A level that meets setup at SS and hold at FF on its extracted wires, by
 # the 0.9 ps that sign-off's extraction read below ours on the partition's
 # worst hold path and a little more, is written unchanged. The route after
@@ -45,11 +205,11 @@ set worst_setup [sta::worst_slack -corner slow -max]
 set worst_hold [sta::worst_slack -corner fast -min]
 set slew_misses [sta::max_slew_violation_count]
 set capacitance_misses [sta::max_capacitance_violation_count]
-puts [format "ECO: setup %.1f ps at SS, hold %.1f ps at FF, %d slew and %d capacitance misses, %d weak clock gates before repair" \
-  $worst_setup $worst_hold $slew_misses $capacitance_misses [llength $weak_gates]]
+puts [format "ECO: setup %.1f ps at SS, hold %.1f ps at FF, %d slew and %d capacitance misses, %d weak clock gates, %d slow clock leaves, %d ungated scan outputs before repair" \
+  $worst_setup $worst_hold $slew_misses $capacitance_misses [llength $weak_gates] [llength $slow_leaves] [llength $scan_outputs]]
 # The routed database is copied, not written again, because extraction
 # drops the router's patches (4,919 V1 enclosure markers at sign-off).
-if {$worst_setup >= $extraction_margin && $worst_hold >= $extraction_margin && $slew_misses == 0 && $capacitance_misses == 0 && ![llength $weak_gates]} {
+if {$worst_setup >= $extraction_margin && $worst_hold >= $extraction_margin && $slew_misses == 0 && $capacitance_misses == 0 && ![llength $weak_gates] && ![llength $slow_leaves] && ![llength $scan_outputs]} {
   file copy -force $build_dir/5_2_route.odb $build_dir/5_3_eco.odb
   file mtime $build_dir/5_3_eco.odb [clock seconds]
   exit
@@ -61,6 +221,10 @@ if {$worst_setup >= $extraction_margin && $worst_hold >= $extraction_margin && $
 set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+gate_scan_outputs $scan_outputs
+foreach driver $slow_leaves {
+  split_clock_leaf $driver
 }
 foreach inst $weak_gates {
   $inst swapMaster [[ord::get_db] findMaster [string map {ICGx1_ ICGx3_} [[$inst getMaster] getName]]]
