@@ -51,6 +51,10 @@ proc slow_clock_leaves {limit} {
   set drivers {}
   foreach pin [sta::all_registers -clock_pins] {
     if {[get_property $pin slew_max] <= $limit} continue
+    # The SRAMs' clock pins are the macros' own (sign-off's clock slew
+    # figure is the registers'), and the partition's widest reads 63.5 ps
+    # at SS where its registers stay under 45.
+    if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} continue
     set net [get_nets -of_objects $pin]
     set driver [get_pins -of_objects $net -filter "direction == output"]
     set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
@@ -158,6 +162,9 @@ proc ungated_scan_outputs {} {
 # The AND goes between the port's output buffer and its input net, beside
 # the buffer. Its second input takes scan_mode behind the input buffer.
 proc gate_scan_outputs {ports} {
+  if {![llength $ports]} {
+    return
+  }
   set block [ord::get_db_block]
   set mode_net [[$block findBTerm scan_mode] getNet]
   foreach iterm [$mode_net getITerms] {
