@@ -262,6 +262,19 @@ if {![llength $changed]} {
 }
 
 # PLACEMENT
+# A firm cell that repair sized up may no longer fit where the floorplan
+# put it: two of the top's vertical-channel repeaters, BUFx4f made BUFx12f,
+# reached past the row's end over its end cap. Such cells are legalized
+# with the new ones and made firm again.
+set unfirmed {}
+foreach inst $changed {
+  if {[$inst getPlacementStatus] eq "FIRM"} {
+    $inst setPlacementStatus PLACED
+    lappend unfirmed $inst
+  }
+}
+puts "ECO: [llength $unfirmed] resized firm cells legalized"
+
 # Cells that repair left alone are locked, so that legalization moves only
 # the new and resized ones, and their wires stay valid.
 set locked {}
@@ -274,6 +287,9 @@ move_off_partitions
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
+}
+foreach inst $unfirmed {
+  $inst setPlacementStatus FIRM
 }
 check_placement -verbose
 
