@@ -13,6 +13,7 @@ SCAN_FLOP = re.compile(r"^SDFH")
 PLAIN_FLOP = re.compile(r"^(DFF|SDF|DHL|DLL)")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^INV")
+AND2 = re.compile(r"^AND2x")
 
 
 class NetlistError(Exception):
@@ -173,7 +174,27 @@ def next_stages(module, modules, net, scan_outputs):
                 driven = pin_net(module, instance, "Y")
                 if driven:
                     pending.append((driven, inversions + (1 if INVERTER.match(cell) else 0)))
+            elif pin in ("A", "B") and AND2.match(cell):
+                # The top's scan-out gate passes the chain while scan_mode,
+                # its other input, is 1. Any other AND ends the trace.
+                other = pin_net(module, instance, "B" if pin == "A" else "A")
+                driven = pin_net(module, instance, "Y")
+                if driven and comes_from(module, other, "scan_mode"):
+                    pending.append((driven, inversions))
     return found
+
+
+def comes_from(module, net, port):
+    """True when net is the port's, directly or through buffers."""
+    for _ in range(16):
+        if net == port:
+            return True
+        drivers = [instance for instance, (cell, pins) in module.instances.items()
+                   if BUFFER.match(cell) and pin_net(module, instance, "Y") == net]
+        if len(drivers) != 1:
+            return False
+        net = pin_net(module, drivers[0], "A")
+    return False
 
 
 def trace(modules, name, cache=None):

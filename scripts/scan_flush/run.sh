@@ -61,7 +61,9 @@ done
 # TABLE
 # Seen to fail on the placed partition's netlist with one flop's SI moved to
 # another flop's QN (the chain forks in the netlist and shifts 482 of 522
-# flops), and with one flop's SE tied low (no marker arrives).
+# flops), with one flop's SE tied low (no marker arrives), and on the top's
+# final netlist with the scan-out gates' second input moved off scan_mode
+# (chains 0 to 3 are open at their gates).
 echo "run time $((SECONDS - start)) s"
 cat "$out/sim_part.log" "$out/sim_top.log" > "$out/sim.log"
 python3 "$here/chains.py" report "$out/chains.txt" "$out/sim.log" | tee "$out/report.txt"
