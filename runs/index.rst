@@ -52,4 +52,9 @@ top-route-3        top    tree, gates cloned    -100      -693      +8.0        
 top-route-3        top    tree, balanced        -41.7     -284      +7.9                      912 hold buffers          top-route-3.rst
 top-route-3        top    global route, repair  -43.8     -45       +8.1       0              21,363 cells              top-route-3.rst
 top-route-3        top    detailed route        -57.6     -316      -12.0                0    flow's extraction         top-route-3.rst
+top-route-4        top    ECO, final            -113.7    -615      -2.4                 0    flow, scan_mode path      top-route-4.rst
+top-route-4        top    ECO, sign-off         -53.9     -169      -2.4       0         0    21,533 cells, 83.1%       top-route-4.rst
+clean-build-1      part   clean checkout, GDS                                                 same files as run 8       clean-build-1.rst
+clean-build-1      top    clean checkout, ECO                                                 same files as cached      clean-build-1.rst
+partition-run-9    part   sign-off run 9        +5.2      0         +4.8       0         0    8,343 cells, 54.2%        top-route-4.rst
 =================  =====  ====================  ========  ========  =========  ========  ===  ========================  =====================

@@ -13,37 +13,36 @@ ASAP7; synthesis is ORFS and every later stage is our own OpenROAD Tcl.
 
 The design is **not signed off**. Both levels go from RTL to GDS with our own
 flow. The partition passes the full sign-off run (SIGNOFF PASS). The top's
-sign-off run fails on setup, port skew and slew, as listed below and in
-signoff/pending.
+sign-off run is open on setup (-53.9 ps), hold (-2.4 ps), port skew, clock
+slew and data slew, each listed below and in signoff/pending.
 
 RTL is frozen from commit 70127dc: a change to the RTL now needs a reason
 from a report, a review finding or a failing test.
 
 ## Targets and results
 
-The partition's figures come from its sign-off run 8
-(runs/partition-clock-1.rst), built by the flow of commit e53a010; the later
-commits leave the partition's stages unchanged. The top's figures still come
-from its sign-off run after its ECO stage in the flow of commit ed69978
-(runs/top-route-2.rst), with the partition views of that time; the top is
-being rebuilt with the new partition (runs/top-route-3.rst). Our own checks
-(`make checks`) last ran on that earlier build of both levels. The other
-rows name their run.
+Figures from commit 6f26202's flow, unless a row names another run. The
+partition's come from its sign-off runs 8 and 9 (runs/partition-clock-1.rst;
+run 9 read the same database again, after this round's flow edits rewrote
+its GDS with a new date); a clean checkout builds that partition bit for bit
+(runs/clean-build-1.rst). The top's come from its sign-off run on the
+rebuilt top after its ECO stage (runs/top-route-4.rst), and our own checks
+(`make checks`) ran on those final netlists and parasitics of both levels.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Partition timing, every mode, SS and FF, extracted | setup and hold met | setup +5.2 ps (SS), hold +4.8 ps (FF) | partition sign-off run 8 |
-| Partition clocks | slew <= 60 ps at TT; port registers within 50 ps of the mean | 34.4 ps; port skew 40.9 ps, skew 81 ps, latency 389 ps (SS) | partition sign-off run 8 |
-| Partition static drop at the virus load | <= 0.6% (its share of 2.4%) | 0.24% VDD, 0.23% VSS at SS; 0.25% and 0.24% at FF | partition sign-off run 8 and FF run |
-| Top timing, every mode, SS and FF, extracted | met | setup -55.1 ps (SS, 8 endpoints, clock-gate enables); hold +6.4 ps (FF) | top sign-off, after its ECO |
-| Top clocks | slew <= 60 ps at TT; port registers within 50 ps of the mean | 66.7 ps (3 pins); port skew 162 ps at SS | top sign-off, after its ECO |
-| Top slew and capacitance | slew <= 320 ps | 142 pins over at SS, worst 497 ps | top sign-off, after its ECO |
-| Top static drop at the virus load | <= 1.8% (its share of 2.4%) | 0.93% VDD, 1.14% VSS at SS; 0.63% and 0.82% at FF | top sign-off and FF run |
-| Drop at 1.25x virus, both levels | <= 3% | 1.79% VSS, 1.69% VDD at SS; 1.40% at FF (partition and top added) | `make checks`, ir_scale |
+| Partition timing, every mode, SS and FF, extracted | setup and hold met | setup +5.2 ps (SS), hold +4.8 ps (FF) | partition sign-off runs 8 and 9 |
+| Partition clocks | slew <= 60 ps at TT; port registers within 50 ps of the mean | 34.4 ps; port skew 40.9 ps, skew 81 ps, latency 389 ps (SS) | partition sign-off runs 8 and 9 |
+| Partition static drop at the virus load | <= 0.6% (its share of 2.4%) | 0.24% VDD, 0.23% VSS at SS; 0.25% and 0.24% at FF | partition sign-off runs 8 and 9, FF run |
+| Top timing, every mode, SS and FF, extracted | met | setup -53.9 ps (SS, 8 endpoints, slowpath_ready into the slow path's clock-gate enable); hold -2.4 ps (FF, 1 endpoint) | top sign-off, runs/top-route-4.rst |
+| Top clocks | slew <= 60 ps at TT; port registers within 50 ps of the mean | 62.9 ps (6 pins behind a cloned clock gate); port skew 75.8 ps at SS (3 of 440 registers), 161 ps before | top sign-off |
+| Top slew and capacitance | slew <= 320 ps | 63 pins over at SS (11 at TT and FF), worst 634 ps; capacitance met | top sign-off |
+| Top static drop at the virus load | <= 1.8% (its share of 2.4%) | 0.93% VDD, 1.13% VSS at SS; 0.82% and 0.76% at FF | top sign-off and FF run |
+| Drop at 1.25x virus, both levels | <= 3% | 1.70% VSS, 1.46% VDD at SS; 1.33% at FF (partition and top added) | `make checks`, ir_scale |
 | DRC, LVS, equivalence, gate simulation | clean | pass at both levels (DRC: markers in rules that stock blocks break are not judged) | both sign-off runs |
-| Idle standard-cell power | < 15% of virus, SS and FF | 14.5% SS, 10.7% FF with partition run 8 and the earlier top (18.5% and 15.2% before); not yet run on the rebuilt top | `make idle-power` |
-| Flat timing across the hierarchy | met, every mode, SS and FF | setup -69.5 ps (SS, the top's slowpath_ready path); across the boundary setup +18.2 ps in, +31.3 ps out, hold -5.0 ps into a partition (FF) | `make checks`, flat_timing |
-| Clock insertion and skew (no derates) | reported | partition flops 336 to 402 ps (SS); top flops 343 to 617 ps (SS); partition clock pins 195 to 229 ps | `make checks`, clock_report |
+| Idle standard-cell power | < 15% of virus, SS and FF | 14.4% SS, 10.6% FF | `make checks`, idle_power |
+| Flat timing across the hierarchy | met, every mode, SS and FF | setup -109.2 ps (SS) into u_part1 from a weak west-strip driver; hold -2.4 ps (FF, the top's own path); across the boundary hold +2.2 ps in and +20.9 ps out (FF), setup +40.5 ps out (SS) | `make checks`, flat_timing |
+| Clock insertion and skew (no derates) | reported | partition flops 356 to 443 ps (SS); top flops 482 to 642 ps (SS); partition clock pins 176 to 228 ps | `make checks`, clock_report |
 | Throughput, workload | >= 1.0 headers/cycle | 1.000 | bench `workload` |
 | Throughput, random spread | reported | 0.996 (12), 1.000 (16), 1.000 (24) | `make throughput` |
 | Latency, uncontended | <= 12 cycles | 11 | bench `workload` |
@@ -54,11 +53,11 @@ rows name their run.
 | Control outputs after reset | never unknown | none unknown on both final netlists | `make checks`, reset_x |
 | Scan chains | every chain flushes | all 14 chains pass on both final netlists | `make checks`, scan_flush |
 | SLVT share | <= 32% each level | 0% at both levels (no SLVT cell is allowed to the flow) | `make checks`, vt_share |
-| Partition cells | about 22,000 (estimate) | 5,979 logic cells synthesized, 8,343 placed with tree and repair | partition sign-off run 8 |
-| Top own cells | about 17,000 (estimate) | 18,074 synthesized at 12 slots, 21,158 placed | top sign-off |
-| Partition utilization | 52% at floorplan, near square | 54.2% routed, 121.1 x 107.7 um | partition sign-off run 8 |
+| Partition cells | about 22,000 (estimate) | 5,979 logic cells synthesized, 8,343 placed with tree and repair | partition sign-off runs 8 and 9 |
+| Top own cells | about 17,000 (estimate) | 18,074 synthesized at 12 slots, 21,533 placed | top sign-off |
+| Partition utilization | 52% at floorplan, near square | 54.2% routed, 121.1 x 107.7 um | partition sign-off runs 8 and 9 |
 | Channels | <= 12 um, plain | 11.88 um (horizontal), 11.99 um (vertical) | top floorplan |
-| Sign-off | SIGNOFF PASS | partition PASS; top FAIL (slack, clocks, electrical) | both sign-off runs |
+| Sign-off | SIGNOFF PASS | partition PASS (run 9); top OPEN (slack, clocks, electrical, each in signoff/pending) | both sign-off runs |
 
 ## What is closed and what is open
 
@@ -71,63 +70,61 @@ Closed:
 - Our own flow at both levels from synthesis to GDS: floorplan with fixed
   channel repeaters on the partitions' scan nets, power grid, scan swap and
   stitch, placement, clock tree with its branches balanced at the top,
-  global and detailed route, an ECO stage on the routed database (extract,
-  repair slew, capacitance, setup at SS and hold at FF, route again; the
-  routed database is kept when nothing needs repair), fill, GDS, abstracts
-  one corner a session, and the hand-off views (`make views`).
-- The partition passes the full sign-off run (SIGNOFF PASS, run 8), with
-  its delay chains made of small cells for idle power and its long clock
-  wires repeated (runs/partition-clock-1.rst).
-- At the top: hold in every mode and corner (after the ECO stage), structure,
-  equivalence, crossings, LVS, placement, routing, grid, drop at SS and FF,
-  bench, gate simulation, coverage and mutants pass.
-- Scan flush, four-state reset, VT share and drop at 1.25 times the virus
-  load (1.79% of 3%) pass on both final netlists; the clock report and the
-  throughput figures are written.
+  global and detailed route, an ECO stage on the routed database (extract;
+  hold the top's own scan outputs at 0 outside test; split leaf clock nets
+  whose wire sets the slew; repair slew, capacitance, setup at SS and hold
+  at FF; route again; the routed database is kept when nothing needs
+  repair), fill, GDS, abstracts one corner a session, and the hand-off
+  views (`make views`).
+- The partition passes the full sign-off run (SIGNOFF PASS, runs 8 and 9),
+  and a clean checkout builds it bit for bit; the top's stages up to its
+  ECO stage also came out identical in a clean checkout
+  (runs/clean-build-1.rst).
+- At the top: structure, equivalence, crossings, LVS, DRC, placement,
+  routing, grid, drop at SS and FF, power, bench, gate simulation, coverage
+  and mutants pass; every failing item of its sign-off run stands in
+  signoff/pending (SIGNOFF OPEN).
+- Our own checks on both final netlists: scan flush (14 chains), four-state
+  reset, VT share, idle power (14.4% at SS, 10.6% at FF against 15%), drop
+  at 1.25 times the virus load, the clock report and the throughput
+  figures pass or are written.
 - CI runs lock, design, bench, mutants and coverage at both levels, the
   partition through detailed placement with its floorplan and scan check, and
   signoff's early checks on both levels.
 
-Open (signoff/pending lists each miss with its figure):
-- The top rebuilt with the new partition, balanced clock branches and
-  repair kept off its clock gates (runs/top-route-3.rst) has reached
-  detailed route. On the flow's own extraction its port registers lie
-  within 20 ps of the mean register arrival (162 ps at the last sign-off),
-  the slowpath_ready path no longer fails, and setup misses by 57.6 ps on
-  one functional path from an east-strip register into scan_out[2], which
-  the ECO stage's repair left at -41.0 ps. Its ECO route, final stage,
-  sign-off runs and our own checks were not run this round, so the top's
-  rows in the table above still show the earlier build.
-- Top setup -55.1 ps at SS on clock-gate enables: slowpath_ready into the
-  slow path's gate, behind six hold buffers that its hold against the gate's
-  early clock asked for, and the crossbar's gate enables. Our own extraction
-  read -9.8 ps on the same database.
-- Top port skew 162 ps at SS against 50 ps: the east strip's registers sit
-  behind the east root gate and the register-level gates, and the tree
-  builder does not balance gated branches against the free register tree.
-  The clock slew at TT is 67 ps on three leaf pins.
-- Top data slew over 320 ps on 142 pins at SS: repeaters that repair put over
-  the partitions are moved off them by up to 58 um, which leaves the long
-  wires unbuffered again.
-- The ECO stage needs a second full detailed route at the top (1 h 18 min),
-  because the router routes every net again in a new session.
-- The partition's stages were stamped again by hand after three flow edits
-  that apply only at a level with partitions (setup repair without gate
-  cloning, the ECO stage's clock-gate sizing and the date of its copied
-  database). A clean build has not been run since.
-- Idle power was 18.5% of virus power at SS and 15.2% at FF against 15% on
-  the earlier build. Each partition's free branch carried the tree
-  builder's BUFx12f delay chains (0.23 mW of its 0.38 mW in idle); they are
-  now small cells, and with the new partition and the earlier top the check
-  passes at 14.5% (SS) and 10.7% (FF). It has not run on the rebuilt top,
-  whose balanced branches add about 0.07 mW in idle, so the margin is thin.
-  The top's trunk and free tree still toggle in idle.
-- Flat timing shows the top's own setup miss and, across the boundary, hold
-  into a partition at -5.0 ps (FF), where the partition alone reads +5.1 ps.
-- Mutant survivors, each explained by the testbench's author as not seen at
-  the ports: the partition sweep's init_done term, a bank's busy read term,
-  a miss-queue room term, one write-buffer bitmap bit, the March engine's
-  address compare and the request counter's reset.
+Open (signoff/pending lists each miss with its figure; runs/top-route-4.rst
+has the diagnosis):
+- Top setup -53.9 ps at SS on eight clock-gate enables behind
+  slowpath_ready. The gate's clock is 160 ps early against the mean that the
+  port budget counts from, and the ECO stage's hold repair put about
+  100 ps of buffers on the port's shared net.
+- Top hold -2.4 ps at FF on one path (head_part[1] to req_valid[1]): the
+  repair's +8.1 ps did not survive the route after it.
+- Top port skew 75.8 ps at SS against 50 ps on three east-bank registers
+  that sit two repeaters behind their leaf buffer (161 ps on the earlier
+  build), and clock slew 62.9 ps at TT on six pins behind a clock gate that
+  the placement stage's repair cloned; the cloned cells' names hold a '/',
+  which the flow's own parasitics reader does not match, so the ECO stage
+  did not see that slew.
+- Top data slew over 320 ps on 63 pins at SS (worst 634 ps): weak drivers
+  on long nets from the west strip into the far partitions, whose
+  repeaters repair placed over a partition and the ECO stage moved off it.
+  Flat timing shows the cost: setup -109.2 ps into u_part1 on such a net.
+- The flow's timer sees a path from the scan_mode port through the new
+  scan-out gates (-110.7 ps) that no sign-off mode has; setup repair in the
+  ECO stage spends its effort there.
+- The ECO stage needs a second full detailed route at the top (1 h 42 min
+  this round), because the router routes every net again in a new session.
+- The GDS stream carries its date, so rerunning an unchanged level's final
+  stage makes its earlier sign-off run stale (the top's levels check failed
+  until the partition's run was repeated).
+- `make signoff` from a clean checkout has not run to its end in one
+  session: the clean build reached the top's ECO stage, identical to the
+  cached one, and was stopped there.
+- Mutant survivors, each noted in the bench as not seen at the ports: the
+  partition sweep's init_done term, a bank's busy read term, a miss-queue
+  room term, one write-buffer bitmap bit, the March engine's address
+  compare and the request counter's reset.
 - The partition is 6,000 logic cells against an estimate of 22,000, and the
   design about 45,000 against 105,000. Every unit of the plan is built; no
   logic was added to reach a size.
