@@ -67,3 +67,35 @@ session, and the second read failed on the partition. It now writes one
 mode a session (commit 9259156), and ``make views`` writes all six SDC files
 of both levels. ``make signoff`` was started again in the clone from that
 commit.
+
+``make signoff`` from commit 9259156
+------------------------------------
+
+The second start reran the partition's ECO, final and view stages (the ECO
+script had changed since its stamps; the stage again kept the routed
+database), streamed both GDS files, wrote the views and ran the sign-off
+command on both levels:
+
+=====================  ==========================================================
+Run                    Verdict
+=====================  ==========================================================
+rdv_part               SIGNOFF PASS (lock not applicable: no lock folder beside
+                       this clone)
+rdv_part, FF           power and drop pass
+rdv_top                SIGNOFF FAIL: slack (hold -2.4 ps at FF) and record (wire
+                       length 292,678 um against 271,374 recorded); open:
+                       clocks, electrical
+=====================  ==========================================================
+
+Both top failures come from the commit's own files, not from the build: at
+9259156 signoff/pending had no hold row and runs/signoff.csv held the
+earlier top's wire length. Commit f68b2ab adds both from the cached build's
+run, whose database is the same file, and with them the cached run reads
+SIGNOFF OPEN. The figures of this run equal the cached run's (setup
+-53.9 ps, hold -2.4 ps, 63 slew pins, port skew 75.8 ps, clock slew
+62.9 ps).
+
+The top's FF run and ``make checks`` of this ``make signoff`` were still
+running when the session's time ran out and were stopped; the checks'
+figures in the README come from the cached build, on the same databases.
+

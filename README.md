@@ -78,8 +78,8 @@ Closed:
   views (`make views`).
 - The partition passes the full sign-off run (SIGNOFF PASS, runs 8 and 9),
   and a clean checkout builds it bit for bit; the top's stages up to its
-  ECO stage also came out identical in a clean checkout
-  (runs/clean-build-1.rst).
+  ECO stage also came out identical in a clean checkout, and `make views`
+  writes the hand-off views of both levels (runs/clean-build-1.rst).
 - At the top: structure, equivalence, crossings, LVS, DRC, placement,
   routing, grid, drop at SS and FF, power, bench, gate simulation, coverage
   and mutants pass; every failing item of its sign-off run stands in
@@ -118,9 +118,12 @@ has the diagnosis):
 - The GDS stream carries its date, so rerunning an unchanged level's final
   stage makes its earlier sign-off run stale (the top's levels check failed
   until the partition's run was repeated).
-- `make signoff` from a clean checkout has not run to its end in one
-  session: the clean build reached the top's ECO stage, identical to the
-  cached one, and was stopped there.
+- `make signoff` from a clean checkout (commit 9259156) built both levels
+  to GDS with the same databases as the cached build and ran the sign-off
+  command on both: partition PASS, top FAIL on slack and record only
+  because that commit's pending list and record predate this build's
+  figures (the next commit adds them). Its top FF run and own checks were
+  stopped unfinished at the end of the session (runs/clean-build-1.rst).
 - Mutant survivors, each noted in the bench as not seen at the ports: the
   partition sweep's init_done term, a bank's busy read term, a miss-queue
   room term, one write-buffer bitmap bit, the March engine's address
