@@ -56,7 +56,7 @@ $(PART_DIR)/3_1_place_global.odb: $(PART_DIR)/place_global.hash
 	$(call openroad_stage,$(FLOW_DIR)/common/place_global.tcl,3_1_place_global,$(PART_SETTINGS))
 
 $(PART_DIR)/place_repair.hash: $(PART_DIR)/3_1_place_global.odb FORCE
-	@$(STAMP) $@ $(PART_DIR)/place_global.hash $(PART_COMMON) $(FLOW_DIR)/common/place_repair.tcl
+	@$(STAMP) $@ $(PART_DIR)/place_global.hash $(PART_COMMON) $(FLOW_DIR)/common/place_repair.tcl $(FLOW_DIR)/rdv_part/clock_route.tcl
 
 $(PART_DIR)/3_2_place_repair.odb: $(PART_DIR)/place_repair.hash
 	$(call openroad_stage,$(FLOW_DIR)/common/place_repair.tcl,3_2_place_repair,$(PART_SETTINGS))
@@ -139,7 +139,7 @@ $(TOP_DIR)/3_1_place_global.odb: $(TOP_DIR)/place_global.hash
 	$(call openroad_stage,$(FLOW_DIR)/common/place_global.tcl,3_1_place_global,$(TOP_SETTINGS))
 
 $(TOP_DIR)/place_repair.hash: $(TOP_DIR)/3_1_place_global.odb FORCE
-	@$(STAMP) $@ $(TOP_DIR)/place_global.hash $(TOP_COMMON) $(FLOW_DIR)/common/place_repair.tcl
+	@$(STAMP) $@ $(TOP_DIR)/place_global.hash $(TOP_COMMON) $(FLOW_DIR)/common/place_repair.tcl $(FLOW_DIR)/rdv_top/clock_route.tcl
 
 $(TOP_DIR)/3_2_place_repair.odb: $(TOP_DIR)/place_repair.hash
 	$(call openroad_stage,$(FLOW_DIR)/common/place_repair.tcl,3_2_place_repair,$(TOP_SETTINGS))
@@ -203,6 +203,7 @@ $(1)/6_final.gds: $(1)/6_final.odb $(5)
 	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(notdir $(1)) -rd in_def=$(1)/6_final.def \
 	  -rd in_files="$(5)" -rd seal_file="" -rd out_file=$$@ -rd tech_file=$(1)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py >> $(1)/logs/6_gds.log 2>&1 || { tail -20 $(1)/logs/6_gds.log; exit 1; }
+	$(PYTHON_EXE) $(FLOW_DIR)/common/gds_no_dates.py $$@ >> $(1)/logs/6_gds.log 2>&1 || { tail -20 $(1)/logs/6_gds.log; exit 1; }
 	grep -h "ERROR\|WARNING" $(1)/logs/6_gds.log | sort | uniq -c | head || true
 endef
 

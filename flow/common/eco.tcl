@@ -92,7 +92,9 @@ proc split_clock_leaf {driver} {
   } else {
     set moved $high
   }
-  set name [$driver getName]_split
+  # The flow's SPEF reader takes a '/' for a hierarchy divider, so the new
+  # names are flat.
+  set name [string map {/ _ [ _ ] _ . _ \\ ""} [$driver getName]]_split
   set clone [odb::dbInst_create $block [$driver getMaster] $name]
   set clone_net [odb::dbNet_create $block ${name}_net]
   $clone_net setSigType CLOCK
@@ -241,11 +243,24 @@ foreach inst $weak_gates {
 # the repeaters that repair put over the partitions on global routes were
 # moved off them, leaving long wires undriven (142 slew misses at SS).
 global_route -start_incremental
+protect_clock_nets 1
 if {[catch {repair_design {*}$route_repair_options} message]} {
   puts "repair_design: $message"
 }
 repair_timing -setup -repair_tns 100 -max_utilization $repair_max_utilization {*}$setup_repair_options
-repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
+repair_timing -hold {*}$eco_hold_options -max_utilization $repair_max_utilization
+# Setup again, since hold buffers on a shared net can slow a branch that
+# had met setup.
+repair_timing -setup -repair_tns 100 -max_utilization $repair_max_utilization {*}$setup_repair_options
+protect_clock_nets 0
+
+# The repeaters over the partitions are moved off first, and the nets
+# still slow behind them get strong drivers (see strengthen_slow_drivers).
+if {$eco_slew_target > 0} {
+  move_off_partitions
+  estimate_parasitics -placement
+  strengthen_slow_drivers $eco_slew_target
+}
 
 set changed {}
 foreach inst [$block getInsts] {

@@ -231,6 +231,109 @@ proc move_off_partitions {} {
   }
 }
 
+# CLOCK NETS
+# repair_design buffered gated clock nets at the top before the tree was
+# built: three east-bank registers then sat two repeaters (max_length4390,
+# wire4389) behind their leaf buffer, 76 ps after the mean arrival, and a
+# repeater (wire4440) drove a leaf on its own. Where the level asks for it,
+# every net from a register's clock pin back through buffers, inverters
+# and clock gates is kept from repair while it runs.
+proc clock_network_nets {} {
+  set nets {}
+  set seen [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    while {$net ne "NULL" && ![dict exists $seen [$net getName]]} {
+      dict set seen [$net getName] 1
+      lappend nets $net
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+        set net [[$inst findITerm A] getNet]
+      } elseif {[string match ICG* $master]} {
+        set net [[$inst findITerm CLK] getNet]
+      } else {
+        break
+      }
+    }
+  }
+  return $nets
+}
+
+proc protect_clock_nets {on} {
+  if {![info exists ::protect_clock_nets] || !$::protect_clock_nets} {
+    return
+  }
+  set nets [clock_network_nets]
+  foreach net $nets {
+    $net setDoNotTouch $on
+  }
+  puts "Clock nets kept from repair: [llength $nets] ([expr {$on ? "on" : "off"}])"
+}
+
+# WEAK DRIVERS OF LONG NETS
+# A net that crosses a partition cannot keep the repeaters that repair
+# puts on its straight route, since they are moved off the partition, and
+# the wire over it stays with its first driver: INVx2 drivers in the west
+# strip drove nets to the far partitions, and load pins read up to 634 ps
+# of slew at SS against 320. A net with a load pin over the given slew at
+# the slow corner gets a strong driver: an inverter or buffer takes INVx8
+# or BUFx12f of its own flavour on the same pins, and any other driver gets
+# a BUFx12f beside it that takes over the net.
+proc strengthen_slow_drivers {limit} {
+  set block [ord::get_db_block]
+  set clock_nets [dict create]
+  foreach net [clock_network_nets] {
+    dict set clock_nets [$net getName] 1
+  }
+  set slow_nets [dict create]
+  foreach pin [get_pins -of_objects [get_cells *] -filter "direction == input"] {
+    if {[get_property $pin slew_max] <= $limit} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [dict exists $clock_nets [$net getName]]} continue
+    dict set slow_nets [$net getName] $net
+  }
+  set changed {}
+  dict for {name net} $slow_nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
+    if {[regexp {^(INV|BUF)x([0-9]+)[a-z]*_ASAP7_75t_([A-Z]+)$} $master -> kind size flavour]} {
+      set target [dict get {INV INVx8 BUF BUFx12f} $kind]_ASAP7_75t_$flavour
+      if {$size >= 8} {
+        puts "$name: slow behind $master, already strong"
+        continue
+      }
+      $inst swapMaster [[ord::get_db] findMaster $target]
+      puts "$name: driver [$inst getName] $master made $target"
+      lappend changed $inst
+      continue
+    }
+    set index [incr ::slew_buffer_count]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R] slew_buffer_$index]
+    set input_net [odb::dbNet_create $block slew_buffer_${index}_in]
+    $driver disconnect
+    $driver connect $input_net
+    [$buffer findITerm A] connect $input_net
+    [$buffer findITerm Y] connect $net
+    lassign [$inst getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "$name: [$buffer getName] after [$inst getName] ($master)"
+    lappend changed $buffer
+  }
+  puts "Slow nets strengthened: [llength $changed] of [dict size $slow_nets]"
+  return $changed
+}
+
 # CONSTRAINTS
 # A constraint that matches nothing or an endpoint that nothing constrains
 # stops the stage, so that CI sees it at once.

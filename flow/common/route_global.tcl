@@ -24,6 +24,7 @@ global_route -congestion_iterations 50 -congestion_report_file $report_dir/5_1_c
 # Slew and capacitance first, then setup at SS and hold at FF, each
 # followed by legalization and a route of the nets that moved.
 estimate_parasitics -global_routing
+protect_clock_nets 1
 # At the top, repair_design's own legalization still failed on four
 # repeaters over the partitions (DPL-0036). The repeaters stay in, and
 # are moved off the partitions and legalized below.
@@ -38,6 +39,7 @@ global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -max_utilization $repair_max_utilization {*}$setup_repair_options
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
+protect_clock_nets 0
 global_route -start_incremental
 move_off_partitions
 legalize_outside_channels

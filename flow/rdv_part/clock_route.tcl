@@ -12,6 +12,9 @@ set cts_max_slew 60              ;# ps, the builder's target; sign-off allows 60
 set clock_buffer_padding 0       ;# sites on each side of a clock buffer
 set hold_margin 8                ;# ps, for flat timing at the top
 set setup_repair_options {}
+set protect_clock_nets 0
+set eco_hold_options {-hold_margin 8}
+set eco_slew_target 0   ;# no driver strengthening
 set detach_macro_clocks 0
 set reorder_scan_chains 0
 

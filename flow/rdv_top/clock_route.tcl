@@ -19,7 +19,24 @@ set clock_buffer_padding 4       ;# sites on each side of a clock buffer
 set hold_margin 8
 # Setup repair cloned the east root gate and a register-level gate after the
 # tree, and the clone drove six flops with 89 ps of clock slew at SS.
+# The placement stage's repair cloned another gate in the east strip
+# (clone_1_u_east/_986_), whose six flops read 62.9 ps at TT, and named its
+# nets with a '/' that the flow's SPEF reader could not match.
 set setup_repair_options {-skip_gate_cloning}
+# Placement-stage repair buffered gated clock nets before the tree
+# (max_length4390 and wire4389 in the east bank, 76 ps of port skew), so
+# clock nets are kept from repair in every stage.
+set protect_clock_nets 1
+# ECO hold repair: the head_part[1] to req_valid[1] path read +8.1 ps
+# after repair and -2.4 ps after the full reroute, so the stage repairs hold
+# with 15 ps; it put 100 ps of hold buffers on slowpath_ready's shared net,
+# behind which a clock-gate enable missed setup by 53.9 ps, so no hold
+# buffer may leave a path under 20 ps of setup slack.
+set eco_hold_options {-hold_margin 15 -setup_margin 20}
+# Nets over the partitions whose load pins read over this at SS (on the
+# placement estimate) after ECO repair get a strong driver; sign-off's
+# limit is 320 ps.
+set eco_slew_target 250
 set detach_macro_clocks 1          ;# SRAMs onto the register tree
 set reorder_scan_chains 1        ;# shift hops in order of clock arrival
 

@@ -54,6 +54,10 @@ switch $::rdv_mode {
     # scan_en only switches between shift cycles at scan_clk, where shift
     # mode signs its setup off, so the flow does not build it for 1 GHz.
     set_false_path -setup -from [get_ports scan_en]
+    # scan_mode is held by case analysis in every sign-off mode (0 in func
+    # and bist, 1 in shift), so its path through the scan-out gates into
+    # scan_out exists in the flow mode only; the flow does not build it.
+    set_false_path -setup -from [get_ports scan_mode] -to [get_ports scan_out*]
     # Hold into a partition read 11 ps worse in flat timing than against
     # its timing view, so the flow repairs those paths with 12 ps more.
     set_clock_uncertainty -hold 20 [get_pins u_part*/clk]
