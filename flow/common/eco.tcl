@@ -205,6 +205,70 @@ proc gate_scan_outputs {ports} {
 }
 set scan_outputs [ungated_scan_outputs]
 
+# UNLOADED BUFFERS AND FAR TIES
+# Scan stitching left four BUFx2 at the top that drive nothing, on a net
+# from a tie cell 170 um away in the west strip, whose wire read 417 ps of
+# slew at SS. Such buffers are removed; the clock tree's dummy loads stay,
+# since they balance its branches. A load more than 20 um from its tie
+# gets a tie of its own beside it.
+proc remove_unloaded_buffers {} {
+  set block [ord::get_db_block]
+  set clock_nets [dict create]
+  foreach net [clock_network_nets] {
+    dict set clock_nets [$net getName] 1
+  }
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [$inst isFixed]} continue
+      set input_net [[$inst findITerm A] getNet]
+      if {$input_net ne "NULL" && [dict exists $clock_nets [$input_net getName]]} continue
+      set net [[$inst findITerm Y] getNet]
+      if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} continue
+      puts "ECO: [$inst getName] ([[$inst getMaster] getName]) drives nothing, removed"
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      incr removed
+      set found 1
+    }
+  }
+  return $removed
+}
+
+proc split_far_ties {max_distance} {
+  set block [ord::get_db_block]
+  set limit [expr {int($max_distance * [$block getDbUnitsPerMicron])}]
+  set new_ties {}
+  foreach tie [$block getInsts] {
+    if {![string match TIE* [[$tie getMaster] getName]]} continue
+    foreach output [$tie getITerms] {
+      set net [$output getNet]
+      if {![$output isOutputSignal] || $net eq "NULL"} continue
+      lassign [$tie getLocation] tie_x tie_y
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        if {abs($x - $tie_x) + abs($y - $tie_y) <= $limit} continue
+        set index [incr ::split_tie_count]
+        set new_tie [odb::dbInst_create $block [$tie getMaster] split_tie_$index]
+        set new_net [odb::dbNet_create $block split_tie_${index}_net]
+        $iterm disconnect
+        $iterm connect $new_net
+        [$new_tie findITerm [[$output getMTerm] getName]] connect $new_net
+        $new_tie setLocation $x $y
+        $new_tie setPlacementStatus PLACED
+        lappend new_ties $new_tie
+        puts "ECO: [[$iterm getInst] getName] takes [$new_tie getName] in place of [$tie getName]"
+      }
+    }
+  }
+  return $new_ties
+}
+
 # A level that meets setup at SS and hold at FF on its extracted wires, by
 # the 0.9 ps that sign-off's extraction read below ours on the partition's
 # worst hold path and a little more, is written unchanged. The route after
@@ -258,6 +322,8 @@ protect_clock_nets 0
 # still slow behind them get strong drivers (see strengthen_slow_drivers).
 if {$eco_slew_target > 0} {
   move_off_partitions
+  remove_unloaded_buffers
+  split_far_ties 20.0
   estimate_parasitics -placement
   strengthen_slow_drivers $eco_slew_target
 }
