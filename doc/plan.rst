@@ -222,8 +222,12 @@ arrival of the built tree.
   delayed by a chain of BUFx2 RVT cells, placed after the clock gate where
   there is one, so that most of the added stages stand still in idle.
   Nothing is added above a partition's clock pin.
-* Setup repair at the top runs without gate cloning, because it cloned the
-  east root gate and a register-level gate after the tree. The flow SDC
+* Setup repair at the top runs without gate cloning in every stage, because
+  it cloned the east root gate and a register-level gate after the tree,
+  and in the placement stage an east-strip gate whose six flops then read
+  62.9 ps of clock slew. At the top the clock nets are also kept from
+  repair, since repair before the tree had put two repeaters between a
+  leaf buffer and three port registers (76 ps of port skew). The flow SDC
   gives the paths into a partition 20 ps of hold uncertainty, since flat
   hold there read 11 ps worse than against the partition's timing view.
 * The gated and free branches at the top reach their flops up to 100 ps apart
@@ -321,6 +325,31 @@ gate and the first levels of its tree, and the top's root row at the foot of
 the vertical channel. They are cleared with added straps and vias and by
 spreading clock buffers, without giving back timing, and each move is
 recorded with the hot spot that it cleared (see the run records).
+
+Routing and ECO
+---------------
+
+Both levels are routed on the global router's guides with a quarter of
+every layer held back. Repair on the global routes fixes slew and
+capacitance, then setup at SS and hold at FF. The ECO stage then extracts
+the routed wires and repairs what is still missed.
+
+* A level that meets setup and hold by 2 ps on its own extraction, with no
+  slew, capacitance or clock fault, keeps its routed database unchanged.
+  The partition does.
+* At the top, hold is repaired with 15 ps of margin, and no hold buffer may
+  leave a path with less than 20 ps of setup slack. Setup is repaired again
+  after hold.
+* Repeaters that repair puts over a partition are moved off it, which
+  leaves the long wire over the partition on its first driver. Every net
+  that still reads over 250 ps of slew at SS gets a strong driver (INVx8 or
+  BUFx12f, or a BUFx12f behind any other driver), against the limit of 320
+  ps.
+* Buffers that drive nothing are removed, and a load more than 20 um from
+  its tie cell gets a tie of its own.
+* After a repair the stage removes every signal wire and routes again. The
+  detailed router in a new session routes every net over the wires left in
+  place, which gave 101,500 violations in its first pass on the partition.
 
 RTL freeze
 ----------

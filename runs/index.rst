@@ -57,4 +57,8 @@ top-route-4        top    ECO, sign-off         -53.9     -169      -2.4       0
 clean-build-1      part   clean checkout, GDS                                                 same files as run 8       clean-build-1.rst
 clean-build-1      top    clean checkout, ECO                                                 same files as cached      clean-build-1.rst
 partition-run-9    part   sign-off run 9        +5.2      0         +4.8       0         0    8,343 cells, 54.2%        top-route-4.rst
+top-route-5        part   sign-off, clean       +5.2      0         +4.8       0         0    same figures as run 9     top-route-5.rst
+top-route-5        top    detailed placement    +3.6      0                                   clock nets kept           top-route-5.rst
+top-route-5        top    clock tree            -41.7     -154      +7.9                      21,032 cells              top-route-5.rst
+top-route-5        top    global route, repair  -6.5      -9        +8.0       0              21,355 cells              top-route-5.rst
 =================  =====  ====================  ========  ========  =========  ========  ===  ========================  =====================

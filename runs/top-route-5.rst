@@ -1,0 +1,120 @@
+Top: flow fixes for the misses of the first signed-off top
+===========================================================
+
+The top's sign-off run of runs/top-route-4.rst was open on setup, hold,
+port skew, clock slew and data slew, and each miss had a cause in that
+record. This round puts a fix for each cause into the flow (commits eb62e25
+and ae64e88) and builds both levels again from a clean clone with an empty
+build folder, since the machine's build cache was gone.
+
+Fixes
+-----
+
+* Setup -53.9 ps at SS: ECO hold repair had put about 100 ps of buffers on
+  slowpath_ready's shared net, ahead of a clock-gate enable. The ECO stage
+  now repairs hold with a 20 ps setup margin and repairs setup again after
+  it.
+* Hold -2.4 ps at FF: +8.1 ps after repair became -2.4 ps after the full
+  reroute. The ECO stage's hold margin at the top is now 15 ps.
+* Port skew 75.8 ps at SS: placement-stage repair_design had put
+  max_length4390 and wire4389 between a leaf buffer and three port
+  registers. At the top the clock nets are now do-not-touch while repair
+  runs, in the placement, global-route and ECO stages.
+* Clock slew 62.9 ps at TT: placement-stage setup repair had cloned an
+  ICGx1 (clone_1_u_east/_986_), whose '/'-named nets the flow's SPEF reader
+  could not match. That repair now takes the level's options
+  (-skip_gate_cloning at the top), and split clock leaves get flat names.
+* Data slew on 63 pins at SS: INVx2 drivers on nets over the partitions,
+  whose repeaters had been moved off them. After its repair the ECO stage
+  gives every net that reads over 250 ps at SS (placement estimate) a strong
+  driver: INVx8 or BUFx12f in place of an inverter or buffer, or a BUFx12f
+  behind any other driver.
+* The flow's own scan_mode-to-scan_out path: the flow SDC now has no setup
+  path from scan_mode to scan_out in the flow mode.
+* A stale sign-off after an unchanged level's final stage: the GDS is now
+  written again without dates.
+
+Every sign-off mode holds scan_mode by case analysis (0 in func and bist, 1
+in shift), so the flow mode's new false path from scan_mode to scan_out
+removes a path that no sign-off mode times.
+
+While the top routed, the ECO stage's new steps were tried on a copy of the
+top's global-route database, on placement parasitics (not the stage's own
+extraction). That found four BUFx2 that drive nothing, left by scan
+stitching on a tie net from the west strip, whose 170 um wire read 417 ps
+at SS. The stage now removes buffers that drive nothing (not the clock
+tree's dummy loads, which a first version removed too: 279 clkload cells)
+and gives a load more than 20 um from its tie cell a tie of its own::
+
+    ECO: _2075_ (BUFx2_ASAP7_75t_L) drives nothing, removed      (and _2076_ to _2078_)
+    before: slew misses 25
+    Slow nets strengthened: 189 of 191
+    after: slew misses 0
+    check_placement: legal after detailed_placement
+
+Partition
+---------
+
+The clean clone built the partition at 8 threads (``make part-gds
+part-abstract``, 22 minutes). Its placement stage now reads the level's
+clock settings, which leave the partition's repair as it was, and its ECO
+stage again kept the routed database::
+
+    ECO: setup 5.7 ps at SS, hold 4.8 ps at FF, 0 slew and 0 capacitance misses,
+    0 weak clock gates, 0 slow clock leaves, 0 ungated scan outputs before repair
+    build/rdv_part/6_final.gds: written without dates, 26035388 bytes
+
+A sign-off run of that partition (``signoff run signoff/rdv_part.toml -j 3``
+to a folder of its own) gave the figures of runs 8 and 9 exactly::
+
+    SIGNOFF PASS rdv_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    setup_slack_ns=0.00524 hold_slack_ns=0.004794 power_mw=23.448 wire_length_um=75243
+
+Top
+---
+
+``make signoff NUM_CORES=12`` then started in the same clone (commit
+eb62e25; ae64e88, which changes only the ECO script, was pulled before the
+ECO stage). Figures from the flow's own timer:
+
+===================  =========  ==========  =========  ========  ======  =======================
+Stage                WNS (ps)   TNS (ps)    Hold (ps)  Overflow  DRC     Note
+===================  =========  ==========  =========  ========  ======  =======================
+detailed placement   +3.6       0                                        ideal clocks
+clock tree           -41.7      -154        +7.9                         21,032 cells
+global route         -6.5       -9          +8.0       0                 21,355 cells
+detailed route                                                    2      still iterating
+===================  =========  ==========  =========  ========  ======  =======================
+
+The worst path after global route is the functional path into
+scan_out[2] that the ECO stage's scan-out gates remove (the same path as in
+top-route-4); the next is -2.2 ps into the verdict buffer. Clock nets were
+kept from repair in the placement stage (119 nets before the tree) and the
+global-route stage (969 after it), and no repair cell from before the tree
+stands on a clock net. The four ``wire`` cells on clock nets after the tree
+(wire4372, wire4374, wire4375, wire4434) are absent from the placed
+database and first appear in the clock-tree stage, whose repair_clock_nets
+repeats clock wires over 50 um.
+
+The first detailed route ran much longer than before at 12 threads::
+
+    Number of violations = 9905     (iteration 0, 33 min)
+    Number of violations = 1549     (24 min)
+    Number of violations = 1127     (19 min)
+    Number of violations = 58       (27 min, mostly on one thread)
+    Number of violations = 3, 2, 2  (6, 3 and 3 min)
+
+It was still iterating on two violations when this record was written. The
+ECO stage removes every signal wire and routes again, so the first route
+serves only the ECO stage's extraction, and its last violations matter only
+for the time they take.
+
+Not done in this round
+----------------------
+
+* The top's ECO stage, final stage, GDS and sign-off did not run before the
+  end of the session, so none of the fixes above has a sign-off figure yet.
+  The top's figures in the README and in signoff/pending are still those of
+  runs/top-route-4.rst.
+* ``make signoff`` from a clean checkout therefore has still not run to its
+  end in one session.

@@ -14,7 +14,9 @@ ASAP7; synthesis is ORFS and every later stage is our own OpenROAD Tcl.
 The design is **not signed off**. Both levels go from RTL to GDS with our own
 flow. The partition passes the full sign-off run (SIGNOFF PASS). The top's
 sign-off run is open on setup (-53.9 ps), hold (-2.4 ps), port skew, clock
-slew and data slew, each listed below and in signoff/pending.
+slew and data slew, each listed below and in signoff/pending. The flow of
+commit ae64e88 has a fix for each of those causes, and the top rebuilt with
+it has not yet reached sign-off (runs/top-route-5.rst).
 
 RTL is frozen from commit 70127dc: a change to the RTL now needs a reason
 from a report, a review finding or a failing test.
@@ -25,9 +27,11 @@ Figures from commit 6f26202's flow, unless a row names another run. The
 partition's come from its sign-off runs 8 and 9 (runs/partition-clock-1.rst;
 run 9 read the same database again, after this round's flow edits rewrote
 its GDS with a new date); a clean checkout builds that partition bit for bit
-(runs/clean-build-1.rst). The top's come from its sign-off run on the
-rebuilt top after its ECO stage (runs/top-route-4.rst), and our own checks
-(`make checks`) ran on those final netlists and parasitics of both levels.
+(runs/clean-build-1.rst), and a clean clone at commit eb62e25 built it again
+with the same figures (runs/top-route-5.rst). The top's come from its
+sign-off run on the rebuilt top after its ECO stage (runs/top-route-4.rst),
+and our own checks (`make checks`) ran on those final netlists and
+parasitics of both levels.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -74,7 +78,8 @@ Closed:
   hold the top's own scan outputs at 0 outside test; split leaf clock nets
   whose wire sets the slew; repair slew, capacitance, setup at SS and hold
   at FF; route again; the routed database is kept when nothing needs
-  repair), fill, GDS, abstracts one corner a session, and the hand-off
+  repair), fill, GDS (written without dates, so an unchanged database gives
+  an unchanged file), abstracts one corner a session, and the hand-off
   views (`make views`).
 - The partition passes the full sign-off run (SIGNOFF PASS, runs 8 and 9),
   and a clean checkout builds it bit for bit; the top's stages up to its
@@ -93,7 +98,8 @@ Closed:
   signoff's early checks on both levels.
 
 Open (signoff/pending lists each miss with its figure; runs/top-route-4.rst
-has the diagnosis):
+has the diagnosis, and runs/top-route-5.rst the fix for each cause, which
+the flow of commit ae64e88 has but no sign-off run has measured yet):
 - Top setup -53.9 ps at SS on eight clock-gate enables behind
   slowpath_ready. The gate's clock is 160 ps early against the mean that the
   port budget counts from, and the ECO stage's hold repair put about
@@ -110,20 +116,20 @@ has the diagnosis):
   on long nets from the west strip into the far partitions, whose
   repeaters repair placed over a partition and the ECO stage moved off it.
   Flat timing shows the cost: setup -109.2 ps into u_part1 on such a net.
-- The flow's timer sees a path from the scan_mode port through the new
-  scan-out gates (-110.7 ps) that no sign-off mode has; setup repair in the
-  ECO stage spends its effort there.
+- The top rebuilt with those fixes reached global route (setup -6.5 ps on
+  the scan_out[2] path that the ECO stage gates, hold +8.0 ps, no overflow);
+  its first detailed route was still iterating on two violations after
+  2 h 15 min at 12 threads, so its ECO stage, GDS and sign-off are not done.
 - The ECO stage needs a second full detailed route at the top (1 h 42 min
-  this round), because the router routes every net again in a new session.
-- The GDS stream carries its date, so rerunning an unchanged level's final
-  stage makes its earlier sign-off run stale (the top's levels check failed
-  until the partition's run was repeated).
-- `make signoff` from a clean checkout (commit 9259156) built both levels
-  to GDS with the same databases as the cached build and ran the sign-off
-  command on both: partition PASS, top FAIL on slack and record only
-  because that commit's pending list and record predate this build's
-  figures (the next commit adds them). Its top FF run and own checks were
-  stopped unfinished at the end of the session (runs/clean-build-1.rst).
+  in runs/top-route-4.rst), because the router routes every net again in a
+  new session. The first route then serves only the ECO stage's
+  extraction, yet it runs to the router's last iteration.
+- `make signoff` from a clean checkout has not yet run to its end in one
+  session. From commit 9259156 it built both levels to GDS with the same
+  databases as the cached build and ran the sign-off command on both, and
+  was stopped before the top's FF run and the own checks
+  (runs/clean-build-1.rst). From commit eb62e25 (runs/top-route-5.rst) it
+  was still in the top's first detailed route at the end of the session.
 - Mutant survivors, each noted in the bench as not seen at the ports: the
   partition sweep's init_done term, a bank's busy read term, a miss-queue
   room term, one write-buffer bitmap bit, the March engine's address
