@@ -11,6 +11,20 @@ set_dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
 set block [ord::get_db_block]
 
+# CLONE NAMES
+# The clock-tree stage cloned two of the top's clock gates under
+# names such as clone_1_u_east/_986_ and clonenet_1_u_east/_490_. The flow's
+# SPEF reader takes the '/' for a hierarchy divider and finds no such nets,
+# so this stage saw no wire on them, and the gate's six flops reached
+# 62.9 ps of clock slew at TT. Such names lose the '/'.
+foreach object [concat [$block getInsts] [$block getNets]] {
+  set name [$object getName]
+  if {[string match clone* $name] && [string first / $name] >= 0} {
+    $object rename [string map {/ _} $name]
+    puts "ECO: $name renamed [$object getName]"
+  }
+}
+
 # PARASITICS
 # The routed wires are extracted, so that repair sees about what sign-off
 # sees. Global routing reads the guides that the detailed router saved.
