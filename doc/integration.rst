@@ -51,8 +51,10 @@ Test
   ``scan_clk`` at 100 MHz with ``scan_mode`` and ``scan_en`` at 1. Chains 0 to 3
   are the top's own and chains 4 + 2p and 5 + 2p pass through partition p.
   The chains invert, because the ASAP7 scan flops have only QN.
-  ``scan_out[3:0]`` are 0 whenever ``scan_mode`` is 0; the partitions'
-  chains ``scan_out[11:4]`` follow their last register in every mode.
+  Every ``scan_out`` pin is 0 whenever ``scan_mode`` is 0. (The top built
+  for runs/top-route-4.rst gates only ``scan_out[3:0]``, and there the
+  partitions' chains ``scan_out[11:4]`` follow their last register in every
+  mode.)
 * Memory BIST: hold ``bist_mode`` at 1 after reset and wait for ``bist_done``.
   ``bist_fail`` is valid while ``bist_done`` is 1.
 

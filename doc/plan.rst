@@ -223,9 +223,10 @@ arrival of the built tree.
   there is one, so that most of the added stages stand still in idle.
   Nothing is added above a partition's clock pin.
 * Setup repair at the top runs without gate cloning in every stage, because
-  it cloned the east root gate and a register-level gate after the tree,
-  and in the placement stage an east-strip gate whose six flops then read
-  62.9 ps of clock slew. At the top the clock nets are also kept from
+  it cloned the east root gate and a register-level gate after the tree.
+  The clock-tree stage still leaves two such clones, whose names hold a
+  '/' that the flow's SPEF reader cannot match, so the ECO stage renames
+  them before it extracts. At the top the clock nets are also kept from
   repair, since repair before the tree had put two repeaters between a
   leaf buffer and three port registers (76 ps of port skew). The flow SDC
   gives the paths into a partition 20 ps of hold uncertainty, since flat

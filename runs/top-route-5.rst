@@ -20,10 +20,12 @@ Fixes
   max_length4390 and wire4389 between a leaf buffer and three port
   registers. At the top the clock nets are now do-not-touch while repair
   runs, in the placement, global-route and ECO stages.
-* Clock slew 62.9 ps at TT: placement-stage setup repair had cloned an
-  ICGx1 (clone_1_u_east/_986_), whose '/'-named nets the flow's SPEF reader
-  could not match. That repair now takes the level's options
-  (-skip_gate_cloning at the top), and split clock leaves get flat names.
+* Clock slew 62.9 ps at TT: an ICGx1 had been cloned
+  (clone_1_u_east/_986_), and the flow's SPEF reader could not match its
+  '/'-named nets. Top-route-4 put the clone in the placement stage, whose
+  setup repair now takes the level's options (-skip_gate_cloning at the
+  top), and split clock leaves get flat names. This build showed that
+  diagnosis to be wrong (see below); the ECO stage now renames the clones.
 * Data slew on 63 pins at SS: INVx2 drivers on nets over the partitions,
   whose repeaters had been moved off them. After its repair the ECO stage
   gives every net that reads over 250 ps at SS (placement estimate) a strong
@@ -104,10 +106,33 @@ The first detailed route ran much longer than before at 12 threads::
     Number of violations = 58       (27 min, mostly on one thread)
     Number of violations = 3, 2, 2  (6, 3 and 3 min)
 
-It was still iterating on two violations when this record was written. The
-ECO stage removes every signal wire and routes again, so the first route
-serves only the ECO stage's extraction, and its last violations matter only
-for the time they take.
+It reached no violations after 2 h 31 min at 12 threads. The ECO stage
+removes every signal wire and routes again, so the first route serves only
+the ECO stage's extraction, and its last iterations on two violations took
+about 40 minutes for nothing.
+
+Cloned clock gates
+------------------
+
+The ECO stage's extraction then showed the same unmatched names as in
+top-route-4::
+
+    [WARNING STA-1650] build/rdv_top/5_3_eco_input.spef line 51276, net clonenet_1_u_east/_490_ not found.
+    [WARNING STA-1650] build/rdv_top/5_3_eco_input.spef line 81740, net clone_1_u_east/u_clock_gate.u_icg not found.
+
+The placed database has no cell named ``clone*``; after the clock-tree stage
+there are two, clone_1_u_east/_986_ (ICGx1) and
+clone_1_u_east/u_clock_gate.u_icg (ICGx4). Neither repair_timing table in
+that stage's log reports a cloned gate, so the step that clones them is not
+yet found. The ECO stage was stopped a few minutes in, and it now renames
+cells and nets named ``clone*`` with a '/' before it extracts (commit
+9675dab)::
+
+    ECO: clone_1_u_east/_986_ renamed clone_1_u_east__986_
+    ECO: clonenet_1_u_east/_490_ renamed clonenet_1_u_east__490_
+
+``make signoff`` was started again from that commit. Because the ECO script
+changed, the partition's ECO, final and view stages ran again first.
 
 Not done in this round
 ----------------------

@@ -137,8 +137,10 @@ set slow_leaves [slow_clock_leaves $clock_slew_limit]
 # feeds the function, reached scan_out[2] 57.6 ps late against the 500 ps
 # budget. A scan output means something only in test, so an AND with
 # scan_mode beside the pin's buffer holds it at 0 in the functional and BIST
-# modes, as the RTL's tie does, and passes the chain in test. A level
-# without a scan_mode port (the partition) has nothing to gate.
+# modes, as the RTL's tie does, and passes the chain in test. The outputs of
+# the partitions' chains get the same gate, since the path from a
+# partition's last register to scan_out[9] read -20.5 ps at SS after repair.
+# A level without a scan_mode port (the partition) has nothing to gate.
 proc scan_output_source {net} {
   while {$net ne "NULL"} {
     set driver NULL
@@ -168,7 +170,8 @@ proc ungated_scan_outputs {} {
   foreach bterm [$block getBTerms] {
     if {![string match scan_out* [$bterm getName]]} continue
     set source [scan_output_source [$bterm getNet]]
-    if {$source ne "NULL" && [string match SDFH* [[$source getMaster] getName]]} {
+    if {$source eq "NULL"} continue
+    if {[string match SDFH* [[$source getMaster] getName]] || [[$source getMaster] isBlock]} {
       lappend ports $bterm
     }
   }

@@ -109,7 +109,7 @@ the flow of commit ae64e88 has but no sign-off run has measured yet):
 - Top port skew 75.8 ps at SS against 50 ps on three east-bank registers
   that sit two repeaters behind their leaf buffer (161 ps on the earlier
   build), and clock slew 62.9 ps at TT on six pins behind a clock gate that
-  the placement stage's repair cloned; the cloned cells' names hold a '/',
+  the clock-tree stage cloned; the cloned cells' names hold a '/',
   which the flow's own parasitics reader does not match, so the ECO stage
   did not see that slew.
 - Top data slew over 320 ps on 63 pins at SS (worst 634 ps): weak drivers
