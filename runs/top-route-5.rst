@@ -3,9 +3,10 @@ Top: flow fixes for the misses of the first signed-off top
 
 The top's sign-off run of runs/top-route-4.rst was open on setup, hold,
 port skew, clock slew and data slew, and each miss had a cause in that
-record. This round puts a fix for each cause into the flow (commits eb62e25
-and ae64e88) and builds both levels again from a clean clone with an empty
-build folder, since the machine's build cache was gone.
+record. This round puts a fix for each cause into the flow (commits
+eb62e25, ae64e88, 9675dab and 655b1a4) and builds both levels again from a
+clean clone with an empty build folder, since the machine's build cache was
+gone.
 
 Fixes
 -----
@@ -134,11 +135,39 @@ cells and nets named ``clone*`` with a '/' before it extracts (commit
 ``make signoff`` was started again from that commit. Because the ECO script
 changed, the partition's ECO, final and view stages ran again first.
 
+ECO stage, second start
+-----------------------
+
+With the names fixed, the stage saw the clone's slow clock pins and sized
+the gate up::
+
+    ECO: u_east/barrier_payload[10]$_DFF_P_/CLK is over 60.0 ps behind ICGx1_ASAP7_75t_R, not split
+    ECO: setup -38.8 ps at SS, hold -13.8 ps at FF, 154 slew and 0 capacitance misses,
+    1 weak clock gates, 2 slow clock leaves, 4 ungated scan outputs before repair
+
+Its repair then ran as planned (the flow's own extraction and timer)::
+
+    [INFO RSZ-0032] Inserted 808 hold buffers.           hold +15.0 ps at FF
+    final | ... |  -20.543 |    -4943.9 |      -25.1 |      2 | scan_out[9]
+    ECO: _2075_ (BUFx2_ASAP7_75t_L) drives nothing, removed   (and three more)
+    Slow nets strengthened: 165 of 166
+    ECO: 1048 new or resized cells
+
+The 15 ps hold margin took 808 buffers, against 125 at 8 ps in top-route-4.
+The one setup miss left was the functional path from a partition's last
+chain register to scan_out[9], which the scan-out gates did not cover,
+since they were placed only behind the top's own chains. The stage was
+stopped again at the start of its route, and it now gates every scan_out
+pin whose chain ends on a scan flop or a partition (commit 655b1a4). The
+third start of ``make signoff`` was still in the top's ECO stage at the end
+of the session.
+
 Not done in this round
 ----------------------
 
-* The top's ECO stage, final stage, GDS and sign-off did not run before the
-  end of the session, so none of the fixes above has a sign-off figure yet.
+* The top's ECO stage (third start), final stage, GDS and sign-off did not
+  finish before the end of the session, so none of the fixes above has a
+  sign-off figure yet.
   The top's figures in the README and in signoff/pending are still those of
   runs/top-route-4.rst.
 * ``make signoff`` from a clean checkout therefore has still not run to its

@@ -15,7 +15,7 @@ The design is **not signed off**. Both levels go from RTL to GDS with our own
 flow. The partition passes the full sign-off run (SIGNOFF PASS). The top's
 sign-off run is open on setup (-53.9 ps), hold (-2.4 ps), port skew, clock
 slew and data slew, each listed below and in signoff/pending. The flow of
-commit ae64e88 has a fix for each of those causes, and the top rebuilt with
+commit 655b1a4 has a fix for each of those causes, and the top rebuilt with
 it has not yet reached sign-off (runs/top-route-5.rst).
 
 RTL is frozen from commit 70127dc: a change to the RTL now needs a reason
@@ -99,7 +99,7 @@ Closed:
 
 Open (signoff/pending lists each miss with its figure; runs/top-route-4.rst
 has the diagnosis, and runs/top-route-5.rst the fix for each cause, which
-the flow of commit ae64e88 has but no sign-off run has measured yet):
+the flow of commit 655b1a4 has but no sign-off run has measured yet):
 - Top setup -53.9 ps at SS on eight clock-gate enables behind
   slowpath_ready. The gate's clock is 160 ps early against the mean that the
   port budget counts from, and the ECO stage's hold repair put about
@@ -117,9 +117,13 @@ the flow of commit ae64e88 has but no sign-off run has measured yet):
   repeaters repair placed over a partition and the ECO stage moved off it.
   Flat timing shows the cost: setup -109.2 ps into u_part1 on such a net.
 - The top rebuilt with those fixes reached global route (setup -6.5 ps on
-  the scan_out[2] path that the ECO stage gates, hold +8.0 ps, no overflow);
-  its first detailed route was still iterating on two violations after
-  2 h 15 min at 12 threads, so its ECO stage, GDS and sign-off are not done.
+  the scan_out[2] path that the ECO stage gates, hold +8.0 ps, no overflow)
+  and detailed route (no violations, after 2 h 31 min at 12 threads). Its
+  ECO stage was started three times, for two faults that its first starts
+  showed, and its GDS and sign-off are not done.
+- The clock-tree stage at the top still clones two clock gates, although
+  every repair call skips gate cloning; the step that clones them is not
+  found. The ECO stage renames them so that its extraction matches.
 - The ECO stage needs a second full detailed route at the top (1 h 42 min
   in runs/top-route-4.rst), because the router routes every net again in a
   new session. The first route then serves only the ECO stage's
@@ -128,8 +132,9 @@ the flow of commit ae64e88 has but no sign-off run has measured yet):
   session. From commit 9259156 it built both levels to GDS with the same
   databases as the cached build and ran the sign-off command on both, and
   was stopped before the top's FF run and the own checks
-  (runs/clean-build-1.rst). From commit eb62e25 (runs/top-route-5.rst) it
-  was still in the top's first detailed route at the end of the session.
+  (runs/clean-build-1.rst). Started from commit eb62e25 and continued at
+  655b1a4 (runs/top-route-5.rst), it was still in the top's ECO stage at
+  the end of the session.
 - Mutant survivors, each noted in the bench as not seen at the ports: the
   partition sweep's init_done term, a bank's busy read term, a miss-queue
   room term, one write-buffer bitmap bit, the March engine's address
