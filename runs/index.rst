@@ -63,4 +63,5 @@ top-route-5        top    clock tree            -41.7     -154      +7.9        
 top-route-5        top    global route, repair  -6.5      -9        +8.0       0              21,355 cells              top-route-5.rst
 top-route-5        top    detailed route                                                 0    2 h 31 min, 12 threads    top-route-5.rst
 top-route-5        top    ECO repair, no route  -20.5     -25       +15.0                     808 hold buffers          top-route-5.rst
+top-route-5        top    ECO, 12 gates         -34.2     -71       +15.0                     flow mode, scan_out[9]    top-route-5.rst
 =================  =====  ====================  ========  ========  =========  ========  ===  ========================  =====================

@@ -158,9 +158,24 @@ The one setup miss left was the functional path from a partition's last
 chain register to scan_out[9], which the scan-out gates did not cover,
 since they were placed only behind the top's own chains. The stage was
 stopped again at the start of its route, and it now gates every scan_out
-pin whose chain ends on a scan flop or a partition (commit 655b1a4). The
-third start of ``make signoff`` was still in the top's ECO stage at the end
-of the session.
+pin whose chain ends on a scan flop or a partition (commit 655b1a4).
+
+The third start gated all twelve pins and repaired as before::
+
+    ECO: setup -38.8 ps at SS, hold -13.8 ps at FF, 154 slew and 0 capacitance misses,
+    1 weak clock gates, 2 slow clock leaves, 12 ungated scan outputs before repair
+    final | ... |  -34.206 |        0.0 |      -70.6 |      4 | scan_out[9]
+    [INFO RSZ-0032] Inserted 808 hold buffers.
+    Slow nets strengthened: 165 of 166
+    ECO: 1062 new or resized cells
+
+The four setup misses left in the flow's timer run from a partition's last
+chain register through the new gate's data input to scan_out. The flow
+mode leaves scan_mode free, so it times that path; every sign-off mode
+holds scan_mode by case analysis (0 in func and bist, where the gate's
+output is constant, and 1 in shift, where the budget is 4,000 ps), so none
+of them has it. The stage's route started at 14:19 and was still running
+at the end of the session.
 
 Not done in this round
 ----------------------

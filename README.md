@@ -121,6 +121,10 @@ the flow of commit 655b1a4 has but no sign-off run has measured yet):
   and detailed route (no violations, after 2 h 31 min at 12 threads). Its
   ECO stage was started three times, for two faults that its first starts
   showed, and its GDS and sign-off are not done.
+- In the flow mode, which leaves scan_mode free, the flow's timer still
+  counts the paths from the partitions' last chain registers through the
+  new scan-out gates (-34.2 ps at SS on scan_out[9]), which no sign-off mode
+  has, and the ECO stage's setup repair spends its effort there.
 - The clock-tree stage at the top still clones two clock gates, although
   every repair call skips gate cloning; the step that clones them is not
   found. The ECO stage renames them so that its extraction matches.
