@@ -112,6 +112,11 @@ removes every signal wire and routes again, so the first route serves only
 the ECO stage's extraction, and its last iterations on two violations took
 about 40 minutes for nothing.
 
+.. image:: pictures/rdv_top_route5_first_route.png
+
+The first route: the west and east strips, the four partitions as
+abstracts, and the channel repeaters in the plain channels between them.
+
 Cloned clock gates
 ------------------
 
