@@ -224,9 +224,11 @@ arrival of the built tree.
   Nothing is added above a partition's clock pin.
 * Setup repair at the top runs without gate cloning in every stage, because
   it cloned the east root gate and a register-level gate after the tree.
-  The clock-tree stage still leaves two such clones, whose names hold a
-  '/' that the flow's SPEF reader cannot match, so the ECO stage renames
-  them before it extracts. At the top the clock nets are also kept from
+  The tree builder itself clones a clock gate whose registers fall into
+  two clusters (its "clock gate cloning" step, which has no option to turn
+  it off in this OpenROAD build): at the top it leaves two clones, whose
+  names hold a '/' that the flow's SPEF reader cannot match, so the ECO
+  stage renames them before it extracts. At the top the clock nets are also kept from
   repair, since repair before the tree had put two repeaters between a
   leaf buffer and three port registers (76 ps of port skew). The flow SDC
   gives the paths into a partition 20 ps of hold uncertainty, since flat

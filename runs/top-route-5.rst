@@ -182,6 +182,53 @@ output is constant, and 1 in shift, where the budget is 4,000 ps), so none
 of them has it. The stage's route started at 14:19 and was still running
 at the end of the session.
 
+Where the clones come from
+--------------------------
+
+A probe ran the clock-tree stage's script up to the tree builder on the
+placed top (3_3_place.odb, 2 threads, nothing written), with the builder's
+debug group for gate cloning switched on::
+
+    set_debug_level CTS "clock gate cloning" 1
+
+The tree builder clones a clock gate itself when the registers behind it
+fall into two clusters; no repair step is involved::
+
+    [DEBUG CTS-clock gate cloning] Threshold = 177958
+    [DEBUG CTS-clock gate cloning] Found 2 clusters
+    [DEBUG CTS-clock gate cloning] Original cell u_east/_986_
+    [DEBUG CTS-clock gate cloning] Creating clone clone_1_u_east/_986_ from u_east/_986_
+    [DEBUG CTS-clock gate cloning] Found 2 clusters
+    [DEBUG CTS-clock gate cloning] Original cell u_east/u_clock_gate.u_icg
+    [DEBUG CTS-clock gate cloning] Creating clone clone_1_u_east/u_clock_gate.u_icg from u_east/u_clock_gate.u_icg
+
+Every other gate gave one cluster and no clone. ``clock_tree_synthesis`` in
+this OpenROAD build has no option that turns the step off (its help lists
+none), so the ECO stage's renaming stays.
+
+Can the ECO route keep the unchanged wires?
+-------------------------------------------
+
+The ECO stage removes every signal wire before it routes, which costs a
+full detailed route (about 2.5 h at the top). Two probes on a copy of the
+partition's routed database (3 threads; 175 hold buffers forced in by a
+20 ps hold margin, new cells legalized with the others locked, and only the
+nets that repair touched routed again) tested whether the router could keep
+the other wires:
+
+* With the stage's extraction first, the router's first pass read 94,385
+  violations at 30% of the die. This is the behaviour that made the stage
+  remove every wire.
+* With placement estimates and no extraction, the first pass ended at 1,071
+  violations and the second at 287, but they took 60 and 67 CPU minutes
+  against 42 and 63 in the partition's full route. The probe was stopped
+  there.
+
+Keeping the wires gains no time here, because the router's early passes
+work on the whole die either way. That extraction in the same session
+spoils the kept wires is a finding of these probes, and the cause is not
+known.
+
 Not done in this round
 ----------------------
 
