@@ -64,4 +64,6 @@ top-route-5        top    global route, repair  -6.5      -9        +8.0       0
 top-route-5        top    detailed route                                                 0    2 h 31 min, 12 threads    top-route-5.rst
 top-route-5        top    ECO repair, no route  -20.5     -25       +15.0                     808 hold buffers          top-route-5.rst
 top-route-5        top    ECO, 12 gates         -34.2     -71       +15.0                     flow mode, scan_out[9]    top-route-5.rst
+top-route-5        top    ECO route, final      -50.3     -118      +2.6                 0    flow, scan_out[2] path    top-route-5.rst
+top-route-5        top    ECO, sign-off         -39.2     -91       +2.6                 0    1 open net, FAIL          top-route-5.rst
 =================  =====  ====================  ========  ========  =========  ========  ===  ========================  =====================

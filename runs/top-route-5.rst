@@ -229,13 +229,112 @@ work on the whole die either way. That extraction in the same session
 spoils the kept wires is a finding of these probes, and the cause is not
 known.
 
+ECO stage, fourth start, and sign-off
+------------------------------------
+
+The third start died with the session. In the next session the cached
+build was still there, and ``make signoff NUM_CORES=12`` was started again
+in the same clone (commit b18fc21, whose flow is that of 655b1a4). The
+partition's stages were all up to date, so the top's ECO stage ran again
+from the cached 5_2_route.odb, with the same repair as the third start::
+
+    ECO: setup -38.8 ps at SS, hold -13.8 ps at FF, 154 slew and 0 capacitance misses,
+    1 weak clock gates, 2 slow clock leaves, 12 ungated scan outputs before repair
+    final | ... |  -34.206 |        0.0 |      -70.6 |      4 | scan_out[9]
+    [INFO RSZ-0032] Inserted 808 hold buffers.
+    Slow nets strengthened: 165 of 166
+    ECO: 1062 new or resized cells
+
+Its route reached no violations after 2 h 39 min at 12 threads (10,671
+violations after the first pass, 1,593, 1,394, 95, then single figures;
+the last passes ran mostly on one thread). The final stage's own timer then
+read setup -50.3 ps at SS (the flow-mode path into scan_out[2], then
+slowpath_ready into the slow path's clock gates at -28.7 ps) and hold
++2.6 ps at FF.
+
+.. image:: pictures/rdv_top_route5_final.png
+
+The final top with its fill: west and east strips, the four partitions as
+abstracts, the banks' SRAMs along the east edge.
+
+The sign-off run of the partition gave SIGNOFF PASS with the figures of
+runs 8 and 9 again. The top's run (``signoff run signoff/rdv_top.toml -j
+12``, about 35 minutes)::
+
+    SIGNOFF FAIL rdv_top (not signed off): 23 passed; failed: routing, lvs, parasitics, slack, clocks, record;
+    open: electrical; not applicable: frozen, antenna, rebuilt, faults
+    setup_slack_ns=-0.039174 hold_slack_ns=0.002569 power_mw=116.15 wire_length_um=2.9421e+05 cell_area_um2=3526.9
+
+=========================  ======================================  ======================================
+Item                       top-route-4 (flow 6f26202)              this build (flow 655b1a4)
+=========================  ======================================  ======================================
+setup, SS                  -53.9 ps, 8 endpoints                   -39.2 ps, 4 endpoints (slowpath_ready)
+hold, FF                   -2.4 ps, 1 endpoint                     +2.6 ps (met)
+clock slew, TT             62.9 ps, 6 pins                         51.4 ps (met)
+port skew, SS              75.8 ps, 3 of 440                       69.9 ps, 3 of 440 (east_rst_n)
+data slew over 320 ps, SS  63 pins, worst 634 ps                   9 pins, worst 722 ps
+open nets                  0                                       1 (scan_out_gated_2)
+drop at SS, VDD and VSS    0.93% and 1.13%                         0.93% and 1.13%
+drop at FF, VDD and VSS    0.82% and 0.76%                         0.73% and 0.76%
+power at SS / FF           116.10 mW / not compared                116.15 mW / 118.85 mW
+=========================  ======================================  ======================================
+
+What each remaining item is:
+
+* Setup: slowpath_ready reaches the slow path's clock-gate enables through
+  five hold buffers (hold6128, hold6123, hold6124 and u_slow_path/hold6125
+  from the ECO stage, hold5242 from the clock-tree stage), about 165 ps in
+  all. After repair the ECO stage's own timer had these paths met; after
+  the route that followed, the flow's timer reads -28.7 ps and sign-off
+  -39.2 ps. The hold margin of 15 ps and a setup margin of 20 ps did not
+  hold through a full reroute.
+* Port skew: east_rst_n and ten other registers hang on net4412, which
+  wire4416, a BUFx6f clock-wire repeater from the clock-tree stage, drives
+  straight from the level-3 tree net clknet_3_6_0_clock_registers_regs.
+  They skip the leaf level and arrive 70 ps before the mean (548.2 ps at
+  SS); 3 of them are port registers.
+* Data slew: 9 pins at SS, worst 722 ps on net6110 (u_slow_path/_2151_/A2
+  and a slow-path skid register), driven by wire6114, a BUFx2 that the ECO
+  stage's repair added. Whether that net was the one of 166 that the stage
+  did not strengthen is not checked.
+* Open net: scan_out_gated_2, from the ECO stage's gate scan_out_gate_2 to
+  the output buffer output3937 (made a BUFx12f by the same stage), has no
+  wire in the routed database. The router reported no violation and no
+  warning for it; the other eleven gated nets are routed. Routing, LVS and
+  parasitics each fail on this one net, and the cause is not found.
+* Record: cell area 3,526.9 um2 against the recorded 3,453.9 (2.1%), from
+  the 808 hold buffers and the strong drivers. A sign-off run with
+  ``--record`` to a folder of its own wrote the new figures to
+  runs/signoff.csv.
+
+Own checks (``make checks`` on this build's final netlists and
+parasitics):
+
+* Scan flush passes: all 14 chains, the partitions' through the new
+  scan-out gates.
+* The four-state reset simulation passes (no control output unknown), and
+  the SLVT share is 0% at both levels.
+* Flat timing and the clock report fail: each refuses to time the top with
+  a loaded net that has no parasitics (scan_out_gate_2/Y), so this build has
+  no flat-timing figure. The figures of runs/top-route-4.rst are not
+  carried over.
+* Idle standard-cell power is 14.2% of virus power at SS and 10.4% at FF
+  (limit 15%), and the drop at 1.25 times the virus load, partition and top
+  added, is at most 1.70% (VSS at SS; limit 3%).
+* Throughput at ring depths 12, 16 and 24: 1.000 with the workload at each
+  depth, and 0.996, 1.000 and 1.000 with random spread.
+
+The IR maps of the top (runs/pictures/rdv_top_ir_VDD.png and
+rdv_top_ir_VSS.png) are written again from this run.
+
 Not done in this round
 ----------------------
 
-* The top's ECO stage (third start), final stage, GDS and sign-off did not
-  finish before the end of the session, so none of the fixes above has a
-  sign-off figure yet.
-  The top's figures in the README and in signoff/pending are still those of
-  runs/top-route-4.rst.
-* ``make signoff`` from a clean checkout therefore has still not run to its
-  end in one session.
+* The top is not signed off: setup, port skew, data slew and the open net
+  above stand in signoff/pending. The open net also stops flat timing and
+  the clock report.
+* ``make signoff`` ran from the clean clone's cached stages to its end in
+  this session, but the build as a whole spans three sessions and two
+  thread counts (the partition's stages before its ECO at 8 threads, the
+  rest at 12), so it is not yet one uninterrupted run from a clean
+  checkout.

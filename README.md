@@ -12,41 +12,42 @@ ASAP7; synthesis is ORFS and every later stage is our own OpenROAD Tcl.
 ![rdv_part routed: four way SRAMs along the north edge, logic in their pin gaps and along the south edge](runs/pictures/rdv_part_route.png)
 
 The design is **not signed off**. Both levels go from RTL to GDS with our own
-flow. The partition passes the full sign-off run (SIGNOFF PASS). The top's
-sign-off run is open on setup (-53.9 ps), hold (-2.4 ps), port skew, clock
-slew and data slew, each listed below and in signoff/pending. The flow of
-commit 655b1a4 has a fix for each of those causes, and the top rebuilt with
-it has not yet reached sign-off (runs/top-route-5.rst).
+flow, and `make signoff` has run to its end on the flow of commit 655b1a4
+(runs/top-route-5.rst). The partition passes the full sign-off run
+(SIGNOFF PASS). The top's run says SIGNOFF FAIL: one net that the ECO stage
+added is left unrouted (routing, LVS and parasitics fail on it), and setup
+(-39.2 ps), port skew (69.9 ps) and data slew (9 pins) are open. Hold and
+clock slew now pass. Each miss stands below and in signoff/pending.
 
 RTL is frozen from commit 70127dc: a change to the RTL now needs a reason
 from a report, a review finding or a failing test.
 
 ## Targets and results
 
-Figures from commit 6f26202's flow, unless a row names another run. The
-partition's come from its sign-off runs 8 and 9 (runs/partition-clock-1.rst;
-run 9 read the same database again, after this round's flow edits rewrote
-its GDS with a new date); a clean checkout builds that partition bit for bit
-(runs/clean-build-1.rst), and a clean clone at commit eb62e25 built it again
-with the same figures (runs/top-route-5.rst). The top's come from its
-sign-off run on the rebuilt top after its ECO stage (runs/top-route-4.rst),
-and our own checks (`make checks`) ran on those final netlists and
-parasitics of both levels.
+Figures from the flow of commit 655b1a4 (the build of runs/top-route-5.rst,
+made in a clean clone at commit b18fc21, whose flow is the same), unless a
+row names another run. The partition's equal those of its sign-off runs 8
+and 9 (runs/partition-clock-1.rst), and a clean checkout builds that
+partition bit for bit (runs/clean-build-1.rst). The top's come from the
+sign-off run of the top rebuilt with the fixes of runs/top-route-5.rst, and
+our own checks (`make checks`) ran on the final netlists and parasitics of
+both levels of that build.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Partition timing, every mode, SS and FF, extracted | setup and hold met | setup +5.2 ps (SS), hold +4.8 ps (FF) | partition sign-off runs 8 and 9 |
 | Partition clocks | slew <= 60 ps at TT; port registers within 50 ps of the mean | 34.4 ps; port skew 40.9 ps, skew 81 ps, latency 389 ps (SS) | partition sign-off runs 8 and 9 |
 | Partition static drop at the virus load | <= 0.6% (its share of 2.4%) | 0.24% VDD, 0.23% VSS at SS; 0.25% and 0.24% at FF | partition sign-off runs 8 and 9, FF run |
-| Top timing, every mode, SS and FF, extracted | met | setup -53.9 ps (SS, 8 endpoints, slowpath_ready into the slow path's clock-gate enable); hold -2.4 ps (FF, 1 endpoint) | top sign-off, runs/top-route-4.rst |
-| Top clocks | slew <= 60 ps at TT; port registers within 50 ps of the mean | 62.9 ps (6 pins behind a cloned clock gate); port skew 75.8 ps at SS (3 of 440 registers), 161 ps before | top sign-off |
-| Top slew and capacitance | slew <= 320 ps | 63 pins over at SS (11 at TT and FF), worst 634 ps; capacitance met | top sign-off |
-| Top static drop at the virus load | <= 1.8% (its share of 2.4%) | 0.93% VDD, 1.13% VSS at SS; 0.82% and 0.76% at FF | top sign-off and FF run |
-| Drop at 1.25x virus, both levels | <= 3% | 1.70% VSS, 1.46% VDD at SS; 1.33% at FF (partition and top added) | `make checks`, ir_scale |
-| DRC, LVS, equivalence, gate simulation | clean | pass at both levels (DRC: markers in rules that stock blocks break are not judged) | both sign-off runs |
-| Idle standard-cell power | < 15% of virus, SS and FF | 14.4% SS, 10.6% FF | `make checks`, idle_power |
-| Flat timing across the hierarchy | met, every mode, SS and FF | setup -109.2 ps (SS) into u_part1 from a weak west-strip driver; hold -2.4 ps (FF, the top's own path); across the boundary hold +2.2 ps in and +20.9 ps out (FF), setup +40.5 ps out (SS) | `make checks`, flat_timing |
-| Clock insertion and skew (no derates) | reported | partition flops 356 to 443 ps (SS); top flops 482 to 642 ps (SS); partition clock pins 176 to 228 ps | `make checks`, clock_report |
+| Top timing, every mode, SS and FF, extracted | met | setup -39.2 ps (SS, func and bist, 4 endpoints: slowpath_ready into the slow path's clock-gate enables, behind five hold buffers); hold +2.6 ps (FF, met) | top sign-off, runs/top-route-5.rst |
+| Top clocks | slew <= 60 ps at TT; port registers within 50 ps of the mean | slew 51.4 ps (met); port skew 69.9 ps at SS (3 of 440 registers on a clock-wire repeater off a level-3 tree net) | top sign-off |
+| Top slew and capacitance | slew <= 320 ps | 9 pins over at SS (4 at TT, 3 at FF), worst 722 ps; capacitance met | top sign-off |
+| Top routing, LVS, parasitics | no open net | 1 open net of 22,501 (scan_out_gated_2, added by the ECO stage and left unrouted) | top sign-off |
+| Top static drop at the virus load | <= 1.8% (its share of 2.4%) | 0.93% VDD, 1.13% VSS at SS; 0.73% and 0.76% at FF | top sign-off and FF run |
+| Drop at 1.25x virus, both levels | <= 3% | 1.70% VSS, 1.46% VDD at SS; 1.24% at FF (partition and top added) | `make checks`, ir_scale |
+| DRC, equivalence, gate simulation | clean | pass at both levels (DRC: markers in rules that stock blocks break are not judged) | both sign-off runs |
+| Idle standard-cell power | < 15% of virus, SS and FF | 14.2% SS, 10.4% FF | `make checks`, idle_power |
+| Flat timing across the hierarchy | met, every mode, SS and FF | not timed: the check refuses a loaded net without parasitics (the open net above). The last figures, setup -109.2 ps (SS) and hold -2.4 ps (FF), are from runs/top-route-4.rst and do not describe this build | `make checks`, flat_timing (FAIL) |
+| Clock insertion and skew (no derates) | reported | partition flops 356 to 443 ps (SS), SRAMs 323 to 364 ps; the top's figures are not written, for the same open net | `make checks`, clock_report (FAIL) |
 | Throughput, workload | >= 1.0 headers/cycle | 1.000 | bench `workload` |
 | Throughput, random spread | reported | 0.996 (12), 1.000 (16), 1.000 (24) | `make throughput` |
 | Latency, uncontended | <= 12 cycles | 11 | bench `workload` |
@@ -58,10 +59,10 @@ parasitics of both levels.
 | Scan chains | every chain flushes | all 14 chains pass on both final netlists | `make checks`, scan_flush |
 | SLVT share | <= 32% each level | 0% at both levels (no SLVT cell is allowed to the flow) | `make checks`, vt_share |
 | Partition cells | about 22,000 (estimate) | 5,979 logic cells synthesized, 8,343 placed with tree and repair | partition sign-off runs 8 and 9 |
-| Top own cells | about 17,000 (estimate) | 18,074 synthesized at 12 slots, 21,533 placed | top sign-off |
+| Top own cells | about 17,000 (estimate) | 18,074 synthesized at 12 slots; 16,864 routed, buffers and ties aside; cell area 3,526.9 um2 | top sign-off |
 | Partition utilization | 52% at floorplan, near square | 54.2% routed, 121.1 x 107.7 um | partition sign-off runs 8 and 9 |
 | Channels | <= 12 um, plain | 11.88 um (horizontal), 11.99 um (vertical) | top floorplan |
-| Sign-off | SIGNOFF PASS | partition PASS (run 9); top OPEN (slack, clocks, electrical, each in signoff/pending) | both sign-off runs |
+| Sign-off | SIGNOFF PASS | partition PASS; top FAIL (routing, LVS, parasitics, slack, clocks, record; electrical open), each miss in signoff/pending | both sign-off runs |
 
 ## What is closed and what is open
 
@@ -85,60 +86,66 @@ Closed:
   and a clean checkout builds it bit for bit; the top's stages up to its
   ECO stage also came out identical in a clean checkout, and `make views`
   writes the hand-off views of both levels (runs/clean-build-1.rst).
-- At the top: structure, equivalence, crossings, LVS, DRC, placement,
-  routing, grid, drop at SS and FF, power, bench, gate simulation, coverage
-  and mutants pass; every failing item of its sign-off run stands in
-  signoff/pending (SIGNOFF OPEN).
-- Our own checks on both final netlists: scan flush (14 chains), four-state
-  reset, VT share, idle power (14.4% at SS, 10.6% at FF against 15%), drop
-  at 1.25 times the virus load, the clock report and the throughput
-  figures pass or are written.
+- At the top: structure, equivalence, crossings, DRC, placement, grid,
+  drop at SS and FF, power, bench, gate simulation, coverage, mutants, hold
+  and clock slew pass; every failing item of its sign-off run stands in
+  signoff/pending.
+- Our own checks on both final netlists: scan flush (14 chains, the
+  partitions' through the scan-out gates), four-state reset, VT share, idle
+  power (14.2% at SS, 10.4% at FF against 15%), drop at 1.25 times the
+  virus load and the throughput figures pass or are written. Flat timing
+  and the clock report fail on this build (see Open).
 - CI runs lock, design, bench, mutants and coverage at both levels, the
   partition through detailed placement with its floorplan and scan check, and
   signoff's early checks on both levels.
 
-Open (signoff/pending lists each miss with its figure; runs/top-route-4.rst
-has the diagnosis, and runs/top-route-5.rst the fix for each cause, which
-the flow of commit 655b1a4 has but no sign-off run has measured yet):
-- Top setup -53.9 ps at SS on eight clock-gate enables behind
-  slowpath_ready. The gate's clock is 160 ps early against the mean that the
-  port budget counts from, and the ECO stage's hold repair put about
-  100 ps of buffers on the port's shared net.
-- Top hold -2.4 ps at FF on one path (head_part[1] to req_valid[1]): the
-  repair's +8.1 ps did not survive the route after it.
-- Top port skew 75.8 ps at SS against 50 ps on three east-bank registers
-  that sit two repeaters behind their leaf buffer (161 ps on the earlier
-  build), and clock slew 62.9 ps at TT on six pins behind a clock gate that
-  the clock-tree stage cloned; the cloned cells' names hold a '/',
-  which the flow's own parasitics reader does not match, so the ECO stage
-  did not see that slew.
-- Top data slew over 320 ps on 63 pins at SS (worst 634 ps): weak drivers
-  on long nets from the west strip into the far partitions, whose
-  repeaters repair placed over a partition and the ECO stage moved off it.
-  Flat timing shows the cost: setup -109.2 ps into u_part1 on such a net.
-- The top rebuilt with those fixes reached global route (setup -6.5 ps on
-  the scan_out[2] path that the ECO stage gates, hold +8.0 ps, no overflow)
-  and detailed route (no violations, after 2 h 31 min at 12 threads). Its
-  ECO stage was started three times, for two faults that its first starts
-  showed, and its GDS and sign-off are not done.
+Open (signoff/pending lists each miss with its figure; runs/top-route-5.rst
+has the build, the sign-off run and what each miss is):
+- The top's sign-off run says SIGNOFF FAIL. One net that the ECO stage
+  added, scan_out_gated_2 (scan-out gate to output buffer), has no wire:
+  the ECO stage's detailed route ended with 0 violations and no warning and
+  left it unrouted, while the other eleven such nets are routed. Routing,
+  LVS and parasitics fail on it, and the cause is not found. The ECO stage
+  does not yet check that every signal net has a wire.
+- Top setup -39.2 ps at SS on four clock-gate enables behind
+  slowpath_ready. The port's net carries five hold buffers (about 165 ps),
+  four from the ECO stage. The ECO stage's own timer had these paths met
+  after its repair, and they lost that in the full reroute that follows;
+  its 15 ps hold margin (808 buffers) and 20 ps setup margin did not
+  survive the route.
+- Top port skew 69.9 ps at SS against 50 ps: east_rst_n and two other port
+  registers hang on a clock-wire repeater of the clock-tree stage
+  (wire4416) that is driven straight from a level-3 tree net, so they skip
+  the leaf level and arrive 70 ps early. The earlier build read 75.8 ps on
+  other registers, for another cause that this build removed.
+- Top data slew over 320 ps on 9 pins at SS (worst 722 ps, a net in the
+  slow path driven by a BUFx2 that the ECO stage's repair added), down
+  from 63 pins.
+- Flat timing and the clock report of `make checks` fail on this build:
+  each refuses to time the top with the open net, which has no
+  parasitics. This build has no flat-timing figure.
 - In the flow mode, which leaves scan_mode free, the flow's timer still
-  counts the paths from the partitions' last chain registers through the
-  new scan-out gates (-34.2 ps at SS on scan_out[9]), which no sign-off mode
-  has, and the ECO stage's setup repair spends its effort there.
-- The clock-tree stage at the top still clones two clock gates, although
-  every repair call skips gate cloning; the step that clones them is not
-  found. The ECO stage renames them so that its extraction matches.
-- The ECO stage needs a second full detailed route at the top (1 h 42 min
-  in runs/top-route-4.rst), because the router routes every net again in a
-  new session. The first route then serves only the ECO stage's
-  extraction, yet it runs to the router's last iteration.
-- `make signoff` from a clean checkout has not yet run to its end in one
-  session. From commit 9259156 it built both levels to GDS with the same
-  databases as the cached build and ran the sign-off command on both, and
-  was stopped before the top's FF run and the own checks
-  (runs/clean-build-1.rst). Started from commit eb62e25 and continued at
-  655b1a4 (runs/top-route-5.rst), it was still in the top's ECO stage at
-  the end of the session.
+  counts the paths from the last chain registers through the scan-out
+  gates to scan_out (-50.3 ps at SS on scan_out[2] in the final stage),
+  which no sign-off mode has, and the ECO stage's setup repair spends its
+  effort there.
+- The tree builder clones two clock gates at the top by itself (its
+  "clock gate cloning" step, which has no option to turn it off in this
+  OpenROAD build); the ECO stage renames the clones so that its extraction
+  matches.
+- Each of the top's detailed routes takes about 2.5 h at 12 threads: the
+  first one (2 h 31 min) serves only the ECO stage's extraction, since
+  that stage removes every signal wire and routes again (2 h 39 min).
+  Keeping the unchanged wires was probed on the partition and gained no
+  time (runs/top-route-5.rst).
+- `make signoff` ran to its end in a clean clone, but over three sessions
+  from cached stages and at two thread counts (the partition's stages up
+  to its route at 8, the rest at 12), not as one uninterrupted run.
+- Clock buffers that the tree builder names with an escaped '/'
+  (clkbuf_leaf_*_u_east\/gated_clk) are not found by the clock-tree
+  stage's padding query (STA-0349), so they get no padding.
+- The 15 ps ECO hold margin at the top took 808 hold buffers, against 125
+  at 8 ps, and cell area grew 2.1% over the recorded figure.
 - Mutant survivors, each noted in the bench as not seen at the ports: the
   partition sweep's init_done term, a bank's busy read term, a miss-queue
   room term, one write-buffer bitmap bit, the March engine's address
