@@ -353,6 +353,12 @@ the routed wires and repairs what is still missed.
 * After a repair the stage removes every signal wire and routes again. The
   detailed router in a new session routes every net over the wires left in
   place, which gave 101,500 violations in its first pass on the partition.
+  Probes on the partition tie those violations to the stage's own
+  extraction, and without it keeping the wires saved no time.
+* The router can end with no violations and still leave a net unrouted
+  (one at the top). After its route the stage checks that every signal net
+  with two or more pins has a wire; if one has none, it keeps the routed
+  database as 5_3_eco_unrouted.odb and fails.
 
 RTL freeze
 ----------

@@ -307,6 +307,15 @@ What each remaining item is:
   ``--record`` to a folder of its own wrote the new figures to
   runs/signoff.csv.
 
+A check for such nets (every signal net with two or more pins must have
+a wire) was run as a probe on this build's databases: it finds
+scan_out_gated_2 and nothing else of 22,496 nets in 5_3_eco.odb, and
+nothing in 5_2_route.odb (21,600 nets) or in the partition's 5_3_eco.odb
+(8,841 nets). The ECO stage now runs it after its route and fails when a
+net has no wire; in this form, too, it was seen to fail (exit 1) on this
+build's ECO database and to pass on its first route. It has not yet run
+inside a build.
+
 Own checks (``make checks`` on this build's final netlists and
 parasitics):
 

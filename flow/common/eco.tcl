@@ -415,4 +415,25 @@ puts "ECO: $rerouted pins on changed cells"
 global_route -end_incremental -congestion_report_file $report_dir/5_3_eco_congestion.rpt
 detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
 
+# UNROUTED NETS
+# The router can end with no violations and still leave a net without a
+# wire: at the top it left scan_out_gated_2, from a new scan-out gate to a
+# resized output buffer, and sign-off failed routing, LVS and parasitics
+# on it. Every signal net with two or more pins must have a wire. If one
+# has none, the routed database is kept under another name for a look, and
+# the stage fails.
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
+if {[llength $unrouted]} {
+  puts "ECO: [llength $unrouted] signal nets have no wire: [lrange $unrouted 0 19]"
+  write_db $build_dir/5_3_eco_unrouted.odb
+  exit 1
+}
+
 write_db $build_dir/5_3_eco.odb
