@@ -107,7 +107,7 @@ has the build, the sign-off run and what each miss is):
   left it unrouted, while the other eleven such nets are routed. Routing,
   LVS and parasitics fail on it, and the cause is not found. The ECO stage
   now checks after its route that every signal net has a wire and fails
-  otherwise (commit after 7881282); that check was run on this build's ECO
+  otherwise (commit 74bb731); that check was run on this build's ECO
   database, where it finds this one net, and on the first route, where it
   finds none, but it has not yet run inside a build.
 - Top setup -39.2 ps at SS on four clock-gate enables behind
