@@ -355,10 +355,12 @@ the routed wires and repairs what is still missed.
   place, which gave 101,500 violations in its first pass on the partition.
   Probes on the partition tie those violations to the stage's own
   extraction, and without it keeping the wires saved no time.
-* The router can end with no violations and still leave a net unrouted
-  (one at the top). After its route the stage checks that every signal net
-  with two or more pins has a wire; if one has none, it keeps the routed
-  database as 5_3_eco_unrouted.odb and fails.
+* The incremental global route can leave a net without guides, and the
+  detailed router then skips it with no violation and no warning (one net
+  at the top). Before its detailed route the stage checks that every
+  signal net with two or more pins has guides, and after it that each has
+  a wire; either miss fails the stage (after the route, the routed
+  database is kept as 5_3_eco_unrouted.odb).
 
 RTL freeze
 ----------

@@ -307,6 +307,29 @@ What each remaining item is:
   ``--record`` to a folder of its own wrote the new figures to
   runs/signoff.csv.
 
+To find where the net was lost, the ECO stage was run again on a copy of
+the cached 5_2_route.odb up to its incremental global route (12 threads,
+same repair), and the guides were listed::
+
+    PROBE: scan_out_gated_2 has 0 guides
+    PROBE: scan_out_gated_3 has 5 guides
+    PROBE: scan_out_gated_1 has 5 guides
+    PROBE: 1 signal nets without guides: scan_out_gated_2
+
+The incremental global route gave this one net no guides, and the detailed
+router then skipped it without a warning. The net's two pins are 0.2 um
+apart in x, in two rows. A second probe opened another incremental
+session after the first and disconnected and reconnected one of the net's
+pins, which marks it for routing; the net still had no guides::
+
+    PROBE: before 1 nets without guides: scan_out_gated_2
+    PROBE: after touch 1 nets without guides: scan_out_gated_2
+
+The ECO stage now checks for nets without guides before its detailed
+route and fails on one (seen to fail, exit 1, on this build's
+5_3_eco.odb, and to pass on 5_2_route.odb). How to give such a net its
+guides is not settled.
+
 A check for such nets (every signal net with two or more pins must have
 a wire) was run as a probe on this build's databases: it finds
 scan_out_gated_2 and nothing else of 22,496 nets in 5_3_eco.odb, and

@@ -413,6 +413,24 @@ foreach net [$block getNets] {
 }
 puts "ECO: $rerouted pins on changed cells"
 global_route -end_incremental -congestion_report_file $report_dir/5_3_eco_congestion.rpt
+
+# The incremental global route gave one net at the top (scan_out_gated_2)
+# no guides, and the detailed router skipped it without a word. A second
+# incremental session that touched the net gave it none either. Such a net
+# stops the stage here, before the long route.
+set unguided {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {![llength [$net getGuides]]} {
+    lappend unguided [$net getName]
+  }
+}
+if {[llength $unguided]} {
+  puts "ECO: [llength $unguided] signal nets have no route guides: [lrange $unguided 0 19]"
+  exit 1
+}
+
 detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
 
 # UNROUTED NETS

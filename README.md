@@ -105,11 +105,14 @@ has the build, the sign-off run and what each miss is):
   added, scan_out_gated_2 (scan-out gate to output buffer), has no wire:
   the ECO stage's detailed route ended with 0 violations and no warning and
   left it unrouted, while the other eleven such nets are routed. Routing,
-  LVS and parasitics fail on it, and the cause is not found. The ECO stage
-  now checks after its route that every signal net has a wire and fails
-  otherwise (commit 74bb731); that check was run on this build's ECO
-  database, where it finds this one net, and on the first route, where it
-  finds none, but it has not yet run inside a build.
+  LVS and parasitics fail on it. A rerun of the stage's steps up to its
+  incremental global route showed the cause: that route gives the net no
+  guides (a second incremental session that touched the net gave it none
+  either), and the detailed router skips it silently. The ECO stage now
+  fails on a net without guides before its route and on a net without a
+  wire after it (commit 74bb731 and the next); both checks fail on this
+  build's ECO database and pass on its first route, but have not yet run
+  inside a build, and the net itself is not yet routed.
 - Top setup -39.2 ps at SS on four clock-gate enables behind
   slowpath_ready. The port's net carries five hold buffers (about 165 ps),
   four from the ECO stage. The ECO stage's own timer had these paths met
