@@ -17,7 +17,10 @@ flow, and `make signoff` has run to its end on the flow of commit 655b1a4
 (SIGNOFF PASS). The top's run says SIGNOFF FAIL: one net that the ECO stage
 added is left unrouted (routing, LVS and parasitics fail on it), and setup
 (-39.2 ps), port skew (69.9 ps) and data slew (9 pins) are open. Hold and
-clock slew now pass. Each miss stands below and in signoff/pending.
+clock slew now pass. Each miss stands below and in signoff/pending. The
+flow of this commit differs from 655b1a4 only by two checks in the ECO
+stage (every net has route guides before its detailed route and a wire
+after it), which have not yet run inside a build.
 
 RTL is frozen from commit 70127dc: a change to the RTL now needs a reason
 from a report, a review finding or a failing test.
