@@ -303,8 +303,9 @@ What each remaining item is:
   warning for it; the other eleven gated nets are routed. Routing, LVS and
   parasitics each fail on this one net, and the cause is not found.
 * Record: cell area 3,526.9 um2 against the recorded 3,453.9 (2.1%), from
-  the 808 hold buffers and the strong drivers. A sign-off run with
-  ``--record`` to a folder of its own wrote the new figures to
+  the 808 hold buffers and the strong drivers. A second sign-off run of
+  the same build with ``--record`` (4 threads, its own folder, 105 minutes)
+  gave the same figures and verdict on every other check and wrote them to
   runs/signoff.csv.
 
 To find where the net was lost, the ECO stage was run again on a copy of
