@@ -1,4 +1,5 @@
 source flow/common/platform.tcl
+source flow/common/clock.tcl
 source $::env(FLOW_SETTINGS)
 source [file dirname $::env(FLOW_SETTINGS)]/clock_route.tcl
 set build_dir $::env(BUILD_DIR)
@@ -33,6 +34,15 @@ write_spef $build_dir/5_3_eco_input.spef
 set ::clock_tree_built 1
 read_constraints $flow_sdc
 set_parasitic_model
+# New and changed nets need an estimate of their wires. Without one, repair
+# timed every net it made as wireless (EST-0027, "using wire load
+# models"): at the top, the hold buffers that it put on slowpath_ready's
+# net read met after repair, and the path read -39.2 ps at SS after the
+# reroute. All nets are estimated first, and the extraction read after it
+# replaces the estimate net by net; what repair touches is estimated again.
+# A probe on the top's first route read the same worst setup and hold
+# (-38.8 and -13.8 ps) with and without the estimate underneath.
+estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/5_3_eco_input.spef
 }
@@ -128,6 +138,59 @@ proc split_clock_leaf {driver} {
   puts "ECO: clock net [$out_net getName] split, [llength $moved] of [llength $sinks] registers to $name"
 }
 set slow_leaves [slow_clock_leaves $clock_slew_limit]
+
+# EARLY CLOCK LEAVES
+# The clock-tree stage balances its branches on placement estimates. On
+# the top's extracted first route, four leaves that clock-net repair had
+# given a repeater of their own read 52 to 75 ps before the registers' mean
+# at SS: among them wire4416, whose eleven registers include three port
+# registers that then read 69.9 ps of port skew at SS against 50 ps. A
+# leaf buffer whose registers all arrive more than this before the mean
+# gets a chain of the level's delay cells at its input, as the clock-tree
+# stage's branch balance does, one stage for each stage estimate of the
+# gap. Late leaves are left alone; a delay can't make them earlier.
+set early_leaf_limit 40.0
+proc early_clock_leaves {limit stage_estimate skip} {
+  set arrival [dict create]
+  set sum 0.0
+  dict for {pin corners} [dict get [::clock_arrival::latencies $skip] clk] {
+    set value [expr {[dict get $corners slow] * 1e12}]
+    dict set arrival [sta::sta_to_db_pin $pin] $value
+    set sum [expr {$sum + $value}]
+  }
+  set mean [expr {$sum / [dict size $arrival]}]
+  set leaves {}
+  set seen [dict create]
+  dict for {iterm value} $arrival {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {[dict exists $seen $inst] || ![string match BUF* [[$inst getMaster] getName]]} continue
+    dict set seen $inst 1
+    set latest -1e9
+    set sinks 0
+    set leaf 1
+    foreach load [[$iterm getNet] getITerms] {
+      if {![$load isInputSignal]} continue
+      if {![dict exists $arrival $load]} {
+        set leaf 0
+        break
+      }
+      set latest [expr {max($latest, [dict get $arrival $load])}]
+      incr sinks
+    }
+    if {!$leaf || $latest >= $mean - $limit} continue
+    set stages [expr {max(1, int(round(($mean - $latest) / $stage_estimate)))}]
+    puts [format "ECO: clock leaf %s, %d registers at %.1f ps at the latest against a mean of %.1f ps at SS, %d delay stages" \
+      [$inst getName] $sinks $latest $mean $stages]
+    lappend leaves [list $inst $stages]
+  }
+  return $leaves
+}
+set early_leaves {}
+if {[info exists clock_balance_percentile]} {
+  set early_leaves [early_clock_leaves $early_leaf_limit $delay_stage_estimate [concat $macro_masters $block_masters]]
+}
 
 # SCAN OUTPUT GATES
 # At the top every own register lies in the west or east strip, so each of
@@ -295,11 +358,11 @@ set worst_setup [sta::worst_slack -corner slow -max]
 set worst_hold [sta::worst_slack -corner fast -min]
 set slew_misses [sta::max_slew_violation_count]
 set capacitance_misses [sta::max_capacitance_violation_count]
-puts [format "ECO: setup %.1f ps at SS, hold %.1f ps at FF, %d slew and %d capacitance misses, %d weak clock gates, %d slow clock leaves, %d ungated scan outputs before repair" \
-  $worst_setup $worst_hold $slew_misses $capacitance_misses [llength $weak_gates] [llength $slow_leaves] [llength $scan_outputs]]
+puts [format "ECO: setup %.1f ps at SS, hold %.1f ps at FF, %d slew and %d capacitance misses, %d weak clock gates, %d slow clock leaves, %d early clock leaves, %d ungated scan outputs before repair" \
+  $worst_setup $worst_hold $slew_misses $capacitance_misses [llength $weak_gates] [llength $slow_leaves] [llength $early_leaves] [llength $scan_outputs]]
 # The routed database is copied, not written again, because extraction
 # drops the router's patches (4,919 V1 enclosure markers at sign-off).
-if {$worst_setup >= $extraction_margin && $worst_hold >= $extraction_margin && $slew_misses == 0 && $capacitance_misses == 0 && ![llength $weak_gates] && ![llength $slow_leaves] && ![llength $scan_outputs]} {
+if {$worst_setup >= $extraction_margin && $worst_hold >= $extraction_margin && $slew_misses == 0 && $capacitance_misses == 0 && ![llength $weak_gates] && ![llength $slow_leaves] && ![llength $early_leaves] && ![llength $scan_outputs]} {
   file copy -force $build_dir/5_2_route.odb $build_dir/5_3_eco.odb
   file mtime $build_dir/5_3_eco.odb [clock seconds]
   exit
@@ -315,6 +378,17 @@ foreach inst [$block getInsts] {
 gate_scan_outputs $scan_outputs
 foreach driver $slow_leaves {
   split_clock_leaf $driver
+}
+# The chains take names after the clock-tree stage's last one.
+set ::clock_delay_count 0
+foreach inst [$block getInsts] {
+  if {[regexp {^clockdelay_([0-9]+)$} [$inst getName] -> index]} {
+    set ::clock_delay_count [expr {max($::clock_delay_count, $index)}]
+  }
+}
+foreach entry $early_leaves {
+  lassign $entry inst stages
+  insert_delay_chain [$inst findITerm A] $stages [[ord::get_db] findMaster $delay_buffer_cell]
 }
 foreach inst $weak_gates {
   $inst swapMaster [[ord::get_db] findMaster [string map {ICGx1_ ICGx3_} [[$inst getMaster] getName]]]
@@ -394,8 +468,12 @@ check_placement -verbose
 # ROUTING
 # The detailed router routes every net again in a new session, over any
 # wires left in place (101,500 violations in its first pass on the
-# partition), so every signal wire is removed. The nets on changed cells
-# get new guides, and the others keep those of the first detailed route.
+# partition), so every signal wire is removed, and the level is routed
+# globally again from the start, as in the global-route stage (under two
+# minutes at the top). The incremental route that repair ran in gave one
+# net at the top (scan_out_gated_2, from a new scan-out gate to the output
+# buffer 0.3 um away) no guides, and the detailed router skipped it
+# without a word; a full global route of that database gave it guides.
 set rerouted 0
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
@@ -412,12 +490,84 @@ foreach net [$block getNets] {
   }
 }
 puts "ECO: $rerouted pins on changed cells"
-global_route -end_incremental -congestion_report_file $report_dir/5_3_eco_congestion.rpt
+global_route -end_incremental
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $report_dir/5_3_eco_congestion.rpt
 
-# The incremental global route gave one net at the top (scan_out_gated_2)
-# no guides, and the detailed router skipped it without a word. A second
-# incremental session that touched the net gave it none either. Such a net
-# stops the stage here, before the long route.
+# SLEW ON GLOBAL ROUTES
+# The drivers above were strengthened on placement estimates, which run
+# each net straight. At the top, wire6114, a BUFx2 that repair had put
+# over a partition and that was moved off it into the vertical channel,
+# drove net6110 to the west strip; its placement estimate read under
+# 250 ps, but its route runs round the partition through the channels on
+# M2 and M3 (8.1 kOhm), and sign-off read 722 ps at SS. On the global
+# routes of that database the net read 528 ps, and 49 pins read over
+# 300 ps. Here a buffer or inverter that drives a cell pin over this on the
+# global routes is sized up; a new buffer would add delay after the last
+# setup repair, so other drivers are only listed. Partition pins are left
+# out: sign-off's slew check did not list them on the same build.
+# The sized cells are legalized, and the level is routed globally again.
+set route_slew_limit 300.0
+proc size_up_slow_route_drivers {limit} {
+  set clock_nets [dict create]
+  foreach net [clock_network_nets] {
+    dict set clock_nets [$net getName] 1
+  }
+  set sized {}
+  set seen [dict create]
+  foreach pin [get_pins -of_objects [get_cells *] -filter "direction == input"] {
+    if {[get_property $pin slew_max] <= $limit} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [dict exists $clock_nets [$net getName]]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {[dict exists $seen $inst]} continue
+    dict set seen $inst 1
+    set master [[$inst getMaster] getName]
+    if {[$inst isFixed] || [[$inst getMaster] isBlock] || \
+        ![regexp {^(INV|BUF)x([0-9]+)[a-z]*_ASAP7_75t_([A-Z]+)$} $master -> kind size flavour] || $size >= 8} {
+      puts [format "ECO: %s reads %.1f ps on the global routes behind %s (%s), not sized" \
+        [get_full_name $pin] [get_property $pin slew_max] [$inst getName] $master]
+      continue
+    }
+    set target [dict get {INV INVx8 BUF BUFx12f} $kind]_ASAP7_75t_$flavour
+    $inst swapMaster [[ord::get_db] findMaster $target]
+    puts [format "ECO: %s reads %.1f ps on the global routes, driver %s %s made %s" \
+      [get_full_name $pin] [get_property $pin slew_max] [$inst getName] $master $target]
+    lappend sized $inst
+  }
+  return $sized
+}
+if {$eco_slew_target > 0} {
+  estimate_parasitics -global_routing
+  set sized [size_up_slow_route_drivers $route_slew_limit]
+  puts "ECO: [llength $sized] drivers sized up on the global routes"
+  if {[llength $sized]} {
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] ne "PLACED" || [lsearch -exact $sized $inst] >= 0} continue
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    global_route -congestion_iterations 50 -congestion_report_file $report_dir/5_3_eco_congestion.rpt
+  }
+}
+
+estimate_parasitics -global_routing
+puts [format "ECO: on the global routes, setup %.1f ps at SS and hold %.1f ps at FF" \
+  [sta::worst_slack -corner slow -max] [sta::worst_slack -corner fast -min]]
+
+# A signal net without guides stops the stage here, before the long route:
+# the detailed router skips such a net without a word.
 set unguided {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
