@@ -397,7 +397,10 @@ foreach inst $weak_gates {
 # Slew and capacitance are repaired on the extracted wires as well, because
 # the repeaters that repair put over the partitions on global routes were
 # moved off them, leaving long wires undriven (142 slew misses at SS).
-global_route -start_incremental
+# Repair runs outside an incremental global route: with estimates under
+# the extraction, the estimator stopped repair_design and repair_timing
+# inside one (EST-0104, inconsistent parasitics state), and the level is
+# routed globally again from the start below.
 protect_clock_nets 1
 if {[catch {repair_design {*}$route_repair_options} message]} {
   puts "repair_design: $message"
@@ -470,10 +473,10 @@ check_placement -verbose
 # wires left in place (101,500 violations in its first pass on the
 # partition), so every signal wire is removed, and the level is routed
 # globally again from the start, as in the global-route stage (under two
-# minutes at the top). The incremental route that repair ran in gave one
-# net at the top (scan_out_gated_2, from a new scan-out gate to the output
-# buffer 0.3 um away) no guides, and the detailed router skipped it
-# without a word; a full global route of that database gave it guides.
+# minutes at the top). An incremental route around repair gave one net at
+# the top (scan_out_gated_2, from a new scan-out gate to the output buffer
+# 0.3 um away) no guides, and the detailed router skipped it without a
+# word; a full global route of that database gave it guides.
 set rerouted 0
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
@@ -490,7 +493,6 @@ foreach net [$block getNets] {
   }
 }
 puts "ECO: $rerouted pins on changed cells"
-global_route -end_incremental
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $report_dir/5_3_eco_congestion.rpt
