@@ -337,30 +337,44 @@ every layer held back. Repair on the global routes fixes slew and
 capacitance, then setup at SS and hold at FF. The ECO stage then extracts
 the routed wires and repairs what is still missed.
 
+* Repair reads the extraction over a placement estimate of every net, so
+  that the nets that it makes or changes are timed with an estimate of
+  their wires, not as wireless. Without it, the hold buffers on
+  slowpath_ready's net read met after repair and 39.2 ps short of setup
+  at SS after the reroute (run top-route-5).
 * A level that meets setup and hold by 2 ps on its own extraction, with no
   slew, capacitance or clock fault, keeps its routed database unchanged.
   The partition does.
 * At the top, hold is repaired with 15 ps of margin, and no hold buffer may
   leave a path with less than 20 ps of setup slack. Setup is repaired again
   after hold.
+* A leaf clock buffer whose registers all arrive more than 40 ps before the
+  registers' mean at SS on the extraction gets a chain of delay cells at
+  its input, as the clock-tree stage's branch balance does. The top's
+  leaves behind clock-net repeaters read up to 75 ps early, and three port
+  registers among them set the port skew of run top-route-5.
 * Repeaters that repair puts over a partition are moved off it, which
   leaves the long wire over the partition on its first driver. Every net
   that still reads over 250 ps of slew at SS gets a strong driver (INVx8 or
   BUFx12f, or a BUFx12f behind any other driver), against the limit of 320
-  ps.
+  ps. After the global route, a buffer or inverter that drives a pin over
+  300 ps on the global routes is sized up as well, since a net that routes
+  round a partition through the channels is much longer than its
+  placement estimate.
 * Buffers that drive nothing are removed, and a load more than 20 um from
   its tie cell gets a tie of its own.
-* After a repair the stage removes every signal wire and routes again. The
-  detailed router in a new session routes every net over the wires left in
-  place, which gave 101,500 violations in its first pass on the partition.
-  Probes on the partition tie those violations to the stage's own
-  extraction, and without it keeping the wires saved no time.
-* The incremental global route can leave a net without guides, and the
-  detailed router then skips it with no violation and no warning (one net
-  at the top). Before its detailed route the stage checks that every
-  signal net with two or more pins has guides, and after it that each has
-  a wire; either miss fails the stage (after the route, the routed
-  database is kept as 5_3_eco_unrouted.odb).
+* After a repair the stage removes every signal wire, routes the level
+  globally from the start, and routes it in detail again. The detailed
+  router in a new session routes every net over the wires left in place,
+  which gave 101,500 violations in its first pass on the partition. Probes
+  on the partition tie those violations to the stage's own extraction, and
+  without it keeping the wires saved no time.
+* An incremental global route left a net without guides, and the detailed
+  router then skipped it with no violation and no warning (one net at the
+  top). Before its detailed route the stage checks that every signal net
+  with two or more pins has guides, and after it that each has a wire;
+  either miss fails the stage (after the route, the routed database is
+  kept as 5_3_eco_unrouted.odb).
 
 RTL freeze
 ----------

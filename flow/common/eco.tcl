@@ -34,15 +34,6 @@ write_spef $build_dir/5_3_eco_input.spef
 set ::clock_tree_built 1
 read_constraints $flow_sdc
 set_parasitic_model
-# New and changed nets need an estimate of their wires. Without one, repair
-# timed every net it made as wireless (EST-0027, "using wire load
-# models"): at the top, the hold buffers that it put on slowpath_ready's
-# net read met after repair, and the path read -39.2 ps at SS after the
-# reroute. All nets are estimated first, and the extraction read after it
-# replaces the estimate net by net; what repair touches is estimated again.
-# A probe on the top's first route read the same worst setup and hold
-# (-38.8 and -13.8 ps) with and without the estimate underneath.
-estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/5_3_eco_input.spef
 }
@@ -394,12 +385,28 @@ foreach inst $weak_gates {
   $inst swapMaster [[ord::get_db] findMaster [string map {ICGx1_ ICGx3_} [[$inst getMaster] getName]]]
 }
 
+# New and changed nets need an estimate of their wires. Without one, repair
+# timed every net that it made as wireless (EST-0027, "using wire load
+# models"): at the top, the hold buffers that it put on slowpath_ready's
+# net read met after repair, and the path read -39.2 ps at SS after the
+# reroute. So every net is estimated now, after the edits above, and the
+# extraction is read over the estimate again, net by net; what repair
+# touches is estimated anew. The nets that the edits changed keep their
+# extracted wires without the moved pins (STA-1651 warnings), and the new
+# nets keep their estimates. Estimating before those edits made repair
+# stop (EST-0104, inconsistent parasitics state) in a probe on the
+# partition; estimating after them did not.
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/5_3_eco_input.spef
+}
+puts [format "ECO: setup %.1f ps at SS and hold %.1f ps at FF after the clock and scan edits" \
+  [sta::worst_slack -corner slow -max] [sta::worst_slack -corner fast -min]]
+
 # Slew and capacitance are repaired on the extracted wires as well, because
 # the repeaters that repair put over the partitions on global routes were
 # moved off them, leaving long wires undriven (142 slew misses at SS).
-# Repair runs outside an incremental global route: with estimates under
-# the extraction, the estimator stopped repair_design and repair_timing
-# inside one (EST-0104, inconsistent parasitics state), and the level is
+# Repair runs outside an incremental global route, since the level is
 # routed globally again from the start below.
 protect_clock_nets 1
 if {[catch {repair_design {*}$route_repair_options} message]} {
