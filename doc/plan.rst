@@ -358,9 +358,9 @@ the routed wires and repairs what is still missed.
   that still reads over 250 ps of slew at SS gets a strong driver (INVx8 or
   BUFx12f, or a BUFx12f behind any other driver), against the limit of 320
   ps. After the global route, a buffer or inverter that drives a pin over
-  300 ps on the global routes is sized up as well, since a net that routes
-  round a partition through the channels is much longer than its
-  placement estimate.
+  300 ps on the global routes is sized up as well (not a hold buffer),
+  since a net that routes round a partition through the channels is much
+  longer than its placement estimate.
 * Buffers that drive nothing are removed, and a load more than 20 um from
   its tie cell gets a tie of its own.
 * After a repair the stage removes every signal wire, routes the level
