@@ -513,8 +513,8 @@ global_route -congestion_iterations 50 -congestion_report_file $report_dir/5_3_e
 # M2 and M3 (8.1 kOhm), and sign-off read 722 ps at SS. On the global
 # routes of that database the net read 528 ps, and 49 pins read over
 # 300 ps. Here a buffer or inverter that drives a cell pin over this on the
-# global routes is sized up; a new buffer would add delay after the last
-# setup repair, so other drivers are only listed. Partition pins are left
+# global routes is sized up, unless it is a hold buffer; a new buffer would
+# add delay after the last setup repair, so other drivers are only listed. Partition pins are left
 # out: sign-off's slew check did not list them on the same build.
 # The sized cells are legalized, and the level is routed globally again.
 set route_slew_limit 300.0
@@ -523,10 +523,12 @@ proc size_up_slow_route_drivers {limit} {
   foreach net [clock_network_nets] {
     dict set clock_nets [$net getName] 1
   }
-  set sized {}
+  # Every slow pin is read before any driver changes.
+  set slow {}
   set seen [dict create]
   foreach pin [get_pins -of_objects [get_cells *] -filter "direction == input"] {
-    if {[get_property $pin slew_max] <= $limit} continue
+    set slew [get_property $pin slew_max]
+    if {$slew <= $limit} continue
     set iterm [sta::sta_to_db_pin $pin]
     if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
     set net [$iterm getNet]
@@ -536,17 +538,22 @@ proc size_up_slow_route_drivers {limit} {
     set inst [$driver getInst]
     if {[dict exists $seen $inst]} continue
     dict set seen $inst 1
+    lappend slow [list [get_full_name $pin] $slew $inst]
+  }
+  set sized {}
+  foreach entry $slow {
+    lassign $entry pin_name slew inst
     set master [[$inst getMaster] getName]
-    if {[$inst isFixed] || [[$inst getMaster] isBlock] || \
+    # A hold buffer is there for its delay (hold6121 at the top, in the
+    # first build with this step, was made a BUFx12f).
+    if {[$inst isFixed] || [[$inst getMaster] isBlock] || [string match hold* [$inst getName]] || \
         ![regexp {^(INV|BUF)x([0-9]+)[a-z]*_ASAP7_75t_([A-Z]+)$} $master -> kind size flavour] || $size >= 8} {
-      puts [format "ECO: %s reads %.1f ps on the global routes behind %s (%s), not sized" \
-        [get_full_name $pin] [get_property $pin slew_max] [$inst getName] $master]
+      puts [format "ECO: %s reads %.1f ps on the global routes behind %s (%s), not sized" $pin_name $slew [$inst getName] $master]
       continue
     }
     set target [dict get {INV INVx8 BUF BUFx12f} $kind]_ASAP7_75t_$flavour
     $inst swapMaster [[ord::get_db] findMaster $target]
-    puts [format "ECO: %s reads %.1f ps on the global routes, driver %s %s made %s" \
-      [get_full_name $pin] [get_property $pin slew_max] [$inst getName] $master $target]
+    puts [format "ECO: %s reads %.1f ps on the global routes, driver %s %s made %s" $pin_name $slew [$inst getName] $master $target]
     lappend sized $inst
   }
   return $sized
