@@ -66,4 +66,9 @@ top-route-5        top    ECO repair, no route  -20.5     -25       +15.0       
 top-route-5        top    ECO, 12 gates         -34.2     -71       +15.0                     flow mode, scan_out[9]    top-route-5.rst
 top-route-5        top    ECO route, final      -50.3     -118      +2.6                 0    flow, scan_out[2] path    top-route-5.rst
 top-route-5        top    ECO, sign-off         -39.2     -91       +2.6                 0    1 open net, FAIL          top-route-5.rst
+top-route-6        part   sign-off, ECO kept    +5.2      0         +4.8       0         0    same figures as run 9     top-route-6.rst
+top-route-6        top    ECO repair, no route  -46.2     -113      +15.0                     678 hold buffers          top-route-6.rst
+top-route-6        top    ECO, global routes    -62.0               +3.6                      7 drivers sized           top-route-6.rst
+top-route-6        top    ECO route, final      -18.2     -44       -5.1                 0    2 h 19 min, 12 threads    top-route-6.rst
+top-route-6        top    ECO, sign-off         -14.7     -28       -5.1       0         0    no open net, FAIL         top-route-6.rst
 =================  =====  ====================  ========  ========  =========  ========  ===  ========================  =====================
