@@ -218,8 +218,13 @@ Own checks
 * Flat timing runs again, now that every net has parasitics, and fails:
   setup -42.7 ps at SS in func and bist (-133.8 ps in all), worst into
   u_part1 at its input hold buffer u_part1/hold2320/A, and hold -5.1 ps at
-  FF, the two scan hops that sign-off also reports. The path into u_part1
-  is not yet read.
+  FF, the two scan hops that sign-off also reports. The worst setup path
+  runs from the top's req_peer[43] register (its driver _1771_, an INVx8,
+  drives 45.7 fF to the partition pin with 142.6 ps of slew) through four
+  hold buffers and the input buffer at u_part1's input, hold2320 to
+  hold2150 (the first 217.7 ps with the wire, 354 ps in all), into
+  u_part1/s1_follows. Those
+  buffers are the partition's own, put in for hold at the top.
 
   ::
 

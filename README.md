@@ -125,8 +125,9 @@ has the build, the sign-off run and what each miss is):
 - Top data slew over 320 ps on 15 pins at SS (worst 387 ps), against 9
   pins and 722 ps before; the ECO stage's placement and global-route
   estimates each rank some of these nets below the extraction.
-- Flat timing fails: setup -42.7 ps at SS into u_part1 and the hold of the
-  scan hops above. The path into u_part1 is not yet read.
+- Flat timing fails: setup -42.7 ps at SS from the top's req_peer[43]
+  into u_part1, through four of the partition's own input hold buffers
+  and its input buffer (354 ps with the wire), and the hold of the scan hops above.
 - The ECO stage removes every signal wire before its route, the clock
   tree's too, so the clock arrivals after the stage are not those that its
   repair worked against.
