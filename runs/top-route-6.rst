@@ -159,7 +159,15 @@ hand-off views, and the top's two sign-off runs ran side by side
 
 Routing, LVS and parasitics failed only on the pending rows of the open
 net, which is now routed ("nothing fails under the pending row ...: remove
-the row"); the rows are removed.
+the row"), and record on the setup figure, which moved from the recorded
+-39.2 ps by more than its tolerance of 20 ps. The rows were removed, the
+pending rows of setup, port skew and slew were written anew and one for
+hold added, and a second run of the same build with ``--record`` (10
+threads, its own folder, 34 minutes) wrote the figures to
+runs/signoff.csv::
+
+    SIGNOFF OPEN rdv_top (not signed off): 26 passed; open: slack, clocks, electrical;
+    not applicable: frozen, antenna, rebuilt, faults, record
 
 =========================  ======================================  ======================================
 Item                       top-route-5 (flow 655b1a4)              this build (flow 55bf951)
