@@ -18,10 +18,10 @@ The partition passes the full sign-off run (SIGNOFF PASS). The top is not
 signed off: its run says SIGNOFF OPEN, with setup (-14.7 ps at SS), hold
 (-5.1 ps at FF, two scan hops), port skew (75.4 ps) and data slew (15
 pins, worst 387 ps) open, each in signoff/pending; the earlier build's
-open net is routed, and routing, LVS and parasitics pass. The flow of this commit
-differs from 55bf951 only in the ECO stage's sizing on global-route slew,
-which no longer sizes hold buffers (commit 1fd3bae), and has not yet run
-inside a build.
+open net is routed, and routing, LVS and parasitics pass. The flow of
+this commit differs from 55bf951 only in the ECO stage's sizing on
+global-route slew, which no longer sizes hold buffers (commit 1fd3bae),
+and has not yet run inside a build.
 
 RTL is frozen from commit 70127dc: a change to the RTL now needs a reason
 from a report, a review finding or a failing test.
