@@ -183,6 +183,88 @@ if {[info exists clock_balance_percentile]} {
   set early_leaves [early_clock_leaves $early_leaf_limit $delay_stage_estimate [concat $macro_masters $block_masters]]
 }
 
+# LATE CLOCK LEAVES
+# Clock-net repair in the clock-tree stage put repeaters on long leaf
+# wires. On the top's first route, three pairs of bank registers sat two
+# repeaters behind their leaf buffer (wire4386 behind max_length4387, and
+# the like) and arrived 30 to 75 ps after the mean at SS; two of them are
+# port registers and read 75.4 ps of port skew at SS against 50 ps. Where
+# every register of a leaf arrives more than this after the mean and its
+# driver is such a repeater, the registers are moved to the net above the
+# repeater chain, which the leaf buffer drives, and the repeaters go.
+set late_leaf_limit 30.0
+proc late_clock_leaves {limit skip} {
+  set arrival [dict create]
+  set sum 0.0
+  dict for {pin corners} [dict get [::clock_arrival::latencies $skip] clk] {
+    set value [expr {[dict get $corners slow] * 1e12}]
+    dict set arrival [sta::sta_to_db_pin $pin] $value
+    dict set sta_pin [sta::sta_to_db_pin $pin] $pin
+    set sum [expr {$sum + $value}]
+  }
+  set mean [expr {$sum / [dict size $arrival]}]
+  set leaves {}
+  set seen [dict create]
+  dict for {iterm value} $arrival {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    set earliest 1e9
+    set sinks {}
+    set leaf 1
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      if {![dict exists $arrival $load]} {
+        set leaf 0
+        break
+      }
+      set earliest [expr {min($earliest, [dict get $arrival $load])}]
+      lappend sinks $load
+    }
+    if {!$leaf || $earliest <= $mean + $limit} continue
+    # Up the chain of the resizer's repeaters (wire*, max_length*), which
+    # the tree's own buffers (clkbuf*) never are.
+    set repeaters {}
+    set upper $net
+    while 1 {
+      set driver [$upper getFirstOutput]
+      if {$driver eq "NULL"} break
+      set inst [$driver getInst]
+      if {![regexp {^(wire|max_length)[0-9]+$} [$inst getName]]} break
+      lappend repeaters $inst
+      set upper [[$inst findITerm A] getNet]
+    }
+    if {![llength $repeaters]} {
+      puts [format "ECO: clock net %s, %d registers from %.1f ps against a mean of %.1f ps at SS, no repeater chain to remove" \
+        [$net getName] [llength $sinks] $earliest $mean]
+      continue
+    }
+    puts [format "ECO: clock net %s, %d registers from %.1f ps against a mean of %.1f ps at SS, moved to %s past %s" \
+      [$net getName] [llength $sinks] $earliest $mean [$upper getName] [lmap inst $repeaters {$inst getName}]]
+    lappend leaves [list $sinks $upper $repeaters [lmap iterm $sinks {dict get $sta_pin $iterm}]]
+  }
+  return $leaves
+}
+
+proc bypass_clock_repeaters {sinks upper repeaters {pins {}}} {
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $upper
+  }
+  foreach inst $repeaters {
+    set net [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL" && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+      odb::dbNet_destroy $net
+    }
+  }
+}
+set late_leaves {}
+if {[info exists clock_balance_percentile]} {
+  set late_leaves [late_clock_leaves $late_leaf_limit [concat $macro_masters $block_masters]]
+}
+
 # SCAN OUTPUT GATES
 # At the top every own register lies in the west or east strip, so each of
 # its own chains ends on a strip register whose path to its scan_out pin at
@@ -349,11 +431,11 @@ set worst_setup [sta::worst_slack -corner slow -max]
 set worst_hold [sta::worst_slack -corner fast -min]
 set slew_misses [sta::max_slew_violation_count]
 set capacitance_misses [sta::max_capacitance_violation_count]
-puts [format "ECO: setup %.1f ps at SS, hold %.1f ps at FF, %d slew and %d capacitance misses, %d weak clock gates, %d slow clock leaves, %d early clock leaves, %d ungated scan outputs before repair" \
-  $worst_setup $worst_hold $slew_misses $capacitance_misses [llength $weak_gates] [llength $slow_leaves] [llength $early_leaves] [llength $scan_outputs]]
+puts [format "ECO: setup %.1f ps at SS, hold %.1f ps at FF, %d slew and %d capacitance misses, %d weak clock gates, %d slow clock leaves, %d early and %d late clock leaves, %d ungated scan outputs before repair" \
+  $worst_setup $worst_hold $slew_misses $capacitance_misses [llength $weak_gates] [llength $slow_leaves] [llength $early_leaves] [llength $late_leaves] [llength $scan_outputs]]
 # The routed database is copied, not written again, because extraction
 # drops the router's patches (4,919 V1 enclosure markers at sign-off).
-if {$worst_setup >= $extraction_margin && $worst_hold >= $extraction_margin && $slew_misses == 0 && $capacitance_misses == 0 && ![llength $weak_gates] && ![llength $slow_leaves] && ![llength $early_leaves] && ![llength $scan_outputs]} {
+if {$worst_setup >= $extraction_margin && $worst_hold >= $extraction_margin && $slew_misses == 0 && $capacitance_misses == 0 && ![llength $weak_gates] && ![llength $slow_leaves] && ![llength $early_leaves] && ![llength $late_leaves] && ![llength $scan_outputs]} {
   file copy -force $build_dir/5_2_route.odb $build_dir/5_3_eco.odb
   file mtime $build_dir/5_3_eco.odb [clock seconds]
   exit
@@ -381,6 +463,9 @@ foreach entry $early_leaves {
   lassign $entry inst stages
   insert_delay_chain [$inst findITerm A] $stages [[ord::get_db] findMaster $delay_buffer_cell]
 }
+foreach entry $late_leaves {
+  bypass_clock_repeaters {*}$entry
+}
 foreach inst $weak_gates {
   $inst swapMaster [[ord::get_db] findMaster [string map {ICGx1_ ICGx3_} [[$inst getMaster] getName]]]
 }
@@ -402,6 +487,11 @@ foreach corner {slow fast} {
 }
 puts [format "ECO: setup %.1f ps at SS and hold %.1f ps at FF after the clock and scan edits" \
   [sta::worst_slack -corner slow -max] [sta::worst_slack -corner fast -min]]
+foreach entry $late_leaves {
+  foreach pin [lindex $entry 3] {
+    puts [format "ECO: clock pin %s after the bypass, %.1f ps of slew at SS" [get_full_name $pin] [get_property $pin slew_max]]
+  }
+}
 
 # Slew and capacitance are repaired on the extracted wires as well, because
 # the repeaters that repair put over the partitions on global routes were
@@ -419,6 +509,79 @@ repair_timing -hold {*}$eco_hold_options -max_utilization $repair_max_utilizatio
 repair_timing -setup -repair_tns 100 -max_utilization $repair_max_utilization {*}$setup_repair_options
 protect_clock_nets 0
 
+# HOLD BUFFERS ON SETUP PATHS
+# Hold repair puts its buffers where it finds room for them, which can be
+# a net that a setup-critical branch shares. At the top, slowpath_ready
+# missed hold by 5.1 ps at FF at the slow path's output skid register
+# (clocked 62 ps after the mean), and repair put three buffers on the
+# port's net ahead of the gate where the path splits, so the branch to the
+# slow path's clock-gate enables (clocked 156 ps before the mean) took
+# them too and went from +95.8 ps at SS on the first route to -18.2 ps on
+# the final one. A buffer of this stage's hold repair on a path under the
+# setup margin is taken out, and the nets of that path are kept from the
+# hold repair that follows the slew step below, so that the hold miss is
+# mended on the branch that has it.
+set setup_margin 0.0
+if {[dict exists $eco_hold_options -setup_margin]} {
+  set setup_margin [dict get $eco_hold_options -setup_margin]
+}
+proc hold_buffers_on_setup_paths {margin masters} {
+  set buffers [dict create]
+  set nets [dict create]
+  foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
+    set path_nets {}
+    set path_buffers {}
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+      lappend path_nets [$iterm getNet]
+      set inst [$iterm getInst]
+      if {![dict exists $masters [$inst getName]] && [string match hold* [$inst getName]]} {
+        lappend path_buffers $inst
+      }
+    }
+    if {![llength $path_buffers]} continue
+    puts [format "ECO: %s, %.1f ps at SS, passes hold buffers %s" [get_full_name [get_property $path_end endpoint]] \
+      [get_property $path_end slack] [lsort -unique [lmap inst $path_buffers {$inst getName}]]]
+    foreach inst $path_buffers {
+      dict set buffers [$inst getName] $inst
+    }
+    foreach net $path_nets {
+      dict set nets [$net getName] $net
+    }
+  }
+  return [list [dict values $buffers] [dict values $nets]]
+}
+
+proc remove_hold_buffer {inst} {
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm Y] getNet]
+  if {[llength [$output_net getBTerms]]} {
+    puts "ECO: [$inst getName] drives a port, kept"
+    return 0
+  }
+  set loads {}
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  odb::dbInst_destroy $inst
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input_net
+  }
+  odb::dbNet_destroy $output_net
+  return 1
+}
+lassign [hold_buffers_on_setup_paths $setup_margin $masters] setup_hold_buffers setup_path_nets
+set removed_hold_buffers 0
+foreach inst $setup_hold_buffers {
+  incr removed_hold_buffers [remove_hold_buffer $inst]
+}
+puts "ECO: $removed_hold_buffers hold buffers taken off setup paths, [llength $setup_path_nets] nets kept from the next hold repair"
+
 # The repeaters over the partitions are moved off first, and the nets
 # still slow behind them get strong drivers (see strengthen_slow_drivers).
 if {$eco_slew_target > 0} {
@@ -427,6 +590,31 @@ if {$eco_slew_target > 0} {
   split_far_ties 20.0
   estimate_parasitics -placement
   strengthen_slow_drivers $eco_slew_target
+}
+
+# HOLD AFTER THE SLEW STEP
+# A strong driver speeds up every path through its net. At the top two
+# scan hops into the slow path (u_header_store entry registers to
+# skid SI pins) behind slew_buffer_33 and slew_buffer_30 (BUFx12f), which
+# the slew step had added after hold repair, missed hold by 5.1 ps at FF
+# after the route. Hold is repaired once more on the changed netlist, with
+# the extraction read over the estimates as above.
+if {$eco_slew_target > 0 || [llength $setup_path_nets]} {
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/5_3_eco_input.spef
+  }
+  foreach net $setup_path_nets {
+    $net setDoNotTouch 1
+  }
+  protect_clock_nets 1
+  repair_timing -hold {*}$eco_hold_options -max_utilization $repair_max_utilization
+  protect_clock_nets 0
+  foreach net $setup_path_nets {
+    $net setDoNotTouch 0
+  }
+  puts [format "ECO: setup %.1f ps at SS and hold %.1f ps at FF after the second hold repair" \
+    [sta::worst_slack -corner slow -max] [sta::worst_slack -corner fast -min]]
 }
 
 set changed {}
@@ -510,65 +698,130 @@ global_route -congestion_iterations 50 -congestion_report_file $report_dir/5_3_e
 # over a partition and that was moved off it into the vertical channel,
 # drove net6110 to the west strip; its placement estimate read under
 # 250 ps, but its route runs round the partition through the channels on
-# M2 and M3 (8.1 kOhm), and sign-off read 722 ps at SS. On the global
-# routes of that database the net read 528 ps, and 49 pins read over
-# 300 ps. Here a buffer or inverter that drives a cell pin over this on the
-# global routes is sized up, unless it is a hold buffer; a new buffer would
-# add delay after the last setup repair, so other drivers are only listed. Partition pins are left
-# out: sign-off's slew check did not list them on the same build.
-# The sized cells are legalized, and the level is routed globally again.
-set route_slew_limit 300.0
-proc size_up_slow_route_drivers {limit} {
+# M2 and M3 (8.1 kOhm), and sign-off read 722 ps at SS. Two kinds of slow
+# net were left after sizing weak drivers on the global routes at 300 ps
+# (15 pins over 320 ps at SS in sign-off):
+# - a weak inverter in the west strip driving a partition pin about 135 um
+#   away round a partition (_2033_, an INVx2, 379 ps at its own output);
+# - a strong driver on a long wire, whose far end is slow from the wire's
+#   own resistance (place3194, a BUFx12f at 22 ps, and 387 ps 183 um away
+#   along the horizontal channel).
+# So on the global routes, a net with a pin over this limit, an output pin
+# too, gets a strong driver if its driver is a small buffer or inverter,
+# and a load over this limit more than 60 um from its driver gets a
+# repeater halfway to its loads, moved off any partition into the
+# channels. A hold buffer is not sized, being there for its delay, and no
+# net whose loads have less than 20 ps of hold slack is changed.
+set route_slew_limit 260.0
+set route_repeat_distance 60.0
+set route_hold_guard 20.0
+proc repair_slow_routes {limit repeat_distance hold_guard} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
   set clock_nets [dict create]
   foreach net [clock_network_nets] {
     dict set clock_nets [$net getName] 1
   }
-  # Every slow pin is read before any driver changes.
-  set slow {}
-  set seen [dict create]
-  foreach pin [get_pins -of_objects [get_cells *] -filter "direction == input"] {
+  # Every slow pin is read before any change.
+  set slow [dict create]
+  set sta_nets [dict create]
+  foreach pin [get_pins -of_objects [get_cells *] -filter "direction != internal"] {
     set slew [get_property $pin slew_max]
     if {$slew <= $limit} continue
     set iterm [sta::sta_to_db_pin $pin]
     if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial] || [dict exists $clock_nets [$net getName]]} continue
+    dict lappend slow [$net getName] [list $iterm $slew [get_full_name $pin]]
+    dict set sta_nets [$net getName] [get_nets -of_objects $pin]
+  }
+  set changed {}
+  dict for {name pins} $slow {
+    set net [$block findNet $name]
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
     set inst [$driver getInst]
-    if {[dict exists $seen $inst]} continue
-    dict set seen $inst 1
-    lappend slow [list [get_full_name $pin] $slew $inst]
-  }
-  set sized {}
-  foreach entry $slow {
-    lassign $entry pin_name slew inst
     set master [[$inst getMaster] getName]
-    # A hold buffer is there for its delay (hold6121 at the top, in the
-    # first build with this step, was made a BUFx12f).
-    if {[$inst isFixed] || [[$inst getMaster] isBlock] || [string match hold* [$inst getName]] || \
-        ![regexp {^(INV|BUF)x([0-9]+)[a-z]*_ASAP7_75t_([A-Z]+)$} $master -> kind size flavour] || $size >= 8} {
-      puts [format "ECO: %s reads %.1f ps on the global routes behind %s (%s), not sized" $pin_name $slew [$inst getName] $master]
+    if {[$inst isFixed] || [[$inst getMaster] isBlock]} {
+      puts "ECO: $name is slow behind [$inst getName] ($master), a fixed cell, not changed"
       continue
     }
-    set target [dict get {INV INVx8 BUF BUFx12f} $kind]_ASAP7_75t_$flavour
-    $inst swapMaster [[ord::get_db] findMaster $target]
-    puts [format "ECO: %s reads %.1f ps on the global routes, driver %s %s made %s" $pin_name $slew [$inst getName] $master $target]
-    lappend sized $inst
+    set hold 1e9
+    set loads {}
+    lassign [$driver getAvgXY] ok driver_x driver_y
+    foreach pin [get_pins -of_objects [dict get $sta_nets $name] -filter "direction == input"] {
+      set hold [expr {min($hold, [get_property $pin slack_min])}]
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [$iterm getAvgXY] ok x y
+      lappend loads [list [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}] $x $y $iterm]
+    }
+    set worst [lindex [lsort -real -decreasing -index 1 $pins] 0]
+    if {$hold < $hold_guard} {
+      puts [format "ECO: %s reads %.1f ps on the global routes, its loads %.1f ps of hold at FF, not changed" [lindex $worst 2] [lindex $worst 1] $hold]
+      continue
+    }
+    if {![string match hold* [$inst getName]] && \
+        [regexp {^(INV|BUF)x([0-9]+)[a-z]*_ASAP7_75t_([A-Z]+)$} $master -> kind size flavour] && $size < 8} {
+      set target [dict get {INV INVx8 BUF BUFx12f} $kind]_ASAP7_75t_$flavour
+      $inst swapMaster [[ord::get_db] findMaster $target]
+      puts [format "ECO: %s reads %.1f ps on the global routes, driver %s %s made %s" [lindex $worst 2] [lindex $worst 1] [$inst getName] $master $target]
+      lappend changed $inst
+    }
+    # The far loads over the limit get a repeater.
+    set far 0.0
+    foreach entry $pins {
+      set iterm [lindex $entry 0]
+      if {![$iterm isInputSignal]} continue
+      foreach load $loads {
+        if {[lindex $load 3] eq $iterm} {
+          set far [expr {max($far, [lindex $load 0])}]
+        }
+      }
+    }
+    if {$far <= $repeat_distance} continue
+    set moved {}
+    set sum_x 0
+    set sum_y 0
+    foreach load $loads {
+      lassign $load distance x y iterm
+      if {$distance < 0.5 * $far} continue
+      lappend moved $iterm
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set index [incr ::route_repeater_count]
+    set repeater [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R] route_repeater_$index]
+    set repeated_net [odb::dbNet_create $block route_repeater_${index}_net]
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $repeated_net
+    foreach iterm $moved {
+      $iterm disconnect
+      $iterm connect $repeated_net
+    }
+    set x [expr {($driver_x + $sum_x / [llength $moved]) / 2}]
+    set y [expr {($driver_y + $sum_y / [llength $moved]) / 2}]
+    $repeater setLocation $x $y
+    $repeater setPlacementStatus PLACED
+    puts [format "ECO: %s reads %.1f ps on the global routes %.1f um from %s, %d loads behind %s" \
+      [lindex $worst 2] [lindex $worst 1] $far [$inst getName] [llength $moved] [$repeater getName]]
+    lappend changed $repeater
   }
-  return $sized
+  return $changed
 }
 if {$eco_slew_target > 0} {
   estimate_parasitics -global_routing
-  set sized [size_up_slow_route_drivers $route_slew_limit]
-  puts "ECO: [llength $sized] drivers sized up on the global routes"
-  if {[llength $sized]} {
+  set repaired [repair_slow_routes $route_slew_limit $route_repeat_distance $route_hold_guard]
+  puts "ECO: [llength $repaired] drivers sized up or repeaters added on the global routes"
+  if {[llength $repaired]} {
     set locked {}
     foreach inst [$block getInsts] {
-      if {[$inst getPlacementStatus] ne "PLACED" || [lsearch -exact $sized $inst] >= 0} continue
+      if {[$inst getPlacementStatus] ne "PLACED" || [lsearch -exact $repaired $inst] >= 0} continue
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
+    move_off_partitions
     detailed_placement
     foreach inst $locked {
       $inst setPlacementStatus PLACED
