@@ -185,14 +185,18 @@ if {[info exists clock_balance_percentile]} {
 
 # LATE CLOCK LEAVES
 # Clock-net repair in the clock-tree stage put repeaters on long leaf
-# wires. On the top's first route, three pairs of bank registers sat two
-# repeaters behind their leaf buffer (wire4386 behind max_length4387, and
-# the like) and arrived 30 to 75 ps after the mean at SS; two of them are
-# port registers and read 75.4 ps of port skew at SS against 50 ps. Where
-# every register of a leaf arrives more than this after the mean and its
-# driver is such a repeater, the registers are moved to the net above the
-# repeater chain, which the leaf buffer drives, and the repeaters go.
-set late_leaf_limit 30.0
+# wires. On the top's first route, two pairs of bank registers sat two
+# repeaters behind their bank's leaf buffer (wire4386 behind
+# max_length4387, and wire4388 behind max_length4389) and arrived 70 to
+# 75 ps after the mean at SS; two of them are port registers and read
+# 75.4 ps of port skew at SS against 50 ps. Where every register of a leaf
+# arrives more than the port-skew limit after the mean and its driver is
+# such a repeater, the registers are moved to the net above the repeater
+# chain, which the leaf buffer drives, and the repeaters go. Leaves from
+# 30 to 35 ps late sit behind chains of three and four repeaters from
+# the upper tree, and moving them made them far too early (hold -85.6 ps
+# at FF in a first start), so they stay.
+set late_leaf_limit 50.0
 proc late_clock_leaves {limit skip} {
   set arrival [dict create]
   set sum 0.0
