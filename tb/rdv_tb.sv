@@ -1048,6 +1048,7 @@ module rdv_tb;
     $display("FIGURE max_in_flight %0d", max_in_flight);
     case_slowpath_room();
     case_miss_queue_full();
+    case_held_misses();
     send_isolated(data_to(pool_peer[2], pool_queue[2], expected_of(pool_peer[2])), CODE_NEW, "backpressure isolated");
   endtask
 
@@ -1573,6 +1574,43 @@ module rdv_tb;
       step(300);
       slowpath_hold = 0;
       drain();
+    end
+  endtask
+
+  // Hits queued behind misses of their own partition while the slow path is
+  // held. A lookup waits only for room in the partition's result queues, so
+  // the hits are classified during the hold, and once the slow path opens
+  // the held verdicts leave one a cycle.
+  task automatic case_held_misses();
+    logic [27:0] peer[4];
+    logic [23:0] psn[4];
+
+    for (int partition = 0; partition < 4; partition++) begin
+      peer[partition] = make_set_peer(partition, 20'hDE201 + 20'(partition), 8'h60 + 8'(partition));
+      psn[partition] = 24'h000400;
+      send(install(peer[partition], 1, 10'h3C8 + 10'(partition), psn[partition]), CODE_CONFIG, "held misses install");
+    end
+    drain();
+
+    for (int count = 7; count <= 16; count++) begin
+      int partition = count % 4;
+      slowpath_hold = 1;
+      for (int index = 0; index < count; index++)
+        send(data_to(make_set_peer(partition, 20'hDE300 + 20'(count * 16 + index), 8'h70 + 8'(index)), 10'h3CC,
+                     24'(index)), CODE_MISS, "miss behind a held slow path");
+      step(50);
+      for (int index = 0; index < 3; index++) begin
+        send(data_to(peer[partition], 10'h3C8 + 10'(partition), psn[partition]), CODE_NEW, "hit behind held misses");
+        psn[partition]++;
+      end
+      step(100);
+      verdict_cycles.delete();
+      slowpath_hold = 0;
+      drain();
+      for (int index = 1; index < verdict_cycles.size(); index++)
+        if (verdict_cycles[index] != verdict_cycles[index - 1] + 1)
+          fail($sformatf("%0d misses held in partition %0d: verdict %0d of the hold left %0d cycles after the one before",
+                         count, partition, index, verdict_cycles[index] - verdict_cycles[index - 1]));
     end
   endtask
 
