@@ -79,3 +79,12 @@ File                                 Content
 The timing models leave the input driver out, so the chip's own drivers
 apply. The SRAM views are typical only, so paths through them are estimates,
 and SRAM power is the figure stated under Power.
+
+Each input's setup and hold in the timing models is one value, worked out
+with 0 ps of slew at the data and clock pins and without the 5% on-chip
+variation derate that the block's own sign-off applies. A slow input edge
+and the derate both come on top of it. On the partition inside the block,
+a 379 ps edge and the derate together cost 107 ps of setup against the
+model (runs/top-route-7.rst), so flat timing, not the model, is the figure
+to trust at the partition's inputs. Drive the block's inputs with edges
+well under 100 ps, and keep the derate's share in the chip's own margin.

@@ -71,4 +71,10 @@ top-route-6        top    ECO repair, no route  -46.2     -113      +15.0       
 top-route-6        top    ECO, global routes    -62.0               +3.6                      7 drivers sized           top-route-6.rst
 top-route-6        top    ECO route, final      -18.2     -44       -5.1                 0    2 h 19 min, 12 threads    top-route-6.rst
 top-route-6        top    ECO, sign-off         -14.7     -28       -5.1       0         0    no open net, FAIL         top-route-6.rst
+top-route-7        part   sign-off, new bench   +5.2      0         +4.8       0         0    same figures as run 9     top-route-7.rst
+top-route-7        top    ECO, 30 ps late cut   -52.4               -85.6                     stopped before repair     top-route-7.rst
+top-route-7        top    ECO repair, no route  -34.7               +14.0                     678 hold buffers          top-route-7.rst
+top-route-7        top    ECO, global routes    -62.7               +8.7       2              47 drivers and repeaters  top-route-7.rst
+top-route-7        top    ECO route, final      -31.8     -127      +2.7                 0    2 h 47 min, 12 threads    top-route-7.rst
+top-route-7        top    ECO, sign-off         -19.0     -97       +2.7       0         0    3,533.9 um2, FAIL         top-route-7.rst
 =================  =====  ====================  ========  ========  =========  ========  ===  ========================  =====================

@@ -13,24 +13,24 @@ ASAP7; synthesis is ORFS and every later stage is our own OpenROAD Tcl.
 
 The design is **not signed off**. Both levels go from RTL to GDS with our own
 flow, and the top's ECO stage, final stage, views, sign-off and our own
-checks have run again on the flow of commit 55bf951 (runs/top-route-6.rst).
+checks have run again on the flow of commit 8b20756 (runs/top-route-7.rst).
 The partition passes the full sign-off run (SIGNOFF PASS). The top is not
-signed off: its run says SIGNOFF OPEN, with setup (-14.7 ps at SS), hold
-(-5.1 ps at FF, two scan hops), port skew (75.4 ps) and data slew (15
-pins, worst 387 ps) open, each in signoff/pending; the earlier build's
-open net is routed, and routing, LVS and parasitics pass. The flow of
-this commit differs from 55bf951 only in the ECO stage's sizing on
-global-route slew, which no longer sizes hold buffers (commit 1fd3bae),
-and has not yet run inside a build.
+signed off: hold, port skew, routing, LVS, parasitics and drop pass, and
+setup (-19.0 ps at SS, 12 clock-gate enables), clock slew (70.2 ps at TT
+on two registers) and data slew (2 pins, worst 334.6 ps) are open, each in
+signoff/pending. Flat timing finds the top's sign-off optimistic at the
+partitions' inputs, because the partition's timing model carries neither
+input slew nor derate (runs/top-route-7.rst). The flow of this commit is
+that of 8b20756.
 
 RTL is frozen from commit 70127dc: a change to the RTL now needs a reason
 from a report, a review finding or a failing test.
 
 ## Targets and results
 
-Figures from the flow of commit 55bf951 (the build of runs/top-route-6.rst,
+Figures from the flow of commit 8b20756 (the build of runs/top-route-7.rst,
 made in the clean clone of runs/top-route-5.rst from its cached first
-route), unless a row names another run. The partition's equal those of its
+route, with the bench of commit c02ff80), unless a row names another run. The partition's equal those of its
 sign-off runs 8 and 9 (runs/partition-clock-1.rst), and a clean checkout
 builds that partition bit for bit (runs/clean-build-1.rst). Our own checks
 (`make checks`) ran on the final netlists and parasitics of both levels of
@@ -41,11 +41,11 @@ that build.
 | Partition timing, every mode, SS and FF, extracted | setup and hold met | setup +5.2 ps (SS), hold +4.8 ps (FF) | partition sign-off runs 8 and 9 |
 | Partition clocks | slew <= 60 ps at TT; port registers within 50 ps of the mean | 34.4 ps; port skew 40.9 ps, skew 81 ps, latency 389 ps (SS) | partition sign-off runs 8 and 9 |
 | Partition static drop at the virus load | <= 0.6% (its share of 2.4%) | 0.24% VDD, 0.23% VSS at SS; 0.25% and 0.24% at FF | partition sign-off runs 8 and 9, FF run |
-| Top timing, every mode, SS and FF, extracted | met | setup -14.7 ps (SS, func and bist, 3 endpoints: slowpath_ready into the slow path's clock-gate enables, behind four hold buffers); hold -5.1 ps (FF, every mode, 2 scan hops into the slow path) | top sign-off, runs/top-route-6.rst |
-| Top clocks | slew <= 60 ps at TT; port registers within 50 ps of the mean | slew 52.6 ps (met); port skew 75.4 ps at SS (2 of 440 registers, late, behind two clock-wire repeaters after their leaf buffer) | top sign-off |
-| Top slew and capacitance | slew <= 320 ps | 15 pins over at SS (6 at TT, 5 at FF), worst 387 ps; capacitance met | top sign-off |
+| Top timing, every mode, SS and FF, extracted | met | setup -19.0 ps (SS, func and bist, 12 clock-gate enables: slowpath_ready behind three hold buffers, the crossbar's and the header store's gates); hold +2.7 ps (FF, met) | top sign-off, runs/top-route-7.rst |
+| Top clocks | slew <= 60 ps at TT; port registers within 50 ps of the mean | slew 70.2 ps at TT (2 of 4,627 pins, moved off two clock-net repeaters); port skew 46.7 ps at SS, 42.9 ps at TT, 41.9 ps at FF (met) | top sign-off |
+| Top slew and capacitance | slew <= 320 ps | 2 pins over at SS (none at TT or FF), worst 334.6 ps; capacitance met | top sign-off |
 | Top routing, LVS, parasitics | no open net | pass (the earlier build's open net is routed) | top sign-off |
-| Top static drop at the virus load | <= 1.8% (its share of 2.4%) | 0.93% VDD, 1.13% VSS at SS; 0.71% and 0.76% at FF | top sign-off and FF run |
+| Top static drop at the virus load | <= 1.8% (its share of 2.4%) | 0.93% VDD, 1.13% VSS at SS; 0.76% and 0.76% at FF | top sign-off and FF run |
 | Drop at 1.25x virus, both levels | <= 3% | 1.70% VSS, 1.46% VDD at SS; 1.24% at FF (partition and top added) | `make checks`, ir_scale |
 | DRC, equivalence, gate simulation | clean | pass at both levels (DRC: markers in rules that stock blocks break are not judged) | both sign-off runs |
 | Idle standard-cell power | < 15% of virus, SS and FF | 14.3% SS, 10.6% FF | `make checks`, idle_power |
@@ -57,15 +57,15 @@ that build.
 | One hot queue | 1 verdict/cycle | 1.0 | bench `hot_queue` |
 | Distinct queues in one bank | 0.5 headers/cycle (stated) | 0.5 in every bank | bench `hot_queue` |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off coverage, in CI |
-| Mutants | 26 of 30 and 14 of 20 | partition 28 and 18; top 29 and 19 | sign-off mutants, in CI |
+| Mutants | 26 of 30 and 14 of 20 | partition 29 and 18; top 29 and 19 | sign-off mutants, in CI |
 | Control outputs after reset | never unknown | none unknown on both final netlists | `make checks`, reset_x |
 | Scan chains | every chain flushes | all 14 chains pass on both final netlists | `make checks`, scan_flush |
 | SLVT share | <= 32% each level | 0% at both levels (no SLVT cell is allowed to the flow) | `make checks`, vt_share |
 | Partition cells | about 22,000 (estimate) | 5,979 logic cells synthesized, 8,343 placed with tree and repair | partition sign-off runs 8 and 9 |
-| Top own cells | about 17,000 (estimate) | 18,074 synthesized at 12 slots; cell area 3,523.7 um2 routed | top sign-off |
+| Top own cells | about 17,000 (estimate) | 18,074 synthesized at 12 slots; cell area 3,533.9 um2 routed | top sign-off |
 | Partition utilization | 52% at floorplan, near square | 54.2% routed, 121.1 x 107.7 um | partition sign-off runs 8 and 9 |
 | Channels | <= 12 um, plain | 11.88 um (horizontal), 11.99 um (vertical) | top floorplan |
-| Sign-off | SIGNOFF PASS | partition PASS; top OPEN (slack, clocks, electrical), each miss in signoff/pending | both sign-off runs |
+| Sign-off | SIGNOFF PASS | partition PASS; top not signed off (slack, clocks, electrical), each miss in signoff/pending | both sign-off runs |
 
 ## What is closed and what is open
 
@@ -80,11 +80,15 @@ Closed:
   stitch, placement, clock tree with its branches balanced at the top,
   global and detailed route, an ECO stage on the routed database (extract;
   hold the scan outputs at 0 outside test; split leaf clock nets whose wire
-  sets the slew and delay leaves that arrive over 40 ps early; repair
-  slew, capacitance, setup at SS and hold at FF on the extraction with the
-  new nets estimated; route globally and in detail again, and fail on a
-  net without guides or without a wire; the routed database is kept when
-  nothing needs repair), fill, GDS (written without dates, so an unchanged database gives
+  sets the slew, delay leaves that arrive over 40 ps early and take the
+  clock-net repeaters off leaves over 50 ps late; repair slew,
+  capacitance, setup at SS and hold at FF on the extraction with the new
+  nets estimated; take its hold buffers off setup paths under the margin
+  and repair hold again after strengthening slow nets; on the global
+  routes, size up weak drivers and add repeaters halfway along slow long
+  nets; route in detail again, and fail on a net without guides or
+  without a wire; the routed database is kept when nothing needs repair),
+  fill, GDS (written without dates, so an unchanged database gives
   an unchanged file), abstracts one corner a session, and the hand-off
   views (`make views`).
 - The partition passes the full sign-off run (SIGNOFF PASS, runs 8 and 9),
@@ -104,51 +108,51 @@ Closed:
   partition through detailed placement with its floorplan and scan check, and
   signoff's early checks on both levels.
 
-Open (signoff/pending lists each miss with its figure; runs/top-route-6.rst
+Open (signoff/pending lists each miss with its figure; runs/top-route-7.rst
 has the build, the sign-off run and what each miss is):
-- The top's sign-off run says SIGNOFF OPEN: slack, clocks and electrical
-  are open, each on a pending row below. The first run of the build said
-  FAIL, on the stale pending rows of the routed net and on the recorded
-  setup figure, which moved by more than its tolerance; the rows were
-  removed and a run with `--record` wrote the new figures.
-- Top setup -14.7 ps at SS on three clock-gate enables behind
-  slowpath_ready: the port's net carries four hold buffers (about 130 ps),
-  and the gates' clock arrives about 155 ps before the mean arrival that
-  the port's budget counts from. The ECO stage's hold repair may not leave
-  a path under 20 ps of setup slack on its own timer, so the full reroute
-  that follows took at least 35 ps from this one.
-- Top hold -5.1 ps at FF in every mode on two scan-shift hops from the
-  header store to slow-path registers, through strong drivers that the ECO
-  stage's slew step put in after its hold repair.
-- Top port skew 75.4 ps at SS against 50 ps: two port registers in
-  queue bank 0 arrive 75 ps late behind two clock-wire repeaters that the
-  clock-tree stage's clock-net repair put after their leaf buffer. The ECO
-  stage delays early leaves (the early port registers of the earlier build
-  now pass) and has no step for a late one.
-- Top data slew over 320 ps on 15 pins at SS (worst 387 ps), against 9
-  pins and 722 ps before; the ECO stage's placement and global-route
-  estimates each rank some of these nets below the extraction.
-- Flat timing fails: setup -42.7 ps at SS from the top's req_peer[43]
-  into u_part1, through four of the partition's own input hold buffers
-  and its input buffer (354 ps with the wire), and the hold of the scan hops above.
+- The top is not signed off: slack, clocks and electrical are open, each
+  on a pending row below.
+- Top setup -19.0 ps at SS on 12 clock-gate enables, each gate clocked
+  about 150 to 190 ps before the launch: slowpath_ready behind three hold
+  buffers of the ECO stage that serve another branch, the crossbar's gates
+  from a bank's update code, and the header store's gates from the verdict
+  buffer across the die. The ECO stage's own timer chooses the port
+  budget's reference register before it reads its extraction, so it read
+  slowpath_ready's path above its margin.
+- Top clock slew 70.2 ps at TT against 60 ps on two bank registers that
+  the ECO stage moved from two clock-net repeaters onto their leaf
+  buffer's net about 40 um away.
+- Top data slew over 320 ps on 2 pins at SS (worst 334.6 ps), both under
+  260 ps on the ECO stage's global routes.
+- Flat timing fails, setup -42.7 ps at SS from the top's req_peer[43]
+  into u_part1 (see the flat-timing row for the figures of this build).
+  The partition's timing model gives each input one setup value at 0 ps of
+  slew and without the 5% derate; the top's wire delivers 380 ps of slew
+  there, so the top's sign-off reads that pin 107.3 ps better than flat
+  timing. Sign-off sees no slew limit at a partition pin, and in flat
+  timing 44 partition input loads see over 320 ps at SS. The fixes (a slew
+  limit at partition pins, the partition's derate carried into the top,
+  and a model written at a real input slew) change the top's constraints
+  or views, and so the whole top flow from its floorplan.
 - The ECO stage removes every signal wire before its route, the clock
   tree's too, so the clock arrivals after the stage are not those that its
   repair worked against.
 - In the flow mode, which leaves scan_mode free, the flow's timer still
   counts the paths from the last chain registers through the scan-out
   gates to scan_out, which no sign-off mode has, and the ECO stage's setup
-  repair spends its effort there.
+  repair spends its effort there; it also hides the clock-gate enable
+  paths above behind them.
 - The tree builder clones two clock gates at the top by itself (its
   "clock gate cloning" step, which has no option to turn it off in this
   OpenROAD build); the ECO stage renames the clones so that its extraction
   matches.
-- Each of the top's detailed routes takes 2.3 to 2.7 h at 12 threads: the
+- Each of the top's detailed routes takes 2.3 to 2.8 h at 12 threads: the
   first one serves only the ECO stage's extraction, since that stage
-  removes every signal wire and routes again (2 h 19 min in
-  runs/top-route-6.rst). Keeping the unchanged wires was probed on the
+  removes every signal wire and routes again (2 h 47 min in
+  runs/top-route-7.rst). Keeping the unchanged wires was probed on the
   partition and gained no time (runs/top-route-5.rst).
-- The build of runs/top-route-6.rst spans two sessions and several thread
-  counts, and its top ECO stage was started by hand as the Makefile
+- The build of runs/top-route-7.rst spans three sessions and several
+  thread counts, and its top ECO stage was started by hand as the Makefile
   starts it; it is not one uninterrupted `make signoff` from a clean
   checkout.
 - Clock buffers that the tree builder names with an escaped '/'
@@ -156,10 +160,14 @@ has the build, the sign-off run and what each miss is):
   stage's padding query (STA-0349), so they get no padding.
 - The 15 ps ECO hold margin at the top took 678 hold buffers, against 125
   at 8 ps in top-route-4.
-- Mutant survivors, each noted in the bench as not seen at the ports: the
-  partition sweep's init_done term, a bank's busy read term, a miss-queue
-  room term, one write-buffer bitmap bit, the March engine's address
-  compare and the request counter's reset.
+- Mutant survivors, none seen at the ports by the bench: the partition
+  sweep's init_done term, a bank's busy read term, one write-buffer bitmap
+  bit, the March engine's address compare and the request counter's reset.
+  The miss-queue room term is now caught by the backpressure run, which
+  holds misses in one partition. For the other five a reason from the RTL
+  was found (for example, bit 0 of the stored bitmap is never read, and
+  the partition engines' early BIST end is hidden by the top's
+  bist_done), but no proof was run.
 - The partition is 6,000 logic cells against an estimate of 22,000, and the
   design about 45,000 against 105,000. Every unit of the plan is built; no
   logic was added to reach a size.
