@@ -222,6 +222,25 @@ ECO hold buffers              678                     678
   as the stage's leaf split does, would have kept the slew.
 * The two slow pins left were under 260 ps on the global routes.
 
+Our own checks
+--------------
+
+``make checks`` on the sign-off netlists and SPEF of this build: scan
+flush (14 chains), four-state reset, clock report, VT share (0% SLVT),
+idle power (14.3% at SS, 10.6% at FF), drop at 1.25 times the virus load
+(1.70% at most) and throughput pass. Flat timing fails on setup only::
+
+    Mode   Corner  Setup WNS  Setup TNS   Hold WNS   Hold TNS   Into setup    Out setup    Into hold     Out hold
+    func   SS          -41.3     -197.9       18.5        0.0        -31.9         12.1         39.6         71.1
+    func   FF          207.6        0.0        2.7        0.0        249.9        452.5          8.7         18.2
+
+Its worst path is slowpath_ready into u_slow_path/_3644_/ENA (-41.3 ps):
+with the partitions' flops in the mean, the port's reference register is
+u_east/u_verdict_buffer/handle[2][29] at 610.0 ps late at SS. The path
+from req_peer[43] into u_part1 reads -31.9 ps (-42.7 ps on top-route-6),
+and hdr_data[62] into head_class[1] -13.3 ps. Hold passes in flat timing
+for the first time (+2.7 ps at FF).
+
 Not done
 --------
 

@@ -46,11 +46,11 @@ that build.
 | Top slew and capacitance | slew <= 320 ps | 2 pins over at SS (none at TT or FF), worst 334.6 ps; capacitance met | top sign-off |
 | Top routing, LVS, parasitics | no open net | pass (the earlier build's open net is routed) | top sign-off |
 | Top static drop at the virus load | <= 1.8% (its share of 2.4%) | 0.93% VDD, 1.13% VSS at SS; 0.76% and 0.76% at FF | top sign-off and FF run |
-| Drop at 1.25x virus, both levels | <= 3% | 1.70% VSS, 1.46% VDD at SS; 1.24% at FF (partition and top added) | `make checks`, ir_scale |
+| Drop at 1.25x virus, both levels | <= 3% | 1.70% VSS, 1.46% VDD at SS; 1.26% at FF (partition and top added) | `make checks`, ir_scale |
 | DRC, equivalence, gate simulation | clean | pass at both levels (DRC: markers in rules that stock blocks break are not judged) | both sign-off runs |
 | Idle standard-cell power | < 15% of virus, SS and FF | 14.3% SS, 10.6% FF | `make checks`, idle_power |
-| Flat timing across the hierarchy | met, every mode, SS and FF | setup -42.7 ps (SS, func and bist, into u_part1); hold -5.1 ps (FF, every mode, the scan hops above) | `make checks`, flat_timing (FAIL) |
-| Clock insertion and skew (no derates) | reported | partition flops 356 to 443 ps (SS), SRAMs 323 to 364 ps; top flops 510 to 641 ps, the partitions' flops, flat, 530 to 660 ps | `make checks`, clock_report |
+| Flat timing across the hierarchy | met, every mode, SS and FF | setup -41.3 ps (SS, func and bist: slowpath_ready into the slow path's gates; -31.9 ps from req_peer[43] into u_part1); hold +2.7 ps (FF, met) | `make checks`, flat_timing (FAIL) |
+| Clock insertion and skew (no derates) | reported | partition flops 356 to 443 ps (SS), SRAMs 323 to 364 ps; top flops 506 to 607 ps, the partitions' flops, flat, 530 to 669 ps | `make checks`, clock_report |
 | Throughput, workload | >= 1.0 headers/cycle | 1.000 | bench `workload` |
 | Throughput, random spread | reported | 0.996 (12), 1.000 (16), 1.000 (24) | `make throughput` |
 | Latency, uncontended | <= 12 cycles | 11 | bench `workload` |
