@@ -35,16 +35,16 @@ rdv_top,bench_one_bank_headers_per_cycle,0.5
 rdv_top,bench_resubmitted,31
 rdv_top,bench_virus_end_ns,5844.5
 rdv_top,bench_virus_start_ns,2844.5
-rdv_top,cell_area_um2,3523.72
+rdv_top,cell_area_um2,3533.9
 rdv_top,core_area_um2,70515.4
 rdv_top,die_area_um2,73280.7
 rdv_top,excepted_endpoints,6
 rdv_top,exceptions,9
-rdv_top,hold_slack_ns,-0.005149
+rdv_top,hold_slack_ns,0.002699
 rdv_top,max_delays_ns,1
 rdv_top,period_ns,1
-rdv_top,power_mw,116.162
-rdv_top,setup_slack_ns,-0.014716
+rdv_top,power_mw,116.168
+rdv_top,setup_slack_ns,-0.019006
 rdv_top,synth_cells,18074
 rdv_top,timed_endpoints,30481
-rdv_top,wire_length_um,293262
+rdv_top,wire_length_um,293342

@@ -189,7 +189,10 @@ whose backpressure run now also holds misses in one partition) gave
 SIGNOFF PASS with the figures of its runs 8 and 9. The top's first run
 said SIGNOFF FAIL on the stale rows of hold and port skew, which now pass,
 and on the new clock-slew miss; the pending rows were then written anew
-(commit 444248d).
+(commit 444248d), and a run with ``--record`` (9 threads) wrote the
+figures into runs/signoff.csv::
+
+    SIGNOFF OPEN rdv_top (not signed off): 26 passed; open: slack, clocks, electrical
 
 ============================  ======================  ======================
 Figure (top, sign-off)        top-route-6             top-route-7

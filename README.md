@@ -15,10 +15,10 @@ The design is **not signed off**. Both levels go from RTL to GDS with our own
 flow, and the top's ECO stage, final stage, views, sign-off and our own
 checks have run again on the flow of commit 8b20756 (runs/top-route-7.rst).
 The partition passes the full sign-off run (SIGNOFF PASS). The top is not
-signed off: hold, port skew, routing, LVS, parasitics and drop pass, and
-setup (-19.0 ps at SS, 12 clock-gate enables), clock slew (70.2 ps at TT
-on two registers) and data slew (2 pins, worst 334.6 ps) are open, each in
-signoff/pending. Flat timing finds the top's sign-off optimistic at the
+signed off: its run says SIGNOFF OPEN. Hold, port skew, routing, LVS,
+parasitics and drop pass, and setup (-19.0 ps at SS, 12 clock-gate
+enables), clock slew (70.2 ps at TT on two registers) and data slew (2
+pins, worst 334.6 ps) are open, each in signoff/pending. Flat timing finds the top's sign-off optimistic at the
 partitions' inputs, because the partition's timing model carries neither
 input slew nor derate (runs/top-route-7.rst). The flow of this commit is
 that of 8b20756.
@@ -65,7 +65,7 @@ that build.
 | Top own cells | about 17,000 (estimate) | 18,074 synthesized at 12 slots; cell area 3,533.9 um2 routed | top sign-off |
 | Partition utilization | 52% at floorplan, near square | 54.2% routed, 121.1 x 107.7 um | partition sign-off runs 8 and 9 |
 | Channels | <= 12 um, plain | 11.88 um (horizontal), 11.99 um (vertical) | top floorplan |
-| Sign-off | SIGNOFF PASS | partition PASS; top not signed off (slack, clocks, electrical), each miss in signoff/pending | both sign-off runs |
+| Sign-off | SIGNOFF PASS | partition PASS; top OPEN (slack, clocks, electrical), each miss in signoff/pending | both sign-off runs |
 
 ## What is closed and what is open
 
