@@ -97,7 +97,7 @@ Closed:
   writes the hand-off views of both levels (runs/clean-build-1.rst).
 - At the top: structure, equivalence, crossings, DRC, placement, grid,
   routing, LVS, parasitics, drop at SS and FF, power, bench, gate
-  simulation, coverage, mutants and clock slew pass; every failing item of
+  simulation, coverage, mutants, hold and port skew pass; every failing item of
   its sign-off run stands in signoff/pending.
 - Our own checks on both final netlists: scan flush (14 chains, the
   partitions' through the scan-out gates), four-state reset, VT share, idle
@@ -124,9 +124,9 @@ has the build, the sign-off run and what each miss is):
   buffer's net about 40 um away.
 - Top data slew over 320 ps on 2 pins at SS (worst 334.6 ps), both under
   260 ps on the ECO stage's global routes.
-- Flat timing fails, setup -42.7 ps at SS from the top's req_peer[43]
-  into u_part1 (see the flat-timing row for the figures of this build).
-  The partition's timing model gives each input one setup value at 0 ps of
+- Flat timing fails on setup: -41.3 ps at SS on slowpath_ready into the
+  slow path's gates, and -31.9 ps from the top's req_peer[43] into u_part1
+  (-42.7 ps on top-route-6); hold passes. The partition's timing model gives each input one setup value at 0 ps of
   slew and without the 5% derate; the top's wire delivers 380 ps of slew
   there, so the top's sign-off reads that pin 107.3 ps better than flat
   timing. Sign-off sees no slew limit at a partition pin, and in flat
