@@ -80,11 +80,14 @@ The timing models leave the input driver out, so the chip's own drivers
 apply. The SRAM views are typical only, so paths through them are estimates,
 and SRAM power is the figure stated under Power.
 
-Each input's setup and hold in the timing models is one value, worked out
-with 0 ps of slew at the data and clock pins and without the 5% on-chip
-variation derate that the block's own sign-off applies. A slow input edge
-and the derate both come on top of it. On the partition inside the block,
-a 379 ps edge and the derate together cost 107 ps of setup against the
-model (runs/top-route-7.rst), so flat timing, not the model, is the figure
-to trust at the partition's inputs. Drive the block's inputs with edges
-well under 100 ps, and keep the derate's share in the chip's own margin.
+The partition's timing models carry each input's setup and hold as a
+table over the input edge (0 and 250 ps), measured with the partition's
+5% on-chip variation derate, and give each input a max_transition of
+250 ps. write_timing_model alone writes one value at 0 ps of slew without
+the derate, so the flow measures the checks again on the routed partition
+and merges them into the model (flow/common/characterize.tcl and
+view_checks.py). The block's own models (``rdv_top_*.lib``) are still
+write_timing_model's alone: each input's setup and hold is one value at
+0 ps of slew and without the derate, so a slow input edge and the derate
+come on top of it. Drive the block's inputs with edges well under 100 ps,
+and keep the derate's share in the chip's own margin.

@@ -75,14 +75,26 @@ PART_VIEWS := $(PART_DIR)/rdv_part.lef $(foreach corner,slow typical fast,$(PART
 
 part-abstract: $(PART_VIEWS)
 
+# A routed partition's views get their input checks measured again with the
+# derates and tabled over input slew (characterize.tcl, view_checks.py);
+# write_timing_model leaves the derates out and uses one slew of 0 ps.
 $(PART_DIR)/abstract.hash: $(PART_DIR)/$(PART_ABSTRACT_SOURCE) FORCE
-	@$(STAMP) $@ $(PART_DIR)/$(PART_ABSTRACT_SOURCE) $(wildcard $(PART_DIR)/6_final.spef) $(PART_COMMON) $(FLOW_DIR)/sdc/rdv_part_abstract.sdc $(FLOW_DIR)/common/abstract.tcl
+	@$(STAMP) $@ $(PART_DIR)/$(PART_ABSTRACT_SOURCE) $(wildcard $(PART_DIR)/6_final.spef) $(PART_COMMON) $(FLOW_DIR)/sdc/rdv_part_abstract.sdc $(FLOW_DIR)/common/abstract.tcl \
+	  $(FLOW_DIR)/sdc/rdv_part_characterize.sdc $(FLOW_DIR)/common/characterize.tcl $(FLOW_DIR)/common/view_checks.py
 
 $(PART_VIEWS) &: $(PART_DIR)/abstract.hash
 	for corner in slow typical fast; do \
 	  ABSTRACT_CORNER=$$corner ABSTRACT_SOURCE=$(PART_ABSTRACT_SOURCE) FLOW_SETTINGS=$(PART_SETTINGS) BUILD_DIR=$(PART_DIR)/ STAGE_REPORTS=$(PART_DIR)/reports \
 	    $(OPENROAD_RUN) $(FLOW_DIR)/common/abstract.tcl > $(PART_DIR)/logs/abstract_$$corner.log 2>&1 \
 	    || { tail -20 $(PART_DIR)/logs/abstract_$$corner.log; exit 1; }; \
+	  if [ $(PART_ABSTRACT_SOURCE) = 6_final.odb ]; then \
+	    mv $(PART_DIR)/rdv_part_$$corner.lib $(PART_DIR)/rdv_part_$${corner}_model.lib; \
+	    ABSTRACT_CORNER=$$corner CHARACTERIZE_OUT=$(PART_DIR)/rdv_part_$${corner}_checks.txt FLOW_SETTINGS=$(PART_SETTINGS) BUILD_DIR=$(PART_DIR)/ \
+	      $(OPENROAD_RUN) $(FLOW_DIR)/common/characterize.tcl > $(PART_DIR)/logs/characterize_$$corner.log 2>&1 \
+	      || { tail -20 $(PART_DIR)/logs/characterize_$$corner.log; exit 1; }; \
+	    python3 $(FLOW_DIR)/common/view_checks.py $(PART_DIR)/rdv_part_$${corner}_model.lib $(PART_DIR)/rdv_part_$${corner}_checks.txt \
+	      $(PART_DIR)/rdv_part_$$corner.lib || exit 1; \
+	  fi; \
 	done
 
 # REPORTS
