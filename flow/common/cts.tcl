@@ -163,10 +163,32 @@ if {$reorder_scan_chains} {
 # Both corners are loaded, so setup is repaired at SS and hold at FF in
 # one pass. The hold margin covers the few picoseconds by which a block's
 # hold reads worse in flat timing than alone.
+set firm_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+    dict set firm_masters [$inst getName] [[$inst getMaster] getName]
+  }
+}
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -max_utilization $repair_max_utilization {*}$setup_repair_options
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
+
+# Repair can size up a firm channel repeater (at the top a BUFx12f then
+# reached over the row's end cap), and legalization leaves firm cells
+# alone, so such cells are legalized with the rest and made firm again.
+set resized_firm {}
+dict for {name master} $firm_masters {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst ne "NULL" && [[$inst getMaster] getName] ne $master} {
+    $inst setPlacementStatus PLACED
+    lappend resized_firm $inst
+  }
+}
+puts "Resized firm cells legalized: [llength $resized_firm]"
 legalize_outside_channels
+foreach inst $resized_firm {
+  $inst setPlacementStatus FIRM
+}
 check_placement -verbose
 
 write_db $build_dir/4_cts.odb
