@@ -94,6 +94,8 @@ $(PART_VIEWS) &: $(PART_DIR)/abstract.hash
 	      || { tail -20 $(PART_DIR)/logs/characterize_$$corner.log; exit 1; }; \
 	    python3 $(FLOW_DIR)/common/view_checks.py $(PART_DIR)/rdv_part_$${corner}_model.lib $(PART_DIR)/rdv_part_$${corner}_checks.txt \
 	      $(PART_DIR)/rdv_part_$$corner.lib || exit 1; \
+	    echo "read_liberty $(PART_DIR)/rdv_part_$$corner.lib" | sta -no_init -no_splash -exit > $(PART_DIR)/logs/view_read_$$corner.log 2>&1; \
+	    if grep -q "Warning\|Error" $(PART_DIR)/logs/view_read_$$corner.log; then head -5 $(PART_DIR)/logs/view_read_$$corner.log; exit 1; fi; \
 	  fi; \
 	done
 

@@ -4,7 +4,7 @@
 write_timing_model writes each input pin's setup and hold checks as one
 scalar, without the level's derates, at an input slew of 0 ps. This script
 replaces each such check by a table over the pin's input slew
-(constraint_pin_transition) with the values that characterize.tcl measured
+(constrained_pin_transition) with the values that characterize.tcl measured
 with the derates, and gives each of those input pins the table's largest
 slew as its max_transition. A check that the table lacks, a table row that
 no check takes, or an unparsed line stops the script with an error.
@@ -53,7 +53,7 @@ def main():
         sys.exit("view_checks: no capacitive_load_unit in the model")
     indent = anchor.group(1)
     template = (f"{indent}lu_table_template({TEMPLATE}) {{\n"
-                f"{indent}  variable_1 : constraint_pin_transition;\n"
+                f"{indent}  variable_1 : constrained_pin_transition;\n"
                 f"{indent}  index_1 (\"{index}\");\n"
                 f"{indent}}}\n")
     text = text[:anchor.end()] + template + text[anchor.end():]
