@@ -77,4 +77,8 @@ top-route-7        top    ECO repair, no route  -34.7               +14.0       
 top-route-7        top    ECO, global routes    -62.7               +8.7       2              47 drivers and repeaters  top-route-7.rst
 top-route-7        top    ECO route, final      -31.8     -127      +2.7                 0    2 h 47 min, 12 threads    top-route-7.rst
 top-route-7        top    ECO, sign-off         -19.0     -97       +2.7       0         0    3,533.9 um2, FAIL         top-route-7.rst
+top-route-8        part   sign-off, rebuilt     +5.2      0         +4.8       0         0    same figures as run 9     top-route-8.rst
+top-route-8        top    detailed placement    +4.2      0         -56.7                     19,593 cells, new views   top-route-8.rst
+top-route-8        top    clock tree            -13.6     -41       +8.0                      21,695 cells              top-route-8.rst
+top-route-8        top    global route, repair  -12.6     -17       -18.5      0              22,592 cells              top-route-8.rst
 =================  =====  ====================  ========  ========  =========  ========  ===  ========================  =====================

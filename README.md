@@ -20,8 +20,11 @@ parasitics and drop pass, and setup (-19.0 ps at SS, 12 clock-gate
 enables), clock slew (70.2 ps at TT on two registers) and data slew (2
 pins, worst 334.6 ps) are open, each in signoff/pending. Flat timing finds the top's sign-off optimistic at the
 partitions' inputs, because the partition's timing model carries neither
-input slew nor derate (runs/top-route-7.rst). The flow of this commit is
-that of 8b20756.
+input slew nor derate (runs/top-route-7.rst). From commit 0d913df the
+partition's views carry derated input checks tabled over input slew and a
+250 ps slew limit at each input, and the top has been rebuilt on them to
+global route only (runs/top-route-8.rst); the top figures below are still
+those of the flow of 8b20756 on the old views.
 
 RTL is frozen from commit 70127dc: a change to the RTL now needs a reason
 from a report, a review finding or a failing test.
@@ -134,6 +137,11 @@ has the build, the sign-off run and what each miss is):
   limit at partition pins, the partition's derate carried into the top,
   and a model written at a real input slew) change the top's constraints
   or views, and so the whole top flow from its floorplan.
+  The views now carry the derate and the slew (runs/top-route-8.rst), and
+  no partition pin reads over 250 ps on the top's global routes, but the
+  top has not been routed, signed off or timed flat on them; flat timing
+  of the global routes refused to time (tap cells in the netlist, 32 nets
+  without estimated parasitics).
 - The ECO stage removes every signal wire before its route, the clock
   tree's too, so the clock arrivals after the stage are not those that its
   repair worked against.
