@@ -10,6 +10,7 @@ module rdv_tb;
   localparam int SWEEP_CYCLES = 256;
   localparam int READY_TIMEOUT = 1000;    // after the earliest allowed rise of hdr_ready
   localparam int BIST_TIMEOUT = 20000;
+  localparam int BIST_IDLE_CYCLES = 2569; // bist_mode raised in operation to bist_done
   localparam int INFLIGHT_LIMIT = 40;     // ring of at most 24 plus both skid buffers
   localparam int ERROR_LIMIT = 12;
   localparam int SCAN_RATIO = 10;         // scan_clk period in clk periods
@@ -1215,6 +1216,7 @@ module rdv_tb;
     logic [27:0] last_peer[4];
     longint full_test;
     longint again;
+    longint idle_test;
 
     // Full test with an install held on hdr_valid
     rst_n = 1'b0;
@@ -1278,6 +1280,23 @@ module rdv_tb;
     install_pool(8);
     for (int k = 0; k < 8; k++)
       send(data_to(pool_peer[k], pool_queue[k], pool_psn[k]), CODE_NEW, "queue state after an idle BIST");
+    drain();
+
+    // Raised while idle and held to the end. The partitions register bist_mode once more than
+    // the east strip, so their engines end last and set the length. An engine that skips
+    // addresses ends early and shows here only as a shorter test.
+    step(20);
+    bist_mode = 1'b1;
+    wait_bist_done(idle_test);
+    $display("FIGURE bist_idle_cycles %0d", idle_test);
+    if (idle_test != BIST_IDLE_CYCLES)
+      fail($sformatf("BIST raised in operation took %0d cycles, March C- over every memory takes %0d", idle_test,
+                     BIST_IDLE_CYCLES));
+    step(50);
+    bist_mode = 1'b0;
+    wait_ready();
+    for (int k = 0; k < 4; k++)
+      send(data_to(pool_peer[k], pool_queue[k], pool_psn[k]), CODE_MISS, "peer after a full idle BIST");
     drain();
   endtask
 
