@@ -60,7 +60,7 @@ that build.
 | One hot queue | 1 verdict/cycle | 1.0 | bench `hot_queue` |
 | Distinct queues in one bank | 0.5 headers/cycle (stated) | 0.5 in every bank | bench `hot_queue` |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off coverage, in CI |
-| Mutants | 26 of 30 and 14 of 20 | partition 29 and 18; top 29 and 19 | sign-off mutants, in CI |
+| Mutants | 26 of 30 and 14 of 20 | partition 29 and 19; top 29 and 19 (sign-off mutant runs of commit 6e15159) | sign-off mutants, in CI |
 | Control outputs after reset | never unknown | none unknown on both final netlists | `make checks`, reset_x |
 | Scan chains | every chain flushes | all 14 chains pass on both final netlists | `make checks`, scan_flush |
 | SLVT share | <= 32% each level | 0% at both levels (no SLVT cell is allowed to the flow) | `make checks`, vt_share |
@@ -170,12 +170,15 @@ has the build, the sign-off run and what each miss is):
   at 8 ps in top-route-4.
 - Mutant survivors, none seen at the ports by the bench: the partition
   sweep's init_done term, a bank's busy read term, one write-buffer bitmap
-  bit, the March engine's address compare and the request counter's reset.
-  The miss-queue room term is now caught by the backpressure run, which
-  holds misses in one partition. For the other five a reason from the RTL
-  was found (for example, bit 0 of the stored bitmap is never read, and
-  the partition engines' early BIST end is hidden by the top's
-  bist_done), but no proof was run.
+  bit and the request counter's reset. The March engine's address compare
+  is now caught by the bist run, which raises bist_mode without a reset
+  and requires the partitions' test to take exactly 2,569 cycles. For the
+  other four a reason from the RTL was found (for example, bit 0 of the
+  stored bitmap is never read in operation), but no proof holds: a
+  sequential equivalence check of the bitmap bit found a difference in
+  its first frame, not yet explained, since BIST reads that column, and
+  the counter-reset check with the top's reset block in front was
+  undecided after 195 s. The other two were not run.
 - The partition is 6,000 logic cells against an estimate of 22,000, and the
   design about 45,000 against 105,000. Every unit of the plan is built; no
   logic was added to reach a size.
