@@ -431,6 +431,19 @@ proc split_far_ties {max_distance} {
 # worst hold path and a little more, is written unchanged. The route after
 # any repair takes about as long as the first one.
 set extraction_margin 2.0
+
+# FIRST ROUTE MARKERS
+# A first route that was stopped early, or that ended with markers, is
+# never kept: the level is routed again below even without repair.
+set first_route_markers -1
+if {[file exists $report_dir/5_2_route_drc.rpt]} {
+  set report [open $report_dir/5_2_route_drc.rpt]
+  set first_route_markers [regexp -all -line {^\s*violation type:} [read $report]]
+  close $report
+}
+puts "ECO: first route markers $first_route_markers (-1: no report)"
+set first_route_clean [expr {$first_route_markers == 0}]
+
 set worst_setup [sta::worst_slack -corner slow -max]
 set worst_hold [sta::worst_slack -corner fast -min]
 set slew_misses [sta::max_slew_violation_count]
@@ -439,7 +452,7 @@ puts [format "ECO: setup %.1f ps at SS, hold %.1f ps at FF, %d slew and %d capac
   $worst_setup $worst_hold $slew_misses $capacitance_misses [llength $weak_gates] [llength $slow_leaves] [llength $early_leaves] [llength $late_leaves] [llength $scan_outputs]]
 # The routed database is copied, not written again, because extraction
 # drops the router's patches (4,919 V1 enclosure markers at sign-off).
-if {$worst_setup >= $extraction_margin && $worst_hold >= $extraction_margin && $slew_misses == 0 && $capacitance_misses == 0 && ![llength $weak_gates] && ![llength $slow_leaves] && ![llength $early_leaves] && ![llength $late_leaves] && ![llength $scan_outputs]} {
+if {$first_route_clean && $worst_setup >= $extraction_margin && $worst_hold >= $extraction_margin && $slew_misses == 0 && $capacitance_misses == 0 && ![llength $weak_gates] && ![llength $slow_leaves] && ![llength $early_leaves] && ![llength $late_leaves] && ![llength $scan_outputs]} {
   file copy -force $build_dir/5_2_route.odb $build_dir/5_3_eco.odb
   file mtime $build_dir/5_3_eco.odb [clock seconds]
   exit
@@ -629,7 +642,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "ECO: [llength $changed] new or resized cells"
-if {![llength $changed]} {
+if {$first_route_clean && ![llength $changed]} {
   file copy -force $build_dir/5_2_route.odb $build_dir/5_3_eco.odb
   file mtime $build_dir/5_3_eco.odb [clock seconds]
   exit
