@@ -1,5 +1,6 @@
 name,figure,value
 rdv_part,bench_bist_cycles,2570
+rdv_part,bench_bist_idle_cycles,2569
 rdv_part,bench_cycles,8405
 rdv_part,bench_headers_per_cycle,1
 rdv_part,bench_hot_queue_headers_per_cycle,1

@@ -29,14 +29,18 @@ foreach object [concat [$block getInsts] [$block getNets]] {
 # PARASITICS
 # The routed wires are extracted, so that repair sees about what sign-off
 # sees. Global routing reads the guides that the detailed router saved.
+# The SPEF is read before the constraints, as sign-off does, because the
+# port budgets count from the mean clock arrival at the registers, and
+# without wires another register is nearest the mean (at the top the
+# reference of slowpath_ready moved by 26 ps).
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/5_3_eco_input.spef
-set ::clock_tree_built 1
-read_constraints $flow_sdc
 set_parasitic_model
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/5_3_eco_input.spef
 }
+set ::clock_tree_built 1
+read_constraints $flow_sdc
 report_stage 5_3_eco_input none
 
 # CLOCK GATE DRIVE

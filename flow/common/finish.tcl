@@ -38,11 +38,11 @@ write_verilog $build_dir/6_final.v
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/6_final.spef
 
-set ::clock_tree_built 1
-read_constraints $flow_sdc
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/6_final.spef
 }
+set ::clock_tree_built 1
+read_constraints $flow_sdc
 report_stage 6_final none
 report_clock_skew -setup -corner slow
 report_clock_skew -hold -corner fast
