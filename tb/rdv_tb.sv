@@ -1211,6 +1211,47 @@ module rdv_tb;
       fail($sformatf("bist_done did not rise within %0d cycles", BIST_TIMEOUT));
   endtask
 
+  // bist_mode is high for exactly one cycle, on the edge that takes a header.
+  // The partitions see the pulse as one cycle of BIST and sweep again, while
+  // the header reaches the partition's issue register just ahead of it. A
+  // second pulse, 256 cycles after the first, reaches the partitions on the
+  // last address of that sweep and starts it once more. The header must wait
+  // for both sweeps and then miss in the cleared table, so its slow-path
+  // request reports no valid way.
+  task automatic bist_pulse(int partition, int number);
+    logic [27:0] peer = make_set_peer(partition, 20'hB1500 + 20'(number), 8'h90 + 8'(number * 5));
+
+    drain();
+    step(20);
+    if (!hdr_ready)
+      fail("hdr_ready is 0 before a bist_mode pulse");
+
+    // The header is offered here rather than through the driver, so that it
+    // is taken on the pulse's edge.
+    offer.data = data_to(peer, 10'h1D0 + 10'(number), 24'(number * 3));
+    offer.isolated = 0;
+    offer.case_code = CODE_MISS;
+    offer.case_text = "header on a one-cycle bist_mode pulse";
+    offer.idle_before = 0;
+    hdr_data = offer.data;
+    hdr_valid = 1'b1;
+    offered++;
+    bist_mode = 1'b1;
+    step();
+    bist_mode = 1'b0;
+    if (taken != offered)
+      fail("the header on a bist_mode pulse was not taken on the pulse's edge");
+
+    // Nothing else is offered until the sweeps end. hdr_ready rises for three
+    // cycles after a one-cycle pulse, before the sweep closes the ingress, and
+    // a header taken then is dropped when the ingress closes.
+    step(SWEEP_CYCLES - 1);
+    bist_mode = 1'b1;
+    step();
+    bist_mode = 1'b0;
+    drain();
+  endtask
+
   task automatic test_bist();
     logic [27:0] peer = make_peer(1, 20'h0B15D, 6'h05);
     logic [27:0] last_peer[4];
@@ -1298,6 +1339,10 @@ module rdv_tb;
     for (int k = 0; k < 4; k++)
       send(data_to(pool_peer[k], pool_queue[k], pool_psn[k]), CODE_MISS, "peer after a full idle BIST");
     drain();
+
+    // One-cycle pulses, each with a header to one partition
+    for (int number = 0; number < 8; number++)
+      bist_pulse(number % 4, number);
   endtask
 
   // RANDOM MIX
