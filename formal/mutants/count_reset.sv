@@ -114,4 +114,50 @@ module count_reset (
       assert (follows[0] == follows[1]);
   end
 
+  // STATE
+`ifndef DIRECT
+  // These checks make the ones above inductive. The reset block's count is a
+  // thermometer code, empty or full while the stretched reset is high, so a
+  // partition reset always lasts more than one cycle. From the second reset
+  // cycle on both counts are 0, and the entries that the counts cover agree.
+  logic [1:0] low_cycles = 2'd0;    // edges in a row with the partition reset low, up to 3
+
+  always_ff @(posedge clk)
+    low_cycles <= part_rst_n[0] ? 2'd0 : low_cycles == 2'd3 ? 2'd3 : low_cycles + 2'd1;
+
+  logic [1:0]  place        [4];    // position of each entry behind the head
+  logic [70:0] gold_entry   [4];
+  logic [70:0] mutant_entry [4];
+
+  for (genvar i = 0; i < 4; i++) begin : g_entry
+    assign place[i]        = 2'(i) - u_gold.head;
+    assign gold_entry[i]   = u_gold.entry[i];
+    assign mutant_entry[i] = u_mutant.entry[i];
+  end
+
+  always_comb begin
+    for (int i = 0; i < 6; i++)
+      assert (!u_reset.hold[i+1] || u_reset.hold[i]);
+    if (u_reset.stretch_rst_n)
+      assert (u_reset.hold == 7'h00 || u_reset.hold == 7'h7f);
+    if (!u_reset.stretch_rst_n && u_reset.part_stage[0])
+      assert (u_reset.hold == 7'h00);
+    assert (stretched_rst_n == {4{u_reset.part_stage[0]}});
+    if (low_cycles == 2'd1)
+      assert (!u_reset.stretch_rst_n);
+    assert (u_gold.head == u_mutant.head);
+    assert (u_gold.tail == u_mutant.tail);
+    assert (u_gold.count <= 3'd4 && u_mutant.count <= 3'd4);
+    assert (u_gold.tail == 2'(u_gold.head + u_gold.count));
+    assert (!ready[0] || u_gold.count != 3'd4);
+    if (low_cycles != 2'd1)
+      assert (u_gold.count == u_mutant.count);
+    else
+      assert (u_gold.count == 3'd0 && !valid[0] && !ready[0]);
+    for (int i = 0; i < 4; i++)
+      if (low_cycles != 2'd1 && {1'b0, place[i]} < u_gold.count)
+        assert (gold_entry[i] == mutant_entry[i]);
+  end
+`endif
+
 endmodule

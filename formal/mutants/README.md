@@ -8,16 +8,21 @@ and logs go to `build/formal/mutants/`.
 
 | Proof | Mutant | Expected | Time |
 |---|---|---|---|
-| `count_reset` (task `top`) | ingress count, `!rst_n` stuck at 0 in its enable | PASS | 58 to 60 s |
-| `count_reset` (task `direct`) | the same, with the reset taken straight from a pin | FAIL | 1 s |
-| `classify_column` | bit 0 of the stored bitmap | PASS | 1 s |
+| `count_reset` (task `top`) | ingress count, `!rst_n` stuck at 0 in its enable | PASS | 2 s |
+| `count_reset` (task `direct`) | the same, with the reset taken straight from a pin | FAIL | 2 s |
+| `classify_column` | bit 0 of the stored bitmap | PASS | 2 s |
 | `bitmap_lookup` | bit 0 of the stored bitmap | PASS | 4 s |
-| `bitmap_buffer` | bit 0 of the write buffer's second entry | PASS | 2 s |
+| `bitmap_buffer` | bit 0 of the write buffer's second entry | PASS | 3 s |
 | `march_order` | bit 0 of the stored bitmap, read by BIST | PASS | 1 s |
 
 Every proof starts from all registers at zero, as the sign-off mutant check
-does. The proofs by induction carry extra checks on internal registers,
-reached by hierarchical names, which are proved along with the rest.
+does. All but `classify_column`, which has no state, are proofs by induction
+that carry extra checks on internal registers, reached by hierarchical names
+and proved along with the rest.
+
+Note that a cast such as `3'(a - b)` widens `a - b` to 3 bits before the
+subtraction, which quietly weakens a check on a wrapping 2-bit pointer. The
+entry checks of `count_reset` compute the position in a 2-bit wire first.
 
 ## Ingress count reset
 
@@ -43,7 +48,10 @@ ingress and checks what the rest of the partition reads:
   the only case in which S2 holds a lookup for it to match.
 
 `issue` is a shared input, allowed only with `s1_valid`, because the issue
-stage computes it from these same values.
+stage computes it from these same values. The induction also checks that the
+reset block's count is a thermometer code, empty or full while the stretched
+reset is high, that the FIFO pointers and counts agree from the second reset
+cycle on, and that so do the entries that the counts cover.
 
 ## Bit 0 of the stored bitmap
 
