@@ -20,9 +20,9 @@ does. All but `classify_column`, which has no state, are proofs by induction
 that carry extra checks on internal registers, reached by hierarchical names
 and proved along with the rest.
 
-Note that a cast such as `3'(a - b)` widens `a - b` to 3 bits before the
-subtraction, which quietly weakens a check on a wrapping 2-bit pointer. The
-entry checks of `count_reset` compute the position in a 2-bit wire first.
+The entry checks of `count_reset` compute each entry's place behind the head
+in a 2-bit wire first, because a cast such as `3'(2'd0 - head)` evaluates the
+subtraction in 3 bits, where it does not wrap.
 
 ## Ingress count reset
 
