@@ -51,7 +51,7 @@ ingress and checks what the rest of the partition reads:
 stage computes it from these same values. The induction also checks that the
 reset block's count is a thermometer code, empty or full while the stretched
 reset is high, that the FIFO pointers and counts agree from the second reset
-cycle on, and that so do the entries that the counts cover.
+cycle on, and that the entries the counts cover agree.
 
 ## Bit 0 of the stored bitmap
 
