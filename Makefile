@@ -1,4 +1,4 @@
-.PHONY: all model throughput reset-x bench ci clean pictures views signoff
+.PHONY: all model mutant-proofs throughput reset-x bench ci clean pictures views signoff
 
 all: part-place top-place
 
@@ -8,6 +8,10 @@ all: part-place top-place
 model:
 	command -v rumur > /dev/null || { apt-get update && apt-get install -y rumur; }
 	bash formal/run.sh
+
+# Equivalence proofs of the mutants that no bench run can catch.
+mutant-proofs:
+	bash formal/mutants/run.sh
 
 # OWN SIMULATIONS
 throughput:
