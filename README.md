@@ -60,7 +60,7 @@ that build.
 | One hot queue | 1 verdict/cycle | 1.0 | bench `hot_queue` |
 | Distinct queues in one bank | 0.5 headers/cycle (stated) | 0.5 in every bank | bench `hot_queue` |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off coverage, in CI |
-| Mutants | 26 of 30 and 14 of 20 | partition 29 and 19; top 29 and 19 (sign-off mutant runs of commit 6e15159) | sign-off mutants, in CI |
+| Mutants | 26 of 30 and 14 of 20 | partition 29 and 19; top 30 and 19 (sign-off mutant runs of commit 1381f8d); three survivors proved equivalent by our own proofs | sign-off mutants and `make mutant-proofs`, in CI |
 | Control outputs after reset | never unknown | none unknown on both final netlists | `make checks`, reset_x |
 | Scan chains | every chain flushes | all 14 chains pass on both final netlists | `make checks`, scan_flush |
 | SLVT share | <= 32% each level | 0% at both levels (no SLVT cell is allowed to the flow) | `make checks`, vt_share |
@@ -168,17 +168,23 @@ has the build, the sign-off run and what each miss is):
   stage's padding query (STA-0349), so they get no padding.
 - The 15 ps ECO hold margin at the top took 678 hold buffers, against 125
   at 8 ps in top-route-4.
-- Mutant survivors, none seen at the ports by the bench: the partition
-  sweep's init_done term, a bank's busy read term, one write-buffer bitmap
-  bit and the request counter's reset. The March engine's address compare
-  is now caught by the bist run, which raises bist_mode without a reset
-  and requires the partitions' test to take exactly 2,569 cycles. For the
-  other four a reason from the RTL was found (for example, bit 0 of the
-  stored bitmap is never read in operation), but no proof holds: a
-  sequential equivalence check of the bitmap bit found a difference in
-  its first frame, not yet explained, since BIST reads that column, and
-  the counter-reset check with the top's reset block in front was
-  undecided after 195 s. The other two were not run.
+- Mutant survivors. Sign-off still counts three: a queue bank's busy read
+  term at the top, and at the partition one bit of the write buffer's
+  bitmap word and the request counter's reset. The last two are proved
+  equivalent by our own proofs (formal/mutants, `make mutant-proofs`),
+  which sign-off does not read: the bitmap bit is never read by classify
+  or BIST before it is written, and the counter clears within the reset
+  that the top stretches to eight cycles (the same proof with a one-cycle
+  reset at the partition's pins fails, as expected). The busy read term is
+  argued equivalent in formal/mutants/README.md but not proved. The sweep's
+  init_done term is now caught by the bist run's one-cycle bist_mode pulses.
+- After a one-cycle bist_mode pulse during traffic, hdr_ready is 1 in the
+  cycle after the pulse and for three cycles before the sweep closes the
+  ingress, against the reset and BIST rules of the interface
+  specification, and from the RTL a header taken then is dropped without a
+  verdict (not simulated). The bench's pulses offer no header in those
+  cycles. The RTL is frozen and the top has not been rebuilt since, so
+  this stays open as a reason for the next RTL change.
 - The partition is 6,000 logic cells against an estimate of 22,000, and the
   design about 45,000 against 105,000. Every unit of the plan is built; no
   logic was added to reach a size.
