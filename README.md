@@ -60,7 +60,7 @@ that build.
 | One hot queue | 1 verdict/cycle | 1.0 | bench `hot_queue` |
 | Distinct queues in one bank | 0.5 headers/cycle (stated) | 0.5 in every bank | bench `hot_queue` |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off coverage, in CI |
-| Mutants | 26 of 30 and 14 of 20 | partition 29 and 19; top 30 and 19 (sign-off mutant runs of commit 1381f8d); three survivors proved equivalent by our own proofs | sign-off mutants and `make mutant-proofs`, in CI |
+| Mutants | 26 of 30 and 14 of 20 | partition 29 and 19; top 30 and 19 (sign-off mutant runs of commit 1381f8d); the two partition survivors proved equivalent by our own proofs | sign-off mutants and `make mutant-proofs`, in CI |
 | Control outputs after reset | never unknown | none unknown on both final netlists | `make checks`, reset_x |
 | Scan chains | every chain flushes | all 14 chains pass on both final netlists | `make checks`, scan_flush |
 | SLVT share | <= 32% each level | 0% at both levels (no SLVT cell is allowed to the flow) | `make checks`, vt_share |
@@ -107,9 +107,9 @@ Closed:
   power (14.3% at SS, 10.6% at FF against 15%), drop at 1.25 times the
   virus load, the clock report and the throughput figures pass or are
   written. Flat timing fails (see Open).
-- CI runs lock, design, bench, mutants and coverage at both levels, the
-  partition through detailed placement with its floorplan and scan check, and
-  signoff's early checks on both levels.
+- CI runs lock, design, bench, mutants and coverage at both levels, our
+  mutant proofs, the partition through detailed placement with its
+  floorplan and scan check, and signoff's early checks on both levels.
 
 Open (signoff/pending lists each miss with its figure; runs/top-route-7.rst
 has the build, the sign-off run and what each miss is):
