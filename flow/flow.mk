@@ -251,11 +251,21 @@ TOP_VIEWS := $(TOP_DIR)/rdv_top.lef $(foreach corner,slow typical fast,$(TOP_DIR
 top-abstract: $(TOP_VIEWS)
 
 $(TOP_DIR)/abstract.hash: $(TOP_DIR)/6_final.odb FORCE
-	@$(STAMP) $@ $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef $(TOP_COMMON) $(FLOW_DIR)/sdc/rdv_top_abstract.sdc $(FLOW_DIR)/common/abstract.tcl
+	@$(STAMP) $@ $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef $(TOP_COMMON) $(FLOW_DIR)/sdc/rdv_top_abstract.sdc $(FLOW_DIR)/common/abstract.tcl \
+	  $(FLOW_DIR)/sdc/rdv_top_characterize.sdc $(FLOW_DIR)/common/characterize.tcl $(FLOW_DIR)/common/view_checks.py
 
+# The top's views get derated, slew-tabled input checks as the partition's do.
 $(TOP_VIEWS) &: $(TOP_DIR)/abstract.hash
 	for corner in slow typical fast; do \
 	  ABSTRACT_CORNER=$$corner ABSTRACT_SOURCE=6_final.odb FLOW_SETTINGS=$(TOP_SETTINGS) BUILD_DIR=$(TOP_DIR)/ STAGE_REPORTS=$(TOP_DIR)/reports \
 	    $(OPENROAD_RUN) $(FLOW_DIR)/common/abstract.tcl > $(TOP_DIR)/logs/abstract_$$corner.log 2>&1 \
 	    || { tail -20 $(TOP_DIR)/logs/abstract_$$corner.log; exit 1; }; \
+	  mv $(TOP_DIR)/rdv_top_$$corner.lib $(TOP_DIR)/rdv_top_$${corner}_model.lib; \
+	  ABSTRACT_CORNER=$$corner CHARACTERIZE_OUT=$(TOP_DIR)/rdv_top_$${corner}_checks.txt FLOW_SETTINGS=$(TOP_SETTINGS) BUILD_DIR=$(TOP_DIR)/ \
+	    $(OPENROAD_RUN) $(FLOW_DIR)/common/characterize.tcl > $(TOP_DIR)/logs/characterize_$$corner.log 2>&1 \
+	    || { tail -20 $(TOP_DIR)/logs/characterize_$$corner.log; exit 1; }; \
+	  python3 $(FLOW_DIR)/common/view_checks.py $(TOP_DIR)/rdv_top_$${corner}_model.lib $(TOP_DIR)/rdv_top_$${corner}_checks.txt \
+	    $(TOP_DIR)/rdv_top_$$corner.lib || exit 1; \
+	  echo "read_liberty $(TOP_DIR)/rdv_top_$$corner.lib" | sta -no_init -no_splash -exit > $(TOP_DIR)/logs/view_read_$$corner.log 2>&1; \
+	  if grep -q "Warning\|Error" $(TOP_DIR)/logs/view_read_$$corner.log; then head -5 $(TOP_DIR)/logs/view_read_$$corner.log; exit 1; fi; \
 	done
