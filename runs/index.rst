@@ -81,4 +81,8 @@ top-route-8        part   sign-off, rebuilt     +5.2      0         +4.8       0
 top-route-8        top    detailed placement    +4.2      0         -56.7                     19,593 cells, new views   top-route-8.rst
 top-route-8        top    clock tree            -13.6     -41       +8.0                      21,695 cells              top-route-8.rst
 top-route-8        top    global route, repair  -12.6     -17       -18.5      0              22,592 cells              top-route-8.rst
+top-route-9        part   sign-off, rebuilt     +5.2      0         +4.8       0         0    PASS, same figures        top-route-9.rst
+top-route-9        top    global route, repair  -12.6     -17       -18.5      0              same as top-route-8       top-route-9.rst
+top-route-9        top    1st route, 4 passes   -28.0               -14.5                26   flat -29.6 / -14.5        top-route-9.rst
+top-route-9        top    ECO, after repair     -4.9                +15.0                     705 new or resized cells  top-route-9.rst
 =================  =====  ====================  ========  ========  =========  ========  ===  ========================  =====================

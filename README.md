@@ -22,9 +22,11 @@ pins, worst 334.6 ps) are open, each in signoff/pending. Flat timing finds the t
 partitions' inputs, because the partition's timing model carries neither
 input slew nor derate (runs/top-route-7.rst). From commit 0d913df the
 partition's views carry derated input checks tabled over input slew and a
-250 ps slew limit at each input, and the top has been rebuilt on them to
-global route only (runs/top-route-8.rst); the top figures below are still
-those of the flow of 8b20756 on the old views.
+250 ps slew limit at each input. On the top's first route over these views
+(runs/top-route-9.rst, flow of commit f7be4e8), flat timing and the views
+agree within 1.5 ps at the partitions' inputs, at SS and FF. That top has
+not yet been through its ECO route, final stage and sign-off, so the top
+figures below are still those of the flow of 8b20756 on the old views.
 
 RTL is frozen from commit 70127dc: a change to the RTL now needs a reason
 from a report, a review finding or a failing test.
@@ -137,11 +139,12 @@ has the build, the sign-off run and what each miss is):
   limit at partition pins, the partition's derate carried into the top,
   and a model written at a real input slew) change the top's constraints
   or views, and so the whole top flow from its floorplan.
-  The views now carry the derate and the slew (runs/top-route-8.rst), and
-  no partition pin reads over 250 ps on the top's global routes, but the
-  top has not been routed, signed off or timed flat on them; flat timing
-  of the global routes refused to time (tap cells in the netlist, 32 nets
-  without estimated parasitics).
+  The views now carry the derate and the slew (runs/top-route-8.rst). On
+  the top's first route over them, flat timing reads the worst setup into
+  a partition at +22.0 ps and the views +23.5 ps (SS), and hold +10.8 and
+  +10.3 ps (FF), with no partition pin over 250 ps (runs/top-route-9.rst).
+  The top has not been signed off or timed flat after its ECO stage on
+  them.
 - The ECO stage removes every signal wire before its route, the clock
   tree's too, so the clock arrivals after the stage are not those that its
   repair worked against.
