@@ -46,7 +46,8 @@ views: $(PART_DIR)/6_final.gds $(PART_VIEWS) $(TOP_DIR)/6_final.gds $(TOP_VIEWS)
 	  cp build/$$level/6_final.gds $(VIEW_DIR)/$$level.gds; \
 	  cp build/$$level/6_final.v $(VIEW_DIR)/$$level.v; \
 	  cp build/$$level/6_final.spef $(VIEW_DIR)/$$level.spef; \
-	  cp build/$$level/$$level.lef build/$$level/$${level}_*.lib $(VIEW_DIR)/; \
+	  cp build/$$level/$$level.lef $(VIEW_DIR)/; \
+	  for corner in slow typical fast; do cp build/$$level/$${level}_$$corner.lib $(VIEW_DIR)/; done; \
 	  for mode in func shift bist; do \
 	    FLOW_SETTINGS=flow/$$level/settings.tcl BUILD_DIR=build/$$level/ VIEW_DIR=$(VIEW_DIR) VIEW_MODE=$$mode \
 	      $(OPENROAD_RUN) flow/common/write_sdc.tcl > build/$$level/logs/views_sdc_$$mode.log 2>&1 \
