@@ -112,6 +112,28 @@ global routes comes with EST-0026 warnings (routes missing to pins), so
 it is not a reliable estimate. The stage's full detailed route was still
 running when this record was written.
 
+One-cycle bist_mode pulse
+-------------------------
+
+The bench's bist run now raises bist_mode for single cycles. Its comment
+notes that hdr_ready is 1 in the cycle after such a pulse and for three
+cycles before the sweep closes the ingress, against the interface
+specification, so that run offers no header then. A run that does,
+``test=bist_offer``, was simulated with the sign-off bench in a scratch
+copy whose run list held only it::
+
+    probe delay 0 hdr_ready 1 at cycle 295
+    probe delay 0 taken 1 offered 1 at cycle 298
+    ERROR cycle 6299 (6299.0 ns): drain timed out: 0 to send, 1 verdicts and 1 slow-path requests outstanding
+
+The header is taken and then lost. In the same scratch run a header
+offered four cycles after a pulse was lost as well, while those offered
+two and three cycles after one got their verdicts. The run is kept in the bench, out of the
+sign-off list, as a listed miss, and it is the reason for the next RTL
+change. ``make bench-misses`` builds the bench on its own for such runs,
+but its C++ build had not finished after 15 minutes here, so that target
+has not been seen to run.
+
 Not done
 --------
 

@@ -1252,6 +1252,32 @@ module rdv_tb;
     drain();
   endtask
 
+  // A one-cycle bist_mode pulse in operation starts a sweep, and hdr_ready
+  // must stay 0 until that sweep has ended. A header is then offered at
+  // once, and it must get its verdict. This run is not in the sign-off
+  // list, because the design fails it (see the README).
+  task automatic test_bist_offer();
+    logic [27:0] peer = make_set_peer(0, 20'hC1500, 8'h40);
+    int early_ready = 0;
+
+    start_up();
+    drain();
+    step(20);
+    bist_mode = 1'b1;
+    step();
+    bist_mode = 1'b0;
+    send(data_to(peer, 10'h2D0, 24'h000001), CODE_MISS, "header right after a one-cycle bist_mode pulse");
+    for (int k = 0; k < SWEEP_CYCLES; k++) begin
+      if (hdr_ready)
+        early_ready++;
+      step();
+    end
+    if (early_ready != 0)
+      fail($sformatf("hdr_ready was 1 in %0d of the %0d cycles after a one-cycle bist_mode pulse", early_ready,
+                     SWEEP_CYCLES));
+    drain();
+  endtask
+
   task automatic test_bist();
     logic [27:0] peer = make_peer(1, 20'h0B15D, 6'h05);
     logic [27:0] last_peer[4];
@@ -1879,6 +1905,7 @@ module rdv_tb;
       "reset_mid": test_reset_mid();
       "reset_idle": test_reset_idle();
       "bist": test_bist();
+      "bist_offer": test_bist_offer();
       "random": test_random();
       "miss": test_miss();
       "idle": test_idle();

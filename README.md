@@ -184,10 +184,17 @@ has the build, the sign-off run and what each miss is):
 - After a one-cycle bist_mode pulse during traffic, hdr_ready is 1 in the
   cycle after the pulse and for three cycles before the sweep closes the
   ingress, against the reset and BIST rules of the interface
-  specification, and from the RTL a header taken then is dropped without a
-  verdict (not simulated). The bench's pulses offer no header in those
-  cycles. The RTL is frozen and the top has not been rebuilt since, so
-  this stays open as a reason for the next RTL change.
+  specification. A header offered right after such a pulse is taken and
+  gets neither a verdict nor a slow-path request: the bench run
+  `test=bist_offer` fails on it ("drain timed out: 0 to send, 1 verdicts
+  and 1 slow-path requests outstanding"). That run is kept out of the
+  sign-off list, which must pass in CI, and stands as a listed miss. It
+  was seen to fail through the sign-off bench in a scratch copy whose run
+  list held only it (runs/top-route-9.rst); `make bench-misses`, our own
+  build of the same bench, has not yet been seen to finish (its C++ build
+  ran over 15 minutes on this machine). The bist run's own pulses offer no header in
+  those cycles. The RTL is frozen and the top has not been rebuilt since,
+  so this stays open as the reason for the next RTL change.
 - The partition is 6,000 logic cells against an estimate of 22,000, and the
   design about 45,000 against 105,000. Every unit of the plan is built; no
   logic was added to reach a size.
