@@ -1,4 +1,4 @@
-.PHONY: all model mutant-proofs bench-misses throughput reset-x bench ci clean pictures views signoff
+.PHONY: all model mutant-proofs throughput reset-x bench ci clean pictures views signoff
 
 all: part-place top-place
 
@@ -12,10 +12,6 @@ model:
 # Equivalence proofs of the mutants that no bench run can catch.
 mutant-proofs:
 	bash formal/mutants/run.sh
-
-# Bench runs that the design fails, listed in the README.
-bench-misses:
-	bash scripts/bench_misses/run.sh build/bench_misses
 
 # OWN SIMULATIONS
 throughput:

@@ -384,6 +384,13 @@ run asked for. From there an RTL change needs a reason from a report, a
 review finding or a failing test, and the commit that makes it names that
 reason.
 
+Changes since the freeze:
+
+* The ingress closes on the ``bist_mode`` port's own edge and stays closed
+  for four edges after it falls, because a header offered right after a
+  one-cycle pulse was lost (bench run ``bist_offer``, now part of the bist
+  run).
+
 Figures measured by our own scripts
 -----------------------------------
 

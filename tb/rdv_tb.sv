@@ -1242,9 +1242,8 @@ module rdv_tb;
     if (taken != offered)
       fail("the header on a bist_mode pulse was not taken on the pulse's edge");
 
-    // Nothing else is offered until the sweeps end. hdr_ready rises for three
-    // cycles after a one-cycle pulse, before the sweep closes the ingress, and
-    // a header taken then is dropped when the ingress closes.
+    // Nothing else is offered until the sweeps end. test_bist_offer offers a
+    // header straight after a pulse.
     step(SWEEP_CYCLES - 1);
     bist_mode = 1'b1;
     step();
@@ -1254,8 +1253,7 @@ module rdv_tb;
 
   // A one-cycle bist_mode pulse in operation starts a sweep, and hdr_ready
   // must stay 0 until that sweep has ended. A header is then offered at
-  // once, and it must get its verdict. This run is not in the sign-off
-  // list, because the design fails it (see the README).
+  // once, and it must get its verdict. The bist run ends with this one.
   task automatic test_bist_offer();
     logic [27:0] peer = make_set_peer(0, 20'hC1500, 8'h40);
     int early_ready = 0;
@@ -1369,6 +1367,7 @@ module rdv_tb;
     // One-cycle pulses, each with a header to one partition
     for (int number = 0; number < 8; number++)
       bist_pulse(number % 4, number);
+    test_bist_offer();
   endtask
 
   // RANDOM MIX

@@ -6,6 +6,7 @@ module rdv_skid #(
   input  logic             rst_n,
   input  logic             in_valid,
   output logic             in_ready,
+  input  logic             in_close,   // in_ready falls on the next edge, contents stay
   input  logic [WIDTH-1:0] in_data,
   output logic             out_valid,
   input  logic             out_ready,
@@ -36,14 +37,14 @@ module rdv_skid #(
 
   // The state holds while the buffer is empty and open, so idle cycles give
   // the clock gate nothing to do.
-  assign state_load = !rst_n || in_valid || main_valid || !ready_q;
+  assign state_load = !rst_n || in_close || in_valid || main_valid || !ready_q;
 
   // STATE
   always_ff @(posedge clk) begin
     if (state_load) begin
       main_valid <= rst_n && main_valid_next;
       skid_valid <= rst_n && skid_valid_next;
-      ready_q    <= rst_n && !skid_valid_next;
+      ready_q    <= rst_n && !in_close && !skid_valid_next;
     end
   end
 

@@ -57,6 +57,7 @@ module rdv_crossbar (
       .rst_n     (rst_n),
       .in_valid  (hit_valid[part]),
       .in_ready  (hit_ready[part]),
+      .in_close  (1'b0),
       .in_data   ({hit_slot[5*part +: 5], hit_code[2*part +: 2], bank, queue[9:2]}),
       .out_valid (head_valid[part]),
       .out_ready (head_ready[part]),

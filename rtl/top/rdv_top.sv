@@ -136,6 +136,7 @@ module rdv_top #(
     .clk          (core_clk),
     .rst_n        (west_rst_n),
     .open         (ingress_open),
+    .bist_mode    (bist_mode),
     .hdr_valid    (hdr_valid),
     .hdr_ready    (hdr_ready),
     .hdr_data     (hdr_data),

@@ -17,6 +17,7 @@ module rdv_top_control (
 );
 
   logic       bist_mode_q;
+  logic [2:0] bist_hold_q;
   logic       init_all_q;
   logic       open_q;
   logic [4:0] done_q;
@@ -52,11 +53,21 @@ module rdv_top_control (
   // INGRESS ENABLE
   // Both the partitions and the east strip hold init_done low while bist_mode
   // is high, so the ingress cannot reopen on the status of an earlier sweep.
-  // The port itself closes it, not the sampled copy, so hdr_ready is low by
-  // the second edge with bist_mode high.
+  // The port itself closes it, not the sampled copy.
+  // A bist_mode pulse reaches the partitions' init_done three edges after
+  // the port is sampled and init_all_q one edge later, so after a one-cycle
+  // pulse the ingress would reopen on the old status. bist_hold_q keeps it
+  // closed for four edges after the port falls, until init_all_q is low.
+  always_ff @(posedge clk) begin
+    if (!rst_n || bist_mode)
+      bist_hold_q <= 3'd4;
+    else if (bist_hold_q != 3'd0)
+      bist_hold_q <= bist_hold_q - 3'd1;
+  end
+
   always_ff @(posedge clk) begin
     init_all_q <= rst_n && (&part_init_done) && east_init_done;
-    open_q     <= rst_n && init_all_q && !bist_mode;
+    open_q     <= rst_n && init_all_q && !bist_mode && bist_hold_q == 3'd0;
   end
 
   assign ingress_open = open_q;

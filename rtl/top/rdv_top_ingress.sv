@@ -3,6 +3,7 @@ module rdv_top_ingress (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         open,
+  input  logic         bist_mode,
   input  logic         hdr_valid,
   output logic         hdr_ready,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -53,6 +54,10 @@ module rdv_top_ingress (
   // Holding the buffer in reset while the ingress is closed keeps hdr_ready
   // low straight from its flop. The ingress closes only for reset and BIST,
   // when no header may be in flight.
+  // open is registered from bist_mode, so the port also closes the buffer
+  // directly. Otherwise hdr_ready stays 1 for one cycle after a one-cycle
+  // bist_mode pulse, and the header taken then is lost when open resets
+  // the buffer.
   assign skid_rst_n = rst_n && open;
   assign skid_in    = {hdr_class, hdr_part, hdr_data[125:24], hdr_data[18:0]};
 
@@ -63,6 +68,7 @@ module rdv_top_ingress (
     .rst_n     (skid_rst_n),
     .in_valid  (hdr_valid),
     .in_ready  (hdr_ready),
+    .in_close  (bist_mode),
     .in_data   (skid_in),
     .out_valid (head_valid),
     .out_ready (head_ready),

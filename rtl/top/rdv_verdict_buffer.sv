@@ -123,6 +123,7 @@ module rdv_verdict_buffer #(
     .rst_n     (rst_n),
     .in_valid  (head_done),
     .in_ready  (head_ready),
+    .in_close  (1'b0),
     .in_data   (head_verdict),
     .out_valid (output_valid),
     .out_ready (verdict_ready && rst_n),

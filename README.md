@@ -29,7 +29,9 @@ not yet been through its ECO route, final stage and sign-off, so the top
 figures below are still those of the flow of 8b20756 on the old views.
 
 RTL is frozen from commit 70127dc: a change to the RTL now needs a reason
-from a report, a review finding or a failing test.
+from a report, a review finding or a failing test. The one change since
+then closes the ingress on a one-cycle bist_mode pulse (the bench's bist
+run failed on it); the top has not yet been rebuilt with it.
 
 ## Targets and results
 
@@ -80,6 +82,15 @@ Closed:
 - Full RTL of both levels, frozen from commit 70127dc; the reference model and
   the self-checking testbench (twelve runs, all pass); two Murphi models
   (`make model`).
+- A header offered right after a one-cycle bist_mode pulse was taken and
+  lost, because hdr_ready stayed 1 for a cycle after the pulse and the
+  ingress reopened on the old sweep status for three more (bench run
+  `test=bist_offer`: "drain timed out: 0 to send, 1 verdicts and 1
+  slow-path requests outstanding"). The port now drops the ingress skid
+  buffer's ready flop on its own edge, and the ingress stays closed for
+  four edges after the port falls, until the sweeps' status has fallen.
+  The bist run now ends with that case and passes; each half of the change
+  alone still fails it.
 - Our own flow at both levels from synthesis to GDS: floorplan with fixed
   channel repeaters on the partitions' scan nets, power grid, scan swap and
   stitch, placement, clock tree with its branches balanced at the top,
@@ -181,20 +192,9 @@ has the build, the sign-off run and what each miss is):
   reset at the partition's pins fails, as expected). The busy read term is
   argued equivalent in formal/mutants/README.md but not proved. The sweep's
   init_done term is now caught by the bist run's one-cycle bist_mode pulses.
-- After a one-cycle bist_mode pulse during traffic, hdr_ready is 1 in the
-  cycle after the pulse and for three cycles before the sweep closes the
-  ingress, against the reset and BIST rules of the interface
-  specification. A header offered right after such a pulse is taken and
-  gets neither a verdict nor a slow-path request: the bench run
-  `test=bist_offer` fails on it ("drain timed out: 0 to send, 1 verdicts
-  and 1 slow-path requests outstanding"). That run is kept out of the
-  sign-off list, which must pass in CI, and stands as a listed miss. It
-  was seen to fail through the sign-off bench in a scratch copy whose run
-  list held only it (runs/top-route-9.rst); `make bench-misses`, our own
-  build of the same bench, has not yet been seen to finish (its C++ build
-  ran over 15 minutes on this machine). The bist run's own pulses offer no header in
-  those cycles. The RTL is frozen and the top has not been rebuilt since,
-  so this stays open as the reason for the next RTL change.
+- The RTL change for the one-cycle bist_mode pulse (below, under Closed)
+  has passed the bench but has not been through the flow. Every layout
+  figure in this README comes from a top built before it.
 - The partition is 6,000 logic cells against an estimate of 22,000, and the
   design about 45,000 against 105,000. Every unit of the plan is built; no
   logic was added to reach a size.
