@@ -34,7 +34,7 @@ set middle_pins {clk scan_clk rst_n}    ;# at the foot of the vertical channel
 # Top signals may cross the partitions on M7 only.
 set min_routing_layer M2
 set max_routing_layer M7
-set first_route_iterations 3     ;# about 1,100 markers left, enough for extraction
+set first_route_iterations 3     ;# four passes, a few dozen markers left, enough for extraction
 set supply_pin_layer M9
 
 # SCAN
