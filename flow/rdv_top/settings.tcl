@@ -34,7 +34,11 @@ set middle_pins {clk scan_clk rst_n}    ;# at the foot of the vertical channel
 # Top signals may cross the partitions on M7 only.
 set min_routing_layer M2
 set max_routing_layer M7
-set first_route_iterations 3     ;# four passes, a few dozen markers left, enough for extraction
+# The first detailed route only feeds the ECO stage's extraction, and that
+# stage routes the level again from the start. Its first pass already lays
+# every net's wires (9,217 markers left, 27 of the 109 minutes of four
+# passes), so it stops there.
+set first_route_iterations 0
 set supply_pin_layer M9
 
 # SCAN
