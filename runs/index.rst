@@ -85,4 +85,11 @@ top-route-9        part   sign-off, rebuilt     +5.2      0         +4.8       0
 top-route-9        top    global route, repair  -12.6     -17       -18.5      0              same as top-route-8       top-route-9.rst
 top-route-9        top    1st route, 4 passes   -28.0               -14.5                26   flat -29.6 / -14.5        top-route-9.rst
 top-route-9        top    ECO, after repair     -4.9                +15.0                     705 new or resized cells  top-route-9.rst
+top-route-10       top    ECO, after repair     -4.9                +15.0                     same as top-route-9       top-route-10.rst
+top-route-10       top    ECO route, final      -83.9     -439      -1.3                 0    flow, scan_out[2] path    top-route-10.rst
+top-route-10       top    ECO, sign-off         -52.0     -353      -1.3       0         0    3,680.5 um2, FAIL         top-route-10.rst
+top-route-10       part   2nd route in session                                                reroutes all, stopped     top-route-10.rst
+top-route-10       top    RTL change, placed    +2.3      0         -56.1                     19,396 cells, 2 threads   top-route-10.rst
+top-route-10       top    RTL change, tree      -15.2     -31       -6.4                      21,254 cells, 3 threads   top-route-10.rst
+top-route-10       top    RTL change, GR        -34.5     -88       +5.5       0              22,159 cells, 3 threads   top-route-10.rst
 =================  =====  ====================  ========  ========  =========  ========  ===  ========================  =====================

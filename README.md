@@ -12,21 +12,19 @@ ASAP7; synthesis is ORFS and every later stage is our own OpenROAD Tcl.
 ![rdv_part routed: four way SRAMs along the north edge, logic in their pin gaps and along the south edge](runs/pictures/rdv_part_route.png)
 
 The design is **not signed off**. Both levels go from RTL to GDS with our own
-flow, and the top's ECO stage, final stage, views, sign-off and our own
-checks have run again on the flow of commit 8b20756 (runs/top-route-7.rst).
-The partition passes the full sign-off run (SIGNOFF PASS). The top is not
-signed off: its run says SIGNOFF OPEN. Hold, port skew, routing, LVS,
-parasitics and drop pass, and setup (-19.0 ps at SS, 12 clock-gate
-enables), clock slew (70.2 ps at TT on two registers) and data slew (2
-pins, worst 334.6 ps) are open, each in signoff/pending. Flat timing finds the top's sign-off optimistic at the
-partitions' inputs, because the partition's timing model carries neither
-input slew nor derate (runs/top-route-7.rst). From commit 0d913df the
-partition's views carry derated input checks tabled over input slew and a
-250 ps slew limit at each input. On the top's first route over these views
-(runs/top-route-9.rst, flow of commit f7be4e8), flat timing and the views
-agree within 1.5 ps at the partitions' inputs, at SS and FF. That top has
-not yet been through its ECO route, final stage and sign-off, so the top
-figures below are still those of the flow of 8b20756 on the old views.
+flow. The partition passes the full sign-off run (SIGNOFF PASS). The top's
+latest build (runs/top-route-10.rst, flow and RTL of commit fcc5b55, over
+the partition's derated, slew-tabled views) went through its ECO route,
+final stage, hand-off views and sign-off, which says SIGNOFF FAIL: setup
+-52.0 ps at SS (26 endpoints), hold -1.3 ps at FF (one scan hop), port
+skew 65.2 ps and clock slew 83.4 ps at TT on bank registers that the ECO
+stage moved off clock-net repeaters, and 13 data pins over 320 ps at SS.
+Routing, LVS, DRC, parasitics, drop and power pass. Hold and port skew had
+no pending row, which made the run FAIL rather than OPEN; each miss now
+stands in signoff/pending. On the old views (runs/top-route-7.rst) the top
+read better (setup -19.0 ps, clock slew 70.2 ps, hold and port skew met),
+partly because those views read the partitions' inputs about 40 ps better
+than flat timing does.
 
 RTL is frozen from commit 70127dc: a change to the RTL now needs a reason
 from a report, a review finding or a failing test. The one change since
@@ -35,24 +33,24 @@ run failed on it); the top has not yet been rebuilt with it.
 
 ## Targets and results
 
-Figures from the flow of commit 8b20756 (the build of runs/top-route-7.rst,
-made in the clean clone of runs/top-route-5.rst from its cached first
-route, with the bench of commit c02ff80), unless a row names another run. The partition's equal those of its
-sign-off runs 8 and 9 (runs/partition-clock-1.rst), and a clean checkout
-builds that partition bit for bit (runs/clean-build-1.rst). Our own checks
-(`make checks`) ran on the final netlists and parasitics of both levels of
-that build.
+Top figures come from the build of runs/top-route-10.rst (flow and RTL of
+commit fcc5b55), unless a row names another run. Rows marked top-route-7
+come from the flow of commit 8b20756 on the old partition views (the build
+of runs/top-route-7.rst) and have not been measured on the newer build.
+The partition's figures equal those of its sign-off runs 8 and 9
+(runs/partition-clock-1.rst), and a clean checkout builds that partition
+bit for bit (runs/clean-build-1.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Partition timing, every mode, SS and FF, extracted | setup and hold met | setup +5.2 ps (SS), hold +4.8 ps (FF) | partition sign-off runs 8 and 9 |
 | Partition clocks | slew <= 60 ps at TT; port registers within 50 ps of the mean | 34.4 ps; port skew 40.9 ps, skew 81 ps, latency 389 ps (SS) | partition sign-off runs 8 and 9 |
 | Partition static drop at the virus load | <= 0.6% (its share of 2.4%) | 0.24% VDD, 0.23% VSS at SS; 0.25% and 0.24% at FF | partition sign-off runs 8 and 9, FF run |
-| Top timing, every mode, SS and FF, extracted | met | setup -19.0 ps (SS, func and bist, 12 clock-gate enables: slowpath_ready behind three hold buffers, the crossbar's and the header store's gates); hold +2.7 ps (FF, met) | top sign-off, runs/top-route-7.rst |
-| Top clocks | slew <= 60 ps at TT; port registers within 50 ps of the mean | slew 70.2 ps at TT (2 of 4,627 pins, moved off two clock-net repeaters); port skew 46.7 ps at SS, 42.9 ps at TT, 41.9 ps at FF (met) | top sign-off |
-| Top slew and capacitance | slew <= 320 ps | 2 pins over at SS (none at TT or FF), worst 334.6 ps; capacitance met | top sign-off |
-| Top routing, LVS, parasitics | no open net | pass (the earlier build's open net is routed) | top sign-off |
-| Top static drop at the virus load | <= 1.8% (its share of 2.4%) | 0.93% VDD, 1.13% VSS at SS; 0.76% and 0.76% at FF | top sign-off and FF run |
+| Top timing, every mode, SS and FF, extracted | met | setup -52.0 ps (SS, func and bist, 26 endpoints: req_peer[101] into u_part3 behind an ECO repeater on a 178 um net, then the barrier payload into the verdict slots); hold -1.3 ps (FF, one scan hop) | top sign-off, runs/top-route-10.rst |
+| Top clocks | slew <= 60 ps at TT; port registers within 50 ps of the mean | slew 83.4 ps at TT (6 of 4,627 pins, bank registers moved off clock-net repeaters); port skew 65.2 ps at SS and 53.5 ps at TT (2 of 440 port registers, the same bank registers) | top sign-off |
+| Top slew and capacitance | slew <= 320 ps | 13 pins over at SS, 5 at TT and FF, worst 418.3 ps (wire4224/A); capacitance met | top sign-off |
+| Top routing, LVS, parasitics | no open net | pass | top sign-off |
+| Top static drop at the virus load | <= 1.8% (its share of 2.4%) | 0.93% VDD, 1.13% VSS at SS; FF: see the FF row below | top sign-off |
 | Drop at 1.25x virus, both levels | <= 3% | 1.70% VSS, 1.46% VDD at SS; 1.26% at FF (partition and top added) | `make checks`, ir_scale |
 | DRC, equivalence, gate simulation | clean | pass at both levels (DRC: markers in rules that stock blocks break are not judged) | both sign-off runs |
 | Idle standard-cell power | < 15% of virus, SS and FF | 14.3% SS, 10.6% FF | `make checks`, idle_power |
@@ -69,10 +67,10 @@ that build.
 | Scan chains | every chain flushes | all 14 chains pass on both final netlists | `make checks`, scan_flush |
 | SLVT share | <= 32% each level | 0% at both levels (no SLVT cell is allowed to the flow) | `make checks`, vt_share |
 | Partition cells | about 22,000 (estimate) | 5,979 logic cells synthesized, 8,343 placed with tree and repair | partition sign-off runs 8 and 9 |
-| Top own cells | about 17,000 (estimate) | 18,074 synthesized at 12 slots; cell area 3,533.9 um2 routed | top sign-off |
+| Top own cells | about 17,000 (estimate) | 18,074 synthesized at 12 slots; cell area 3,680.5 um2 routed | top sign-off |
 | Partition utilization | 52% at floorplan, near square | 54.2% routed, 121.1 x 107.7 um | partition sign-off runs 8 and 9 |
 | Channels | <= 12 um, plain | 11.88 um (horizontal), 11.99 um (vertical) | top floorplan |
-| Sign-off | SIGNOFF PASS | partition PASS; top OPEN (slack, clocks, electrical), each miss in signoff/pending | both sign-off runs |
+| Sign-off | SIGNOFF PASS | partition PASS; top FAIL (slack and clocks failed, electrical open), every miss now in signoff/pending | both sign-off runs |
 
 ## What is closed and what is open
 
@@ -112,9 +110,9 @@ Closed:
   ECO stage also came out identical in a clean checkout, and `make views`
   writes the hand-off views of both levels (runs/clean-build-1.rst).
 - At the top: structure, equivalence, crossings, DRC, placement, grid,
-  routing, LVS, parasitics, drop at SS and FF, power, bench, gate
-  simulation, coverage, mutants, hold and port skew pass; every failing item of
-  its sign-off run stands in signoff/pending.
+  routing, LVS, parasitics, drop, power, bench, gate simulation, coverage
+  and mutants pass (runs/top-route-10.rst); every failing item of its
+  sign-off run now stands in signoff/pending.
 - Our own checks on both final netlists: scan flush (14 chains, the
   partitions' through the scan-out gates), four-state reset, VT share, idle
   power (14.3% at SS, 10.6% at FF against 15%), drop at 1.25 times the
@@ -124,22 +122,24 @@ Closed:
   mutant proofs, the partition through detailed placement with its
   floorplan and scan check, and signoff's early checks on both levels.
 
-Open (signoff/pending lists each miss with its figure; runs/top-route-7.rst
+Open (signoff/pending lists each miss with its figure; runs/top-route-10.rst
 has the build, the sign-off run and what each miss is):
-- The top is not signed off: slack, clocks and electrical are open, each
-  on a pending row below.
-- Top setup -19.0 ps at SS on 12 clock-gate enables, each gate clocked
-  about 150 to 190 ps before the launch: slowpath_ready behind three hold
-  buffers of the ECO stage that serve another branch, the crossbar's gates
-  from a bank's update code, and the header store's gates from the verdict
-  buffer across the die. The ECO stage's own timer chooses the port
-  budget's reference register before it reads its extraction, so it read
-  slowpath_ready's path above its margin.
-- Top clock slew 70.2 ps at TT against 60 ps on two bank registers that
-  the ECO stage moved from two clock-net repeaters onto their leaf
-  buffer's net about 40 um away.
-- Top data slew over 320 ps on 2 pins at SS (worst 334.6 ps), both under
-  260 ps on the ECO stage's global routes.
+- The top is not signed off: slack and clocks failed and electrical is
+  open in its last run; each miss now stands on a pending row.
+- Top setup -52.0 ps at SS on 26 endpoints. The worst path runs through a
+  repeater that the ECO stage's step on global routes put halfway along a
+  178 um net; after the route it drives 41 fF with 227.5 ps of delay. That
+  step guards hold only. The next paths start at the barrier payload
+  registers, whose QN drives every verdict slot and whose clock reads over
+  60 ps of slew behind an ICGx1 that the stage does not split.
+- Top hold -1.3 ps at FF on one scan hop, read at +15.0 ps by the ECO
+  stage before its full route.
+- Top clock slew 83.4 ps at TT on six bank registers, and port skew
+  65.2 ps at SS on two of them: the ECO stage moved them from clock-net
+  repeaters onto their leaf buffers' nets, as in top-route-7, and no
+  buffer goes beside them yet.
+- Top data slew over 320 ps on 13 pins at SS (worst 418.3 ps, behind the
+  repeater above).
 - Flat timing fails on setup: -41.3 ps at SS on slowpath_ready into the
   slow path's gates, and -31.9 ps from the top's req_peer[43] into u_part1
   (-42.7 ps on top-route-6); hold passes. The partition's timing model gives each input one setup value at 0 ps of
@@ -168,15 +168,21 @@ has the build, the sign-off run and what each miss is):
   "clock gate cloning" step, which has no option to turn it off in this
   OpenROAD build); the ECO stage renames the clones so that its extraction
   matches.
-- Each of the top's detailed routes takes 2.3 to 2.8 h at 12 threads: the
-  first one serves only the ECO stage's extraction, since that stage
-  removes every signal wire and routes again (2 h 47 min in
-  runs/top-route-7.rst). Keeping the unchanged wires was probed on the
-  partition and gained no time (runs/top-route-5.rst).
-- The build of runs/top-route-7.rst spans three sessions and several
-  thread counts, and its top ECO stage was started by hand as the Makefile
-  starts it; it is not one uninterrupted `make signoff` from a clean
-  checkout.
+- The top's ECO route is a full detailed route (2 h 48 min at 12 threads
+  in runs/top-route-10.rst), because that stage removes every signal wire
+  and routes again. Keeping the unchanged wires gained no time on the
+  partition (runs/top-route-5.rst), and a second detailed route in the
+  same session routes every net again too (runs/top-route-10.rst). The
+  first route now stops after its first pass, since it only feeds the
+  ECO stage's extraction; that setting has not yet been through an ECO
+  stage.
+- No uninterrupted `make signoff` from a clean checkout has run. The
+  build of runs/top-route-10.rst was made in parts through the Makefile's
+  targets, its ECO stage started again on the cached first route after a
+  first attempt was stopped. End to end the two levels take about 6.5 h
+  at 8 and 12 threads (partition 45 min, top to global route 50 min,
+  first route 1 h 49 min at four passes, ECO repair 20 min and route
+  2 h 48 min, final stage and views 8 min, top sign-off 32 min).
 - Clock buffers that the tree builder names with an escaped '/'
   (clkbuf_leaf_*_u_east\/gated_clk) are not found by the clock-tree
   stage's padding query (STA-0349), so they get no padding.
@@ -192,8 +198,8 @@ has the build, the sign-off run and what each miss is):
   reset at the partition's pins fails, as expected). The busy read term is
   argued equivalent in formal/mutants/README.md but not proved. The sweep's
   init_done term is now caught by the bist run's one-cycle bist_mode pulses.
-- The RTL change for the one-cycle bist_mode pulse (below, under Closed)
-  has passed the bench but has not been through the flow. Every layout
+- The RTL change for the one-cycle bist_mode pulse (under Closed) has
+  passed the bench but has not been through the flow past global route. Every layout
   figure in this README comes from a top built before it.
 - The partition is 6,000 logic cells against an estimate of 22,000, and the
   design about 45,000 against 105,000. Every unit of the plan is built; no
