@@ -84,6 +84,35 @@ The misses themselves come from three steps of the ECO stage:
 Hold misses by 1.3 ps on one scan hop, which the stage read at +15.0 ps
 before its full global and detailed route.
 
+Own checks
+----------
+
+``make checks`` on this build's final netlists and sign-off parasitics::
+
+    SCAN FLUSH PASS, RESET X PASS, CLOCK REPORT PASS, VT SHARE PASS, IR SCALE PASS
+    own checks failed: flat-timing idle-power
+
+    Mode   Corner  Setup WNS  Setup TNS   Hold WNS   Hold TNS   Into setup    Out setup    Into hold     Out hold
+    func   SS          -51.3     -454.4       18.5        0.0        -51.3         41.3         56.6         50.1
+    func   FF          194.7        0.0       -4.2      -22.0        249.4        442.4         27.2         -4.2
+
+    corner level         cells   idle mW  virus mW   ratio  result
+    slow   top           23274     1.300     7.981   16.3%
+    slow   partitions    33372     0.838     6.097   13.7%
+    slow   total         56646     2.138    14.078   15.2%  FAIL
+    fast   total         56646     2.524    21.984   11.5%  PASS
+
+Flat timing's worst setup load, u_part3/hold2287/A, lies on the path from
+req_peer[101] that sign-off reads at -52.0 ps through the views (-51.3 ps
+flat). The worst flat hold, -4.2 ps, is at a partition output into
+u_east/u_crossbar/_1134_/A2, which the views read no worse than the
+sign-off's -1.3 ps. Idle power at SS went from 14.3% (top-route-7) to
+15.2%, over the 15% limit; the top's own cells read 16.3%. Leakage is
+0.588 mW of the 2.138 mW idle at SS. Where the added idle power sits has
+not been traced. Drop at 1.25 times the virus load: 1.70% VSS and 1.46% VDD
+at SS, 1.24% and 1.17% at FF, against 3%. The FF runs of both levels
+passed power and drop (top 0.69% VDD, 0.76% VSS at FF).
+
 In-session second detailed route
 --------------------------------
 
@@ -175,6 +204,5 @@ Not done
   check on the repeaters of the step on global routes, a split or a
   stronger gate for the barrier payload's ICGx1 leaf, and a buffer beside
   the registers that the late-leaf step moves.
-* Flat timing, the own checks and the FF runs of this build are listed
-  in the README with the run that made them; where a figure is missing
-  there, that check did not run on this build.
+* The idle-power rise and the flat hold miss at the crossbar are not
+  traced yet.

@@ -19,7 +19,9 @@ final stage, hand-off views and sign-off, which says SIGNOFF FAIL: setup
 -52.0 ps at SS (26 endpoints), hold -1.3 ps at FF (one scan hop), port
 skew 65.2 ps and clock slew 83.4 ps at TT on bank registers that the ECO
 stage moved off clock-net repeaters, and 13 data pins over 320 ps at SS.
-Routing, LVS, DRC, parasitics, drop and power pass. Hold and port skew had
+Routing, LVS, DRC, parasitics, drop and power pass. Of our own checks,
+flat timing (setup -51.3 ps, hold -4.2 ps) and idle power at SS (15.2%
+against 15%) fail. Hold and port skew had
 no pending row, which made the run FAIL rather than OPEN; each miss now
 stands in signoff/pending. On the old views (runs/top-route-7.rst) the top
 read better (setup -19.0 ps, clock slew 70.2 ps, hold and port skew met),
@@ -29,15 +31,15 @@ than flat timing does.
 RTL is frozen from commit 70127dc: a change to the RTL now needs a reason
 from a report, a review finding or a failing test. The one change since
 then closes the ingress on a one-cycle bist_mode pulse (the bench's bist
-run failed on it); the top has not yet been rebuilt with it.
+run failed on it); the top has been rebuilt with it up to its first
+route, and has not been signed off with it.
 
 ## Targets and results
 
 Top figures come from the build of runs/top-route-10.rst (flow and RTL of
-commit fcc5b55), unless a row names another run. Rows marked top-route-7
-come from the flow of commit 8b20756 on the old partition views (the build
-of runs/top-route-7.rst) and have not been measured on the newer build.
-The partition's figures equal those of its sign-off runs 8 and 9
+commit fcc5b55), unless a row names another run. Our own checks (`make
+checks`) ran on the final netlists and parasitics of both levels of that
+build. The partition's figures equal those of its sign-off runs 8 and 9
 (runs/partition-clock-1.rst), and a clean checkout builds that partition
 bit for bit (runs/clean-build-1.rst).
 
@@ -50,19 +52,19 @@ bit for bit (runs/clean-build-1.rst).
 | Top clocks | slew <= 60 ps at TT; port registers within 50 ps of the mean | slew 83.4 ps at TT (6 of 4,627 pins, bank registers moved off clock-net repeaters); port skew 65.2 ps at SS and 53.5 ps at TT (2 of 440 port registers, the same bank registers) | top sign-off |
 | Top slew and capacitance | slew <= 320 ps | 13 pins over at SS, 5 at TT and FF, worst 418.3 ps (wire4224/A); capacitance met | top sign-off |
 | Top routing, LVS, parasitics | no open net | pass | top sign-off |
-| Top static drop at the virus load | <= 1.8% (its share of 2.4%) | 0.93% VDD, 1.13% VSS at SS; FF: see the FF row below | top sign-off |
-| Drop at 1.25x virus, both levels | <= 3% | 1.70% VSS, 1.46% VDD at SS; 1.26% at FF (partition and top added) | `make checks`, ir_scale |
+| Top static drop at the virus load | <= 1.8% (its share of 2.4%) | 0.93% VDD, 1.13% VSS at SS; 0.69% and 0.76% at FF | top sign-off and FF run |
+| Drop at 1.25x virus, both levels | <= 3% | 1.70% VSS, 1.46% VDD at SS; 1.24% and 1.17% at FF (partition and top added) | `make checks`, ir_scale |
 | DRC, equivalence, gate simulation | clean | pass at both levels (DRC: markers in rules that stock blocks break are not judged) | both sign-off runs |
-| Idle standard-cell power | < 15% of virus, SS and FF | 14.3% SS, 10.6% FF | `make checks`, idle_power |
-| Flat timing across the hierarchy | met, every mode, SS and FF | setup -41.3 ps (SS, func and bist: slowpath_ready into the slow path's gates; -31.9 ps from req_peer[43] into u_part1); hold +2.7 ps (FF, met) | `make checks`, flat_timing (FAIL) |
-| Clock insertion and skew (no derates) | reported | partition flops 356 to 443 ps (SS), SRAMs 323 to 364 ps; top flops 506 to 607 ps, the partitions' flops, flat, 530 to 669 ps | `make checks`, clock_report |
+| Idle standard-cell power | < 15% of virus, SS and FF | 15.2% SS (the top's own cells 16.3%, the partitions 13.7%), 11.5% FF | `make checks`, idle_power (FAIL) |
+| Flat timing across the hierarchy | met, every mode, SS and FF | setup -51.3 ps (SS, func and bist, into u_part3 on the path that the views read at -52.0 ps); hold -4.2 ps (FF, a partition output into the crossbar) | `make checks`, flat_timing (FAIL) |
+| Clock insertion and skew (no derates) | reported | partition flops 356 to 443 ps (SS), SRAMs 323 to 364 ps; top flops 459 to 613 ps, the partitions' flops, flat, 523 to 655 ps | `make checks`, clock_report |
 | Throughput, workload | >= 1.0 headers/cycle | 1.000 | bench `workload` |
 | Throughput, random spread | reported | 0.996 (12), 1.000 (16), 1.000 (24) | `make throughput` |
 | Latency, uncontended | <= 12 cycles | 11 | bench `workload` |
 | One hot queue | 1 verdict/cycle | 1.0 | bench `hot_queue` |
 | Distinct queues in one bank | 0.5 headers/cycle (stated) | 0.5 in every bank | bench `hot_queue` |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off coverage, in CI |
-| Mutants | 26 of 30 and 14 of 20 | partition 29 and 19; top 30 and 19 (sign-off mutant runs of commit 1381f8d); the two partition survivors proved equivalent by our own proofs | sign-off mutants and `make mutant-proofs`, in CI |
+| Mutants | 26 of 30 and 14 of 20 | partition 29 and 19; top 30 and 19 (sign-off mutant runs of commit 1381f8d, and the same in CI on the RTL change of commit 9aca08f); the two partition survivors proved equivalent by our own proofs | sign-off mutants and `make mutant-proofs`, in CI |
 | Control outputs after reset | never unknown | none unknown on both final netlists | `make checks`, reset_x |
 | Scan chains | every chain flushes | all 14 chains pass on both final netlists | `make checks`, scan_flush |
 | SLVT share | <= 32% each level | 0% at both levels (no SLVT cell is allowed to the flow) | `make checks`, vt_share |
@@ -113,11 +115,11 @@ Closed:
   routing, LVS, parasitics, drop, power, bench, gate simulation, coverage
   and mutants pass (runs/top-route-10.rst); every failing item of its
   sign-off run now stands in signoff/pending.
-- Our own checks on both final netlists: scan flush (14 chains, the
-  partitions' through the scan-out gates), four-state reset, VT share, idle
-  power (14.3% at SS, 10.6% at FF against 15%), drop at 1.25 times the
-  virus load, the clock report and the throughput figures pass or are
-  written. Flat timing fails (see Open).
+- Our own checks on both final netlists of runs/top-route-10.rst: scan
+  flush (14 chains, the partitions' through the scan-out gates), four-state
+  reset, VT share, drop at 1.25 times the virus load, the clock report and
+  the throughput figures pass or are written. Flat timing and idle power
+  at SS fail (see Open).
 - CI runs lock, design, bench, mutants and coverage at both levels, our
   mutant proofs, the partition through detailed placement with its
   floorplan and scan check, and signoff's early checks on both levels.
@@ -140,22 +142,17 @@ has the build, the sign-off run and what each miss is):
   buffer goes beside them yet.
 - Top data slew over 320 ps on 13 pins at SS (worst 418.3 ps, behind the
   repeater above).
-- Flat timing fails on setup: -41.3 ps at SS on slowpath_ready into the
-  slow path's gates, and -31.9 ps from the top's req_peer[43] into u_part1
-  (-42.7 ps on top-route-6); hold passes. The partition's timing model gives each input one setup value at 0 ps of
-  slew and without the 5% derate; the top's wire delivers 380 ps of slew
-  there, so the top's sign-off reads that pin 107.3 ps better than flat
-  timing. Sign-off sees no slew limit at a partition pin, and in flat
-  timing 44 partition input loads see over 320 ps at SS. The fixes (a slew
-  limit at partition pins, the partition's derate carried into the top,
-  and a model written at a real input slew) change the top's constraints
-  or views, and so the whole top flow from its floorplan.
-  The views now carry the derate and the slew (runs/top-route-8.rst). On
-  the top's first route over them, flat timing reads the worst setup into
-  a partition at +22.0 ps and the views +23.5 ps (SS), and hold +10.8 and
-  +10.3 ps (FF), with no partition pin over 250 ps (runs/top-route-9.rst).
-  The top has not been signed off or timed flat after its ECO stage on
-  them.
+- Flat timing fails: setup -51.3 ps at SS into u_part3 and hold -4.2 ps
+  at FF at a partition output into the crossbar. Since the partition's
+  views carry derated input checks tabled over input slew and a 250 ps
+  input slew limit (runs/top-route-8.rst), flat timing and the top's
+  sign-off agree within 1 ps on the worst setup path into a partition;
+  on the old views of top-route-7 the sign-off read such pins up to
+  107.3 ps better than flat timing. The worst flat hold path is one that
+  the views read no worse than -1.3 ps (runs/top-route-10.rst).
+- Idle standard-cell power is 15.2% of virus power at SS (limit 15%), up
+  from 14.3% in the build of top-route-7; the top's own cells read 16.3%
+  and the partitions 13.7%. The rise has not been traced to its cells.
 - The ECO stage removes every signal wire before its route, the clock
   tree's too, so the clock arrivals after the stage are not those that its
   repair worked against.
