@@ -102,6 +102,25 @@ Own checks
     slow   total         56646     2.138    14.078   15.2%  FAIL
     fast   total         56646     2.524    21.984   11.5%  PASS
 
+Most of the top's idle power at SS is its clock network. Summed by
+instance name over the idle activity (sta's instance power, the same
+inputs as the check)::
+
+    instances                        count   idle uW
+    wire* (repair's repeaters)         732     379.2   the largest are clock-net repeaters (wire4430, BUFx24, 20.3 uW)
+    clkbuf* (tree buffers)             667     299.7
+    u_east/*                        10,918     223.7
+    u_slow_path/*                    2,586      98.4
+    u_header_store/*                 3,236      74.0
+    max_length* (clock repeaters)        9      50.4
+    clockdelay* (tree and ECO delays)  111      45.7
+    clkload* (tree dummy loads)        281      21.7
+    clock root and register buffers      2      24.7
+    hold* (hold buffers)             1,741       3.6
+
+No such breakdown was kept for top-route-7, so which of these grew is not
+known.
+
 Flat timing's worst setup load, u_part3/hold2287/A, lies on the path from
 req_peer[101] that sign-off reads at -52.0 ps through the views (-51.3 ps
 flat). The worst flat hold, -4.2 ps, is at a partition output into
@@ -192,8 +211,13 @@ now has one more input (in_close), and the thread counts differ, so the
 two builds are not comparable path by path. Its first detailed route
 stops after pass 0 (first_route_iterations 0 in the top's settings: that
 route only feeds the ECO stage's extraction, which routes the level again
-from the start) and was still running at 3 threads when this record was
-written.
+from the start). At 3 threads that pass took 1 h 26 min and left 9,794
+markers (9,217 after pass 0 of the cached top's first route at 12
+threads, 27 min). Its ECO stage was started after it at 12 threads.
+
+The partition's gate simulation under the changed top RTL and bench
+(``signoff run signoff/rdv_part.toml --only gatesim``) passes, 24 of 24
+items, on the partition's unchanged final netlist.
 
 Not done
 --------

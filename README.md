@@ -152,7 +152,9 @@ has the build, the sign-off run and what each miss is):
   the views read no worse than -1.3 ps (runs/top-route-10.rst).
 - Idle standard-cell power is 15.2% of virus power at SS (limit 15%), up
   from 14.3% in the build of top-route-7; the top's own cells read 16.3%
-  and the partitions 13.7%. The rise has not been traced to its cells.
+  and the partitions 13.7%. Most of the top's idle power is its clock
+  network (repeaters and tree buffers, runs/top-route-10.rst); which part
+  grew since top-route-7 is not known.
 - The ECO stage removes every signal wire before its route, the clock
   tree's too, so the clock arrivals after the stage are not those that its
   repair worked against.
