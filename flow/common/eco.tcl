@@ -736,6 +736,62 @@ global_route -congestion_iterations 50 -congestion_report_file $report_dir/5_3_e
 set route_slew_limit 260.0
 set route_repeat_distance 60.0
 set route_hold_guard 20.0
+# The repeater's spot: halfway along the straight line from the driver to
+# its far loads landed over a partition for 14 of the 34 repeaters of the
+# top's build on the new partition views, and moving such a repeater off
+# the partition put it up to 60 um from both ends. route_repeater_29 so
+# stood beside neither end of a 178 um net, and after the route it drove
+# 41 fF with 227.5 ps of delay and left its load (wire4224/A) at 418 ps of
+# slew, on the worst setup path of that sign-off (-52.0 ps at SS). So the
+# spot is looked for along the two L-shaped routes from the driver to the
+# loads' centre, from their middle outwards (0.5, 0.4, 0.6, 0.3, 0.7 of
+# their length), and taken where it lies at least 2 um off every
+# partition. With no such spot the net gets no repeater.
+proc route_repeater_spot {from_x from_y to_x to_y} {
+  set block [ord::get_db_block]
+  set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    }
+  }
+  set dx [expr {$to_x - $from_x}]
+  set dy [expr {$to_y - $from_y}]
+  set length [expr {abs($dx) + abs($dy)}]
+  foreach fraction {0.5 0.4 0.6 0.3 0.7} {
+    set along [expr {$fraction * $length}]
+    # Across first, then up; and up first, then across.
+    foreach first {x y} {
+      set first_length [expr {$first eq "x" ? abs($dx) : abs($dy)}]
+      set step [expr {min($along, $first_length)}]
+      set rest [expr {$along - $step}]
+      if {$first eq "x"} {
+        set x [expr {$from_x + ($dx < 0 ? -$step : $step)}]
+        set y [expr {$from_y + ($dy < 0 ? -$rest : $rest)}]
+      } else {
+        set y [expr {$from_y + ($dy < 0 ? -$step : $step)}]
+        set x [expr {$from_x + ($dx < 0 ? -$rest : $rest)}]
+      }
+      set x [expr {int($x)}]
+      set y [expr {int($y)}]
+      set clear 1
+      foreach box $boxes {
+        lassign $box left bottom right top
+        if {$x >= $left && $x < $right && $y >= $bottom && $y < $top} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        return [list $x $y]
+      }
+    }
+  }
+  return {}
+}
+
 proc repair_slow_routes {limit repeat_distance hold_guard} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -812,6 +868,15 @@ proc repair_slow_routes {limit repeat_distance hold_guard} {
       incr sum_x $x
       incr sum_y $y
     }
+    set x [expr {($driver_x + $sum_x / [llength $moved]) / 2}]
+    set y [expr {($driver_y + $sum_y / [llength $moved]) / 2}]
+    set spot [route_repeater_spot $driver_x $driver_y [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]]
+    if {![llength $spot]} {
+      puts [format "ECO: %s reads %.1f ps on the global routes %.1f um from %s, no spot for a repeater off the partitions, none added" \
+        [lindex $worst 2] [lindex $worst 1] $far [$inst getName]]
+      continue
+    }
+    lassign $spot x y
     set index [incr ::route_repeater_count]
     set repeater [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R] route_repeater_$index]
     set repeated_net [odb::dbNet_create $block route_repeater_${index}_net]
@@ -821,8 +886,6 @@ proc repair_slow_routes {limit repeat_distance hold_guard} {
       $iterm disconnect
       $iterm connect $repeated_net
     }
-    set x [expr {($driver_x + $sum_x / [llength $moved]) / 2}]
-    set y [expr {($driver_y + $sum_y / [llength $moved]) / 2}]
     $repeater setLocation $x $y
     $repeater setPlacementStatus PLACED
     puts [format "ECO: %s reads %.1f ps on the global routes %.1f um from %s, %d loads behind %s" \
