@@ -198,11 +198,21 @@ $(1)/5_2_route.odb: $(1)/route_detail.hash
 	grep -h "violation\|Number of" $(1)/logs/5_2_route.log | tail -4 || true
 
 $(1)/eco.hash: $(1)/5_2_route.odb FORCE
-	@$(STAMP) $$@ $(1)/route_detail.hash $(FLOW_DIR)/common/eco.tcl
+	@$(STAMP) $$@ $(1)/route_detail.hash $(FLOW_DIR)/common/eco.tcl $(FLOW_DIR)/common/eco_route.tcl
 
+# The stage's first session repairs and routes globally; a second one
+# repairs setup on those routes and routes in detail. The first writes
+# 5_3_eco_global.odb only when the level needs the second, and otherwise
+# keeps the routed database as 5_3_eco.odb itself.
 $(1)/5_3_eco.odb: $(1)/eco.hash
+	rm -f $$@
 	$$(call openroad_stage,$(FLOW_DIR)/common/eco.tcl,5_3_eco,$(2))
-	grep -h "^ECO:\|violation" $(1)/logs/5_3_eco.log | tail -4 || true
+	if [ -f $(1)/5_3_eco_global.odb ]; then \
+	  FLOW_SETTINGS=$(2) BUILD_DIR=$(1)/ STAGE_REPORTS=$(1)/reports $(OPENROAD_RUN) $(FLOW_DIR)/common/eco_route.tcl > $(1)/logs/5_3_eco_route.log 2>&1 \
+	    || { tail -40 $(1)/logs/5_3_eco_route.log; exit 1; }; \
+	fi
+	test -s $$@
+	grep -h "^ECO:\|violation" $(1)/logs/5_3_eco.log $(1)/logs/5_3_eco_route.log 2>/dev/null | tail -6 || true
 
 $(1)/finish.hash: $(1)/5_3_eco.odb FORCE
 	@$(STAMP) $$@ $(1)/eco.hash $(FLOW_DIR)/common/finish.tcl

@@ -75,6 +75,12 @@ The misses themselves come from three steps of the ECO stage:
   and those of barrier_payload[6] to [18] read over 60 ps behind their
   ICGx1, which the stage's leaf split leaves alone because the driver is
   not a buffer.
+  Correction, from this build's final netlist: the gate (clone_1_u_east__986_)
+  is an ICGx3 there. It was the one weak clock gate that the ECO stage
+  counted (output slew over 70 ps at SS) and sized up; the stage's "not
+  split" lines are printed before that step. The clock slew of these
+  registers after the route was not read out of the sign-off reports,
+  which list only the pins over the limit (six bank registers at TT).
 * The late-leaf step moved 16 bank registers off the clock-net repeaters
   onto their leaf buffers' nets, as in top-route-7, and read 19 to 23 ps
   of clock slew there on the first route's wires. Routed, those branches

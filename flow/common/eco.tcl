@@ -5,6 +5,9 @@ source [file dirname $::env(FLOW_SETTINGS)]/clock_route.tcl
 set build_dir $::env(BUILD_DIR)
 set report_dir $::env(STAGE_REPORTS)
 file mkdir $report_dir
+# The second session (eco_route.tcl) runs only on a database that this one
+# writes in full below.
+file delete -force $build_dir/5_3_eco_global.odb
 
 load_libraries $flavours $macro_masters $block_views
 read_db $build_dir/5_2_route.odb
@@ -919,42 +922,6 @@ estimate_parasitics -global_routing
 puts [format "ECO: on the global routes, setup %.1f ps at SS and hold %.1f ps at FF" \
   [sta::worst_slack -corner slow -max] [sta::worst_slack -corner fast -min]]
 
-# A signal net without guides stops the stage here, before the long route:
-# the detailed router skips such a net without a word.
-set unguided {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-  if {![llength [$net getGuides]]} {
-    lappend unguided [$net getName]
-  }
-}
-if {[llength $unguided]} {
-  puts "ECO: [llength $unguided] signal nets have no route guides: [lrange $unguided 0 19]"
-  exit 1
-}
-
-detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
-
-# UNROUTED NETS
-# The router can end with no violations and still leave a net without a
-# wire: at the top it left scan_out_gated_2, from a new scan-out gate to a
-# resized output buffer, and sign-off failed routing, LVS and parasitics
-# on it. Every signal net with two or more pins must have a wire. If one
-# has none, the routed database is kept under another name for a look, and
-# the stage fails.
-set unrouted {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-  if {[$net getWire] eq "NULL"} {
-    lappend unrouted [$net getName]
-  }
-}
-if {[llength $unrouted]} {
-  puts "ECO: [llength $unrouted] signal nets have no wire: [lrange $unrouted 0 19]"
-  write_db $build_dir/5_3_eco_unrouted.odb
-  exit 1
-}
-
-write_db $build_dir/5_3_eco.odb
+# The setup repair on these global routes and the detailed route follow in
+# a session of their own (eco_route.tcl).
+write_db $build_dir/5_3_eco_global.odb
