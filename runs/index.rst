@@ -92,4 +92,8 @@ top-route-10       part   2nd route in session                                  
 top-route-10       top    RTL change, placed    +2.3      0         -56.1                     19,396 cells, 2 threads   top-route-10.rst
 top-route-10       top    RTL change, tree      -15.2     -31       -6.4                      21,254 cells, 3 threads   top-route-10.rst
 top-route-10       top    RTL change, GR        -34.5     -88       +5.5       0              22,159 cells, 3 threads   top-route-10.rst
+top-route-11       top    ECO, after repair     -17.9               +15.0                     589 new or resized cells  top-route-11.rst
+top-route-11       top    ECO route, final      -10.8               -36.4                0    flow mode                 top-route-11.rst
+top-route-11       top    ECO, sign-off         -15.2     -31       -35.9      0         0    FAIL, clock slew 404 ps   top-route-11.rst
+top-route-11       top    GR sizing probe       -29.8               -26.9                     18 cells, not routed      top-route-11.rst
 =================  =====  ====================  ========  ========  =========  ========  ===  ========================  =====================

@@ -198,8 +198,9 @@ if {[info exists clock_balance_percentile]} {
 # 75 ps after the mean at SS; two of them are port registers and read
 # 75.4 ps of port skew at SS against 50 ps. Where every register of a leaf
 # arrives more than the port-skew limit after the mean and its driver is
-# such a repeater, the registers are moved to the net above the repeater
-# chain, which the leaf buffer drives, and the repeaters go. Leaves from
+# such a repeater, the chain is cut to one buffer beside the registers,
+# fed from the net above it, which the leaf buffer drives (see
+# bypass_clock_repeaters). Leaves from
 # 30 to 35 ps late sit behind chains of three and four repeaters from
 # the upper tree, and moving them made them far too early (hold -85.6 ps
 # at FF in a first start), so they stay.
@@ -243,6 +244,8 @@ proc late_clock_leaves {limit skip} {
       if {$driver eq "NULL"} break
       set inst [$driver getInst]
       if {![regexp {^(wire|max_length)[0-9]+$} [$inst getName]]} break
+      # Above the leaf, a repeater whose net has other loads stays.
+      if {[llength $repeaters] && [llength [lsearch -all -inline -not [lmap iterm [$upper getITerms] {$iterm isInputSignal}] 0]] > 1} break
       lappend repeaters $inst
       set upper [[$inst findITerm A] getNet]
     }
@@ -251,19 +254,37 @@ proc late_clock_leaves {limit skip} {
         [$net getName] [llength $sinks] $earliest $mean]
       continue
     }
-    puts [format "ECO: clock net %s, %d registers from %.1f ps against a mean of %.1f ps at SS, moved to %s past %s" \
-      [$net getName] [llength $sinks] $earliest $mean [$upper getName] [lmap inst $repeaters {$inst getName}]]
+    puts [format "ECO: clock net %s, %d registers from %.1f ps against a mean of %.1f ps at SS, %s kept beside them on %s, %s removed" \
+      [$net getName] [llength $sinks] $earliest $mean [[lindex $repeaters 0] getName] [$upper getName] [lmap inst [lrange $repeaters 1 end] {$inst getName}]]
     lappend leaves [list $sinks $upper $repeaters [lmap iterm $sinks {dict get $sta_pin $iterm}]]
   }
   return $leaves
 }
 
+# The registers keep one buffer: the repeater that drove them goes to their
+# centre and takes its input from the net above the chain, and the rest of
+# the chain goes. Moved onto the leaf buffer's net itself, as before, the
+# eleven registers of the changed top's late leaf (net4754, behind wire4758,
+# wire4759 and wire4760) hung on a trunk net far from them and read 410 ps
+# of clock slew at SS in its final stage (runs/top-route-11.rst), while
+# this stage had read 11.6 ps on the first route's wires, which did not
+# reach them yet.
 proc bypass_clock_repeaters {sinks upper repeaters {pins {}}} {
+  set kept [lindex $repeaters 0]
+  set input [$kept findITerm A]
+  $input disconnect
+  $input connect $upper
+  set sum_x 0
+  set sum_y 0
   foreach iterm $sinks {
-    $iterm disconnect
-    $iterm connect $upper
+    lassign [$iterm getAvgXY] ok x y
+    incr sum_x $x
+    incr sum_y $y
   }
-  foreach inst $repeaters {
+  $kept setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
+  $kept setPlacementStatus PLACED
+  lappend ::moved_clock_repeaters $kept
+  foreach inst [lrange $repeaters 1 end] {
     set net [[$inst findITerm Y] getNet]
     odb::dbInst_destroy $inst
     if {$net ne "NULL" && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
@@ -272,6 +293,7 @@ proc bypass_clock_repeaters {sinks upper repeaters {pins {}}} {
   }
 }
 set late_leaves {}
+set moved_clock_repeaters {}
 if {[info exists clock_balance_percentile]} {
   set late_leaves [late_clock_leaves $late_leaf_limit [concat $macro_masters $block_masters]]
 }
@@ -648,7 +670,13 @@ foreach inst [$block getInsts] {
     lappend changed $inst
   }
 }
-puts "ECO: [llength $changed] new or resized cells"
+# A kept clock repeater that the late-leaf step moved is legalized with them.
+foreach inst $moved_clock_repeaters {
+  if {[lsearch -exact $changed $inst] < 0} {
+    lappend changed $inst
+  }
+}
+puts "ECO: [llength $changed] new, resized or moved cells"
 if {$first_route_clean && ![llength $changed]} {
   file copy -force $build_dir/5_2_route.odb $build_dir/5_3_eco.odb
   file mtime $build_dir/5_3_eco.odb [clock seconds]

@@ -12,32 +12,31 @@ ASAP7; synthesis is ORFS and every later stage is our own OpenROAD Tcl.
 ![rdv_part routed: four way SRAMs along the north edge, logic in their pin gaps and along the south edge](runs/pictures/rdv_part_route.png)
 
 The design is **not signed off**. Both levels go from RTL to GDS with our own
-flow. The partition passes the full sign-off run (SIGNOFF PASS). The top's
-latest build (runs/top-route-10.rst, flow and RTL of commit fcc5b55, over
-the partition's derated, slew-tabled views) went through its ECO route,
-final stage, hand-off views and sign-off, which says SIGNOFF FAIL: setup
--52.0 ps at SS (26 endpoints), hold -1.3 ps at FF (one scan hop), port
-skew 65.2 ps and clock slew 83.4 ps at TT on bank registers that the ECO
-stage moved off clock-net repeaters, and 13 data pins over 320 ps at SS.
-Routing, LVS, DRC, parasitics, drop and power pass. Of our own checks,
-flat timing (setup -51.3 ps, hold -4.2 ps) and idle power at SS (15.2%
-against 15%) fail. Hold and port skew had
-no pending row, which made the run FAIL rather than OPEN; each miss now
-stands in signoff/pending. On the old views (runs/top-route-7.rst) the top
-read better (setup -19.0 ps, clock slew 70.2 ps, hold and port skew met),
-partly because those views read the partitions' inputs about 40 ps better
-than flat timing does.
+flow. The partition passes the full sign-off run (SIGNOFF PASS, run again
+under the changed top bench in runs/top-route-11.rst). The top's latest
+build (runs/top-route-11.rst: flow of commit 1662d46, RTL with the
+bist_mode change) went through its ECO route, final stage, hand-off views
+and sign-off, which says SIGNOFF FAIL: setup -15.2 ps at SS (4 endpoints,
+-52.0 ps in top-route-10), hold -35.9 ps at FF and -12.4 ps at TT, port
+skew 149.5 ps at SS on a crossbar skid leaf, clock slew 404.5 ps at TT on
+eleven registers that the ECO stage's late-leaf step moved onto a far trunk
+net, and 29 data pins over 320 ps at SS. Routing, LVS, DRC, parasitics,
+drop and power pass. Of our own checks, flat timing (setup -22.0 ps, hold
+-28.7 ps) and idle power at SS (15.3% against 15%) fail. Two ECO-stage
+changes made after this build (setup sizing on the ECO global routes in a
+second session, and one buffer kept beside the registers of a late leaf)
+have been seen to global route or to the stage's clock edits only. The
+figures below come from commit 1662d46's build unless a row says otherwise.
 
 RTL is frozen from commit 70127dc: a change to the RTL now needs a reason
 from a report, a review finding or a failing test. The one change since
 then closes the ingress on a one-cycle bist_mode pulse (the bench's bist
-run failed on it); the top has been rebuilt with it up to its first
-route, and has not been signed off with it.
+run failed on it); the top of runs/top-route-11.rst is built with it.
 
 ## Targets and results
 
-Top figures come from the build of runs/top-route-10.rst (flow and RTL of
-commit fcc5b55), unless a row names another run. Our own checks (`make
+Top figures come from the build of runs/top-route-11.rst (flow of commit
+1662d46, RTL of 9aca08f), unless a row names another run. Our own checks (`make
 checks`) ran on the final netlists and parasitics of both levels of that
 build. The partition's figures equal those of its sign-off runs 8 and 9
 (runs/partition-clock-1.rst), and a clean checkout builds that partition
@@ -48,16 +47,16 @@ bit for bit (runs/clean-build-1.rst).
 | Partition timing, every mode, SS and FF, extracted | setup and hold met | setup +5.2 ps (SS), hold +4.8 ps (FF) | partition sign-off runs 8 and 9 |
 | Partition clocks | slew <= 60 ps at TT; port registers within 50 ps of the mean | 34.4 ps; port skew 40.9 ps, skew 81 ps, latency 389 ps (SS) | partition sign-off runs 8 and 9 |
 | Partition static drop at the virus load | <= 0.6% (its share of 2.4%) | 0.24% VDD, 0.23% VSS at SS; 0.25% and 0.24% at FF | partition sign-off runs 8 and 9, FF run |
-| Top timing, every mode, SS and FF, extracted | met | setup -52.0 ps (SS, func and bist, 26 endpoints: req_peer[101] into u_part3 behind an ECO repeater on a 178 um net, then the barrier payload into the verdict slots); hold -1.3 ps (FF, one scan hop) | top sign-off, runs/top-route-10.rst |
-| Top clocks | slew <= 60 ps at TT; port registers within 50 ps of the mean | slew 83.4 ps at TT (6 of 4,627 pins, bank registers moved off clock-net repeaters); port skew 65.2 ps at SS and 53.5 ps at TT (2 of 440 port registers, the same bank registers) | top sign-off |
-| Top slew and capacitance | slew <= 320 ps | 13 pins over at SS, 5 at TT and FF, worst 418.3 ps (wire4224/A); capacitance met | top sign-off |
+| Top timing, every mode, SS and FF, extracted | met | setup -15.2 ps (SS, func and bist, 4 endpoints, into u_part3); hold -35.9 ps (FF, 8 endpoints) and -12.4 ps (TT), bist_mode into ingress_open, a register of the late leaf below | top sign-off, runs/top-route-11.rst |
+| Top clocks | slew <= 60 ps at TT; port registers within 50 ps of the mean | slew 404.5 ps at TT (31 of 4,630 pins: eleven registers moved off clock-net repeaters onto a far trunk net); port skew 149.5 ps at SS (a crossbar skid leaf 200 ps late since the first route) | top sign-off |
+| Top slew and capacitance | slew <= 320 ps | 29 pins over at SS, 27 at TT, 23 at FF, worst 568.8 ps (wire4505/A); capacitance met | top sign-off |
 | Top routing, LVS, parasitics | no open net | pass | top sign-off |
-| Top static drop at the virus load | <= 1.8% (its share of 2.4%) | 0.93% VDD, 1.13% VSS at SS; 0.69% and 0.76% at FF | top sign-off and FF run |
-| Drop at 1.25x virus, both levels | <= 3% | 1.70% VSS, 1.46% VDD at SS; 1.24% and 1.17% at FF (partition and top added) | `make checks`, ir_scale |
+| Top static drop at the virus load | <= 1.8% (its share of 2.4%) | pass at SS and FF (figures of runs/top-route-10.rst: 0.93% VDD, 1.13% VSS at SS; 0.69% and 0.76% at FF) | top sign-off and FF run |
+| Drop at 1.25x virus, both levels | <= 3% | pass (IR SCALE PASS); figures of runs/top-route-10.rst: 1.70% VSS, 1.46% VDD at SS; 1.24% and 1.17% at FF | `make checks`, ir_scale |
 | DRC, equivalence, gate simulation | clean | pass at both levels (DRC: markers in rules that stock blocks break are not judged) | both sign-off runs |
-| Idle standard-cell power | < 15% of virus, SS and FF | 15.2% SS (the top's own cells 16.3%, the partitions 13.7%), 11.5% FF | `make checks`, idle_power (FAIL) |
-| Flat timing across the hierarchy | met, every mode, SS and FF | setup -51.3 ps (SS, func and bist, into u_part3 on the path that the views read at -52.0 ps); hold -4.2 ps (FF, a partition output into the crossbar) | `make checks`, flat_timing (FAIL) |
-| Clock insertion and skew (no derates) | reported | partition flops 356 to 443 ps (SS), SRAMs 323 to 364 ps; top flops 459 to 613 ps, the partitions' flops, flat, 523 to 655 ps | `make checks`, clock_report |
+| Idle standard-cell power | < 15% of virus, SS and FF | 15.3% SS (the top's own cells 16.5%), 11.5% FF | `make checks`, idle_power (FAIL) |
+| Flat timing across the hierarchy | met, every mode, SS and FF | setup -22.0 ps (SS, func and bist); hold -28.7 ps (FF, func) | `make checks`, flat_timing (FAIL) |
+| Clock insertion and skew (no derates) | reported | partition flops 356 to 443 ps (SS), SRAMs 323 to 364 ps; top flops 459 to 613 ps, the partitions' flops, flat, 523 to 655 ps (runs/top-route-10.rst; CLOCK REPORT PASS again on top-route-11) | `make checks`, clock_report |
 | Throughput, workload | >= 1.0 headers/cycle | 1.000 | bench `workload` |
 | Throughput, random spread | reported | 0.996 (12), 1.000 (16), 1.000 (24) | `make throughput` |
 | Latency, uncontended | <= 12 cycles | 11 | bench `workload` |
@@ -69,10 +68,10 @@ bit for bit (runs/clean-build-1.rst).
 | Scan chains | every chain flushes | all 14 chains pass on both final netlists | `make checks`, scan_flush |
 | SLVT share | <= 32% each level | 0% at both levels (no SLVT cell is allowed to the flow) | `make checks`, vt_share |
 | Partition cells | about 22,000 (estimate) | 5,979 logic cells synthesized, 8,343 placed with tree and repair | partition sign-off runs 8 and 9 |
-| Top own cells | about 17,000 (estimate) | 18,074 synthesized at 12 slots; cell area 3,680.5 um2 routed | top sign-off |
+| Top own cells | about 17,000 (estimate) | 18,120 synthesized at 12 slots (with the bist_mode change); cell area 3,680.5 um2 routed in runs/top-route-10.rst | top synthesis and sign-off |
 | Partition utilization | 52% at floorplan, near square | 54.2% routed, 121.1 x 107.7 um | partition sign-off runs 8 and 9 |
 | Channels | <= 12 um, plain | 11.88 um (horizontal), 11.99 um (vertical) | top floorplan |
-| Sign-off | SIGNOFF PASS | partition PASS; top FAIL (slack and clocks failed, electrical open), every miss now in signoff/pending | both sign-off runs |
+| Sign-off | SIGNOFF PASS | partition PASS; top FAIL (slack failed on hold at TT, which had no pending row; clocks and electrical open) | both sign-off runs |
 
 ## What is closed and what is open
 
@@ -101,8 +100,9 @@ Closed:
   capacitance, setup at SS and hold at FF on the extraction with the new
   nets estimated; take its hold buffers off setup paths under the margin
   and repair hold again after strengthening slow nets; on the global
-  routes, size up weak drivers and add repeaters halfway along slow long
-  nets; route in detail again, and fail on a net without guides or
+  routes, size up weak drivers and add repeaters on slow long nets where
+  a spot off the partitions lies along their way; in a second session,
+  repair setup by sizing on those routes (not yet routed); route in detail again, and fail on a net without guides or
   without a wire; the routed database is kept when nothing needs repair),
   fill, GDS (written without dates, so an unchanged database gives
   an unchanged file), abstracts one corner a session, and the hand-off
@@ -113,9 +113,9 @@ Closed:
   writes the hand-off views of both levels (runs/clean-build-1.rst).
 - At the top: structure, equivalence, crossings, DRC, placement, grid,
   routing, LVS, parasitics, drop, power, bench, gate simulation, coverage
-  and mutants pass (runs/top-route-10.rst); every failing item of its
+  and mutants pass (runs/top-route-11.rst); every failing item of its
   sign-off run now stands in signoff/pending.
-- Our own checks on both final netlists of runs/top-route-10.rst: scan
+- Our own checks on both final netlists of runs/top-route-11.rst: scan
   flush (14 chains, the partitions' through the scan-out gates), four-state
   reset, VT share, drop at 1.25 times the virus load, the clock report and
   the throughput figures pass or are written. Flat timing and idle power
@@ -124,37 +124,29 @@ Closed:
   mutant proofs, the partition through detailed placement with its
   floorplan and scan check, and signoff's early checks on both levels.
 
-Open (signoff/pending lists each miss with its figure; runs/top-route-10.rst
+Open (signoff/pending lists each miss with its figure; runs/top-route-11.rst
 has the build, the sign-off run and what each miss is):
-- The top is not signed off: slack and clocks failed and electrical is
-  open in its last run; each miss now stands on a pending row.
-- Top setup -52.0 ps at SS on 26 endpoints. The worst path runs through a
-  repeater that the ECO stage's step on global routes put halfway along a
-  178 um net; after the route it drives 41 fF with 227.5 ps of delay. That
-  step guards hold only. The next paths start at the barrier payload
-  registers, whose QN drives every verdict slot and whose clock reads over
-  60 ps of slew behind an ICGx1 that the stage does not split.
-- Top hold -1.3 ps at FF on one scan hop, read at +15.0 ps by the ECO
-  stage before its full route.
-- Top clock slew 83.4 ps at TT on six bank registers, and port skew
-  65.2 ps at SS on two of them: the ECO stage moved them from clock-net
-  repeaters onto their leaf buffers' nets, as in top-route-7, and no
-  buffer goes beside them yet.
-- Top data slew over 320 ps on 13 pins at SS (worst 418.3 ps, behind the
-  repeater above).
-- Flat timing fails: setup -51.3 ps at SS into u_part3 and hold -4.2 ps
-  at FF at a partition output into the crossbar. Since the partition's
-  views carry derated input checks tabled over input slew and a 250 ps
-  input slew limit (runs/top-route-8.rst), flat timing and the top's
-  sign-off agree within 1 ps on the worst setup path into a partition;
-  on the old views of top-route-7 the sign-off read such pins up to
-  107.3 ps better than flat timing. The worst flat hold path is one that
-  the views read no worse than -1.3 ps (runs/top-route-10.rst).
-- Idle standard-cell power is 15.2% of virus power at SS (limit 15%), up
-  from 14.3% in the build of top-route-7; the top's own cells read 16.3%
-  and the partitions 13.7%. Most of the top's idle power is its clock
-  network (repeaters and tree buffers, runs/top-route-10.rst); which part
-  grew since top-route-7 is not known.
+- The top is not signed off: slack failed (hold at TT had no pending row)
+  and clocks and electrical are open in its last run.
+- Top setup -15.2 ps at SS on 4 endpoints into u_part3. The ECO stage read
+  -101.1 ps on its global routes after its repair and routed without a
+  further repair; the sizing step now in eco_route.tcl read -29.8 ps on
+  those routes in a probe, and has not been routed.
+- Top hold -35.9 ps at FF and -12.4 ps at TT, and clock slew 404.5 ps at
+  TT on 31 pins: the ECO stage's late-leaf step moved eleven registers
+  (req_valid[3], ingress_open, head_valid and others) past three clock-net
+  repeaters onto a trunk net far from them. The step now keeps one buffer
+  beside the registers; not yet routed.
+- Top port skew 149.5 ps at SS on a crossbar skid leaf that arrives 200 ps
+  after the mean since the first route; no step fixes it yet.
+- Top data slew over 320 ps on 29 pins at SS (worst 568.8 ps), on nets for
+  which the ECO stage's step on global routes found no spot off the
+  partitions for a repeater.
+- Flat timing fails: setup -22.0 ps at SS and hold -28.7 ps at FF
+  (runs/top-route-11.rst).
+- Idle standard-cell power is 15.3% of virus power at SS (limit 15%), the
+  top's own cells 16.5%; mostly the top's clock network
+  (runs/top-route-10.rst), not traced further.
 - The ECO stage removes every signal wire before its route, the clock
   tree's too, so the clock arrivals after the stage are not those that its
   repair worked against.
@@ -197,9 +189,8 @@ has the build, the sign-off run and what each miss is):
   reset at the partition's pins fails, as expected). The busy read term is
   argued equivalent in formal/mutants/README.md but not proved. The sweep's
   init_done term is now caught by the bist run's one-cycle bist_mode pulses.
-- The RTL change for the one-cycle bist_mode pulse (under Closed) has
-  passed the bench but has not been through the flow past global route. Every layout
-  figure in this README comes from a top built before it.
+- The partition's sign-off was run again under the changed top bench
+  (SIGNOFF PASS); its layout is unchanged.
 - The partition is 6,000 logic cells against an estimate of 22,000, and the
   design about 45,000 against 105,000. Every unit of the plan is built; no
   logic was added to reach a size.
