@@ -298,6 +298,158 @@ if {[info exists clock_balance_percentile]} {
   set late_leaves [late_clock_leaves $late_leaf_limit [concat $macro_masters $block_masters]]
 }
 
+# LATE CLOCK GATES
+# A clock gate's own subtree is a tree of its own for the clock-tree stage,
+# whose input is one sink of the register tree. On the top's first route
+# (the build of runs/top-route-11.rst) the crossbar gate
+# u_east/u_crossbar/_1476_, an ICGx1 at the east strip, took its clock from
+# a leaf buffer 200 um to the west through five of clock-net repair's
+# repeaters (max_length4701, wire4785, wire4784, wire4700, wire4783), and
+# its 19 registers arrived 203 ps after the mean at SS; its sibling gates
+# beside it, fed by clkbuf_leaf_9_clock_registers 3 um away, read 28 ps
+# before the mean. A skid register of that leaf read 149.5 ps of port skew
+# at SS against 50 ps in sign-off. No late-leaf bypass reaches it, since
+# the leaf nets under the gate are driven by its subtree's own buffers.
+# Where every register under a gate arrives more than the late-leaf limit
+# after the mean and a chain of such repeaters feeds the gate, the gate's
+# clock input moves to the net of the register tree within the given
+# radius that a buffer of the tree drives and whose arrival at SS brings
+# the gate's registers nearest the mean (the gate's input arrival less the
+# net's driver arrival, taken off the registers' arrivals), and the chain
+# goes. A net between clock-net repair's repeaters is no candidate: the
+# stage's estimate put the gate's registers 10 ps after the mean behind
+# wire4775, and on the global routes they read 70 ps after it, since the
+# arrival on such a net rests on its long wire. Fed from
+# clkbuf_leaf_9_clock_registers, 3 um away, they read 31 ps before the
+# mean on the global routes, as the sibling gates do.
+proc pin_clock_arrival {pin} {
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $times clk slow]} {
+    return {}
+  }
+  expr {[dict get $times clk slow] * 1e12}
+}
+
+proc gated_clock_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend sinks {*}[gated_clock_sinks $output]
+      }
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+proc late_clock_gates {limit skip radius} {
+  set block [ord::get_db_block]
+  set arrival [dict create]
+  set sum 0.0
+  dict for {pin corners} [dict get [::clock_arrival::latencies $skip] clk] {
+    set value [expr {[dict get $corners slow] * 1e12}]
+    dict set arrival [sta::sta_to_db_pin $pin] $value
+    set sum [expr {$sum + $value}]
+  }
+  set mean [expr {$sum / [dict size $arrival]}]
+  set reach [expr {int($radius * [$block getDbUnitsPerMicron])}]
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set gated [[$inst findITerm GCLK] getNet]
+    set input [[$inst findITerm CLK] getNet]
+    if {$gated eq "NULL" || $input eq "NULL"} continue
+    set values {}
+    set leaf 1
+    foreach iterm [gated_clock_sinks $gated] {
+      if {![dict exists $arrival $iterm]} {
+        set leaf 0
+        break
+      }
+      lappend values [dict get $arrival $iterm]
+    }
+    if {!$leaf || ![llength $values]} continue
+    set earliest [tcl::mathfunc::min {*}$values]
+    set latest [tcl::mathfunc::max {*}$values]
+    if {$earliest <= $mean + $limit} continue
+    set repeaters {}
+    set chain_nets [list [$input getName]]
+    set upper $input
+    while 1 {
+      set driver [$upper getFirstOutput]
+      if {$driver eq "NULL"} break
+      set repeater [$driver getInst]
+      if {![regexp {(^|/)(wire|max_length)[0-9]+$} [$repeater getName]]} break
+      if {[llength [lsearch -all -inline -not [lmap iterm [$upper getITerms] {$iterm isInputSignal}] 0]] > 1} break
+      lappend repeaters $repeater
+      set upper [[$repeater findITerm A] getNet]
+      lappend chain_nets [$upper getName]
+    }
+    if {![llength $repeaters]} {
+      puts [format "ECO: clock gate %s, %d registers from %.1f ps against a mean of %.1f ps at SS, no repeater chain at its input" \
+        [$inst getName] [llength $values] $earliest $mean]
+      continue
+    }
+    set root $input
+    while {[driver_input_net $root] ne "NULL"} {
+      set root [driver_input_net $root]
+    }
+    set gate_arrival [pin_clock_arrival [get_pins [$inst getName]/CLK]]
+    lassign [$inst getLocation] gate_x gate_y
+    set middle [expr {($earliest + $latest) / 2}]
+    set best {}
+    foreach net [clock_network_nets] {
+      if {[$net getName] in $chain_nets} continue
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![regexp {(^|/)clkbuf} [[$driver getInst] getName]]} continue
+      set distance 1e12
+      foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] ok x y
+        set distance [expr {min($distance, abs($x - $gate_x) + abs($y - $gate_y))}]
+      }
+      if {$distance > $reach || ![grows_from $net [$root getName]]} continue
+      set net_arrival [pin_clock_arrival [get_pins [[$driver getInst] getName]/Y]]
+      if {$net_arrival eq ""} continue
+      set moved [expr {$middle - ($gate_arrival - $net_arrival)}]
+      if {![llength $best] || abs($moved - $mean) < abs([lindex $best 1] - $mean)} {
+        set best [list $net $moved]
+      }
+    }
+    if {![llength $best] || abs([lindex $best 1] - $mean) > $limit} {
+      puts [format "ECO: clock gate %s, %d registers from %.1f ps against a mean of %.1f ps at SS, no net of the register tree within %.0f um brings them within %.0f ps" \
+        [$inst getName] [llength $values] $earliest $mean $radius $limit]
+      continue
+    }
+    puts [format "ECO: clock gate %s, %d registers from %.1f to %.1f ps against a mean of %.1f ps at SS, clock input moved to %s (about %.1f ps at their middle), %s removed" \
+      [$inst getName] [llength $values] $earliest $latest $mean [[lindex $best 0] getName] [lindex $best 1] [lmap repeater $repeaters {$repeater getName}]]
+    lappend gates [list $inst [lindex $best 0] $repeaters]
+  }
+  return $gates
+}
+
+proc feed_clock_gate {inst net repeaters} {
+  set input [$inst findITerm CLK]
+  $input disconnect
+  $input connect $net
+  foreach repeater $repeaters {
+    set output [[$repeater findITerm Y] getNet]
+    odb::dbInst_destroy $repeater
+    if {$output ne "NULL" && ![llength [$output getITerms]] && ![llength [$output getBTerms]]} {
+      odb::dbNet_destroy $output
+    }
+  }
+}
+set late_gates {}
+set late_gate_radius 30.0
+if {[info exists clock_balance_percentile]} {
+  set late_gates [late_clock_gates $late_leaf_limit [concat $macro_masters $block_masters] $late_gate_radius]
+}
+
 # SCAN OUTPUT GATES
 # At the top every own register lies in the west or east strip, so each of
 # its own chains ends on a strip register whose path to its scan_out pin at
@@ -477,11 +629,11 @@ set worst_setup [sta::worst_slack -corner slow -max]
 set worst_hold [sta::worst_slack -corner fast -min]
 set slew_misses [sta::max_slew_violation_count]
 set capacitance_misses [sta::max_capacitance_violation_count]
-puts [format "ECO: setup %.1f ps at SS, hold %.1f ps at FF, %d slew and %d capacitance misses, %d weak clock gates, %d slow clock leaves, %d early and %d late clock leaves, %d ungated scan outputs before repair" \
-  $worst_setup $worst_hold $slew_misses $capacitance_misses [llength $weak_gates] [llength $slow_leaves] [llength $early_leaves] [llength $late_leaves] [llength $scan_outputs]]
+puts [format "ECO: setup %.1f ps at SS, hold %.1f ps at FF, %d slew and %d capacitance misses, %d weak clock gates, %d slow clock leaves, %d early and %d late clock leaves, %d late clock gates, %d ungated scan outputs before repair" \
+  $worst_setup $worst_hold $slew_misses $capacitance_misses [llength $weak_gates] [llength $slow_leaves] [llength $early_leaves] [llength $late_leaves] [llength $late_gates] [llength $scan_outputs]]
 # The routed database is copied, not written again, because extraction
 # drops the router's patches (4,919 V1 enclosure markers at sign-off).
-if {$first_route_clean && $worst_setup >= $extraction_margin && $worst_hold >= $extraction_margin && $slew_misses == 0 && $capacitance_misses == 0 && ![llength $weak_gates] && ![llength $slow_leaves] && ![llength $early_leaves] && ![llength $late_leaves] && ![llength $scan_outputs]} {
+if {$first_route_clean && $worst_setup >= $extraction_margin && $worst_hold >= $extraction_margin && $slew_misses == 0 && $capacitance_misses == 0 && ![llength $weak_gates] && ![llength $slow_leaves] && ![llength $early_leaves] && ![llength $late_leaves] && ![llength $late_gates] && ![llength $scan_outputs]} {
   file copy -force $build_dir/5_2_route.odb $build_dir/5_3_eco.odb
   file mtime $build_dir/5_3_eco.odb [clock seconds]
   exit
@@ -512,6 +664,9 @@ foreach entry $early_leaves {
 foreach entry $late_leaves {
   bypass_clock_repeaters {*}$entry
 }
+foreach entry $late_gates {
+  feed_clock_gate {*}$entry
+}
 foreach inst $weak_gates {
   $inst swapMaster [[ord::get_db] findMaster [string map {ICGx1_ ICGx3_} [[$inst getMaster] getName]]]
 }
@@ -533,6 +688,25 @@ foreach corner {slow fast} {
 }
 puts [format "ECO: setup %.1f ps at SS and hold %.1f ps at FF after the clock and scan edits" \
   [sta::worst_slack -corner slow -max] [sta::worst_slack -corner fast -min]]
+if {[llength $late_gates]} {
+  set arrival [dict create]
+  set sum 0.0
+  dict for {pin corners} [dict get [::clock_arrival::latencies [concat $macro_masters $block_masters]] clk] {
+    set value [expr {[dict get $corners slow] * 1e12}]
+    dict set arrival [sta::sta_to_db_pin $pin] $value
+    set sum [expr {$sum + $value}]
+  }
+  foreach entry $late_gates {
+    set values {}
+    foreach iterm [gated_clock_sinks [[[lindex $entry 0] findITerm GCLK] getNet]] {
+      if {[dict exists $arrival $iterm]} {
+        lappend values [dict get $arrival $iterm]
+      }
+    }
+    puts [format "ECO: clock gate %s after the move, %d registers from %.1f to %.1f ps against a mean of %.1f ps at SS" \
+      [[lindex $entry 0] getName] [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [expr {$sum / [dict size $arrival]}]]
+  }
+}
 foreach entry $late_leaves {
   foreach pin [lindex $entry 3] {
     puts [format "ECO: clock pin %s after the bypass, %.1f ps of slew at SS" [get_full_name $pin] [get_property $pin slew_max]]
