@@ -14,6 +14,8 @@ and logs go to `build/formal/mutants/`.
 | `bitmap_lookup` | bit 0 of the stored bitmap | PASS | 4 s |
 | `bitmap_buffer` | bit 0 of the write buffer's second entry | PASS | 3 s |
 | `march_order` | bit 0 of the stored bitmap, read by BIST | PASS | 1 s |
+| `busy_read` (task `east`) | queue bank `busy` without `read_valid` | PASS | 53 s |
+| `busy_read` (task `stray`) | the same, with hits that may carry any slot | FAIL | 39 s |
 
 Every proof starts from all registers at zero, as the sign-off mutant check
 does. All but `classify_column`, which has no state, are proofs by induction
@@ -85,22 +87,60 @@ partition, because the way memories are too large to carry through one.
 
 ## Queue bank busy read term
 
-The mutant drops `read_valid` from a bank's `busy`. `busy` has two readers:
+The mutant drops `read_valid` from a bank's `busy`, so its `busy` differs
+from the gold one only while the read stage is the bank's sole work (no
+update, empty write buffer). `busy` has two readers:
 
-- the root clock gate of the east strip, where `ring_busy` is also 1
-  whenever a bank holds a read, because the read's verdict slot is busy until
-  its verdict leaves;
-- the release of a queue operation, `barrier_issue = barrier_valid && !busy`.
+- the release of a queue operation, `barrier_issue = barrier_valid && !busy`;
+- the root clock gate of the east strip, whose enable also takes
+  `ring_busy`.
 
-A queue operation is released only after every other slot's verdict is
-complete, and the bank completes a slot in its update stage, one cycle after
-the read stage. A read in a bank therefore always has a waiting slot, which
-holds the release back, and the crossbar is held off the bank once the
-release is up. A read stage holding the queue operation itself drops the
-release in the same cycle. So `read_valid` is never the only term of `busy`
-while `barrier_valid` is 1, and the mutant changes no output.
+`busy_read` (task `east`) proves on the gold strip that neither reader can
+tell the difference. Whenever a read stage is its bank's sole work, the
+bank's `barrier_valid` is 0 and `ring_busy` is 1. The mutant strip therefore
+takes the same step as the gold one from every state that the gold strip
+reaches, and no output changes. `run.sh` stops if the cut no longer applies.
+The strip is clocked as in silicon, with a free clock and the gate cell
+modelled as its latch and AND, so the gated registers hold while the enable
+is low. The SRAM read data is a free value.
 
-This argument is not backed by a proof. The sign-off check's own proof of
-this mutant stays undecided, and a check at the level of the east strip would
-need the partitions' side as an assumption (every hit carries a slot that is
-waiting and has no other hit in flight). We have not written one.
+We tried to run the mutant strip beside the gold one in the induction, with
+every register checked equal, as the other proofs do. That induction did not
+finish in 5 minutes with yices (2.5 minutes with z3), nor did PDR, and a
+bounded run of both strips did not get through its tenth step in 5 minutes. The two strips are therefore compared only
+in the `stray` task, a bounded run that drops the first rule below. There a
+hit with a slot that is not waiting reaches the read stages while the verdict
+buffer is idle. The mutant's gate closes for a cycle and `hit_ready` of the
+two strips differs after about five cycles.
+
+The induction rests on these checks of the gold strip:
+
+- every hit in a crossbar skid or a bank stage has a slot below 16 of its
+  own, which is waiting and was written in wait mode, and its bank is
+  one-hot;
+- a queue operation is in at most one place (pending, released, or one bank
+  stage), its slot is `barrier_slot` and waits in barrier mode, and no hit
+  holds that slot;
+- with the operation pending and every other slot complete, no hit is in the
+  strip;
+- a slot is busy while any hit or operation is in the strip;
+- no read stage is valid while its bank has the operation released.
+
+The environment is held to the rules in the table, applied while `rst_n` is
+high. The wait or barrier mode of each slot is kept by the wrapper from the
+slot writes. None of these rules is proved from the RTL here, because that
+would need the partitions, the slow path and the dispatcher in one proof.
+We read them from the RTL as follows.
+
+| Rule | Reason in the RTL |
+|---|---|
+| An accepted hit carries a slot below 16 that is waiting in wait mode, with no other hit for it in the strip or at another port | A partition pushes a hit or a miss, never both, only for a lookup, with the slot of its request. The dispatcher writes that slot in wait mode in the cycle its request leaves, and the partition takes several cycles to answer. |
+| A miss completion carries a slot that is waiting in wait mode and has no hit in the strip or at a port | The same lookup gave a miss instead of a hit. |
+| A slot write goes to a slot below 16 that is not busy | The dispatcher hands out slots in ring order and counts the slots in use against `slot_free`, and verdicts leave in ring order. |
+| No queue operation is written while another one's slot is waiting | The dispatcher holds every header from a queue operation until its `barrier_done`, which comes in the cycle its slot completes. |
+
+Note that a queue operation released while the sweep runs is accepted by the
+bank and then dropped, since the read stage does not load during the sweep,
+and a hit in the read stage when the sweep starts is dropped the same way.
+Its slot then waits for good. This needs `bist_mode` to rise with traffic in
+the strip, affects the gold and the mutant alike and was not checked further.
