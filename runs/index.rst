@@ -96,4 +96,9 @@ top-route-11       top    ECO, after repair     -17.9               +15.0       
 top-route-11       top    ECO route, final      -10.8               -36.4                0    flow mode                 top-route-11.rst
 top-route-11       top    ECO, sign-off         -15.2     -31       -35.9      0         0    FAIL, clock slew 404 ps   top-route-11.rst
 top-route-11       top    GR sizing probe       -29.8               -26.9                     18 cells, not routed      top-route-11.rst
+top-route-12       top    ECO, after repair     -17.7               +15.0                     574 new or resized cells  top-route-12.rst
+top-route-12       top    ECO GR sizing         -14.0               -10.1                     15 cells, 2nd session     top-route-12.rst
+top-route-12       top    ECO route, final      -16.8               -26.2                0    flow mode                 top-route-12.rst
+top-route-12       top    ECO, sign-off         -15.5     -22       -24.7      0         0    FAIL, hold -38.1 ps SS    top-route-12.rst
+top-route-12       top    late-gate probe, GR   -22.7               +2.0                      after sizing, not routed  top-route-12.rst
 =================  =====  ====================  ========  ========  =========  ========  ===  ========================  =====================

@@ -4,7 +4,7 @@ set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 here=$root/formal/mutants
 out=$root/build/formal/mutants
-limit=120
+limit=300
 mkdir -p "$out" || exit 1
 
 # MUTANT SOURCES

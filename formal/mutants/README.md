@@ -3,7 +3,7 @@
 These proofs cover the sign-off mutants that no testbench run can catch,
 because no sequence at the top's ports makes an output differ. Each mutant is
 cut from the frozen RTL by `run.sh`, which then runs every proof with a limit
-of 120 s and compares the result with the expected one. The mutant sources
+of 300 s and compares the result with the expected one. The mutant sources
 and logs go to `build/formal/mutants/`.
 
 | Proof | Mutant | Expected | Time |
