@@ -25,6 +25,8 @@ Firmware and neighbours
 
 * ``slowpath_ready`` must never wait on ``hdr_ready`` or on a verdict, or the
   two streams can lock once the verdict ring fills.
+* ``verdict_ready`` must never wait on ``hdr_ready`` or on a packet not yet
+  sent on the header stream, a credit add included, for the same reason.
 * A verdict of new commits the packet even with a credit below zero. The DMA
   must hold such a packet until buffers are posted and must never drop it.
 * Missed packets are not completed by firmware. After installing the peer it
@@ -37,8 +39,10 @@ Firmware and neighbours
 Power
 -----
 
-The block is fed from bumps on a 50 um pitch over its whole outline, one array
-for each rail, the VSS array offset by 25 um in x and y, landing on M9. M8 and
+The block is fed from bumps on one 50 um grid over its whole outline, first
+site at 25 um in x and y from the lower left corner, with VDD and VSS on
+alternate sites in both directions, landing on M9. That gives 6 by 5 sites,
+15 VDD and 15 VSS, with VDD at the first. M8 and
 M9 inside the outline are the block's power mesh. The IR-drop limit is 3% on
 each rail at 1.25 times the power-virus load, shared as 0.6% inside the
 partitions and 1.8% at the top. The SRAM views carry no power, so the IR
@@ -51,10 +55,11 @@ Test
   ``scan_clk`` at 100 MHz with ``scan_mode`` and ``scan_en`` at 1. Chains 0 to 3
   are the top's own and chains 4 + 2p and 5 + 2p pass through partition p.
   The chains invert, because the ASAP7 scan flops have only QN.
-  Every ``scan_out`` pin is 0 whenever ``scan_mode`` is 0. (The top built
-  for runs/top-route-4.rst gates only ``scan_out[3:0]``, and there the
-  partitions' chains ``scan_out[11:4]`` follow their last register in every
-  mode.)
+  Every ``scan_out`` pin is 0 whenever ``scan_mode`` is 0.
+* ``scan_mode`` changes only while ``clk`` and ``scan_clk`` are both stopped,
+  and a reset follows before functional use. The clock mux is an AND-OR gate
+  without glitch protection, and the sign-off crossing waiver for
+  ``scan_mode`` rests on this rule.
 * Memory BIST: hold ``bist_mode`` at 1 after reset and wait for ``bist_done``.
   ``bist_fail`` is valid while ``bist_done`` is 1.
 
@@ -80,14 +85,14 @@ The timing models leave the input driver out, so the chip's own drivers
 apply. The SRAM views are typical only, so paths through them are estimates,
 and SRAM power is the figure stated under Power.
 
-The partition's timing models carry each input's setup and hold as a
-table over the input edge (0 and 250 ps), measured with the partition's
-5% on-chip variation derate, and give each input a max_transition of
-250 ps. write_timing_model alone writes one value at 0 ps of slew without
-the derate, so the flow measures the checks again on the routed partition
-and merges them into the model (flow/common/characterize.tcl and
-view_checks.py). The block's own models (``rdv_top_*.lib``) are still
-write_timing_model's alone: each input's setup and hold is one value at
-0 ps of slew and without the derate, so a slow input edge and the derate
-come on top of it. Drive the block's inputs with edges well under 100 ps,
-and keep the derate's share in the chip's own margin.
+The timing models of both levels carry each input's setup and hold as a
+table over the input edge (0 and 250 ps), measured with the level's 5%
+on-chip variation derate, and give each input a max_transition of 250 ps.
+write_timing_model alone writes one value at 0 ps of slew without the
+derate, so the flow measures the checks again on the routed layout and
+merges them into the model (flow/common/characterize.tcl and
+view_checks.py).
+
+The block's Liberty views (``rdv_top_*.lib``) and its abstract SDC are
+functional only, with ``scan_mode`` and ``scan_en`` at 0. Scan shift at chip level is timed from the
+netlist, the SPEF and the shift SDC.

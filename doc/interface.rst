@@ -66,7 +66,11 @@ bist      0            0          1            ``clk``
 
 ``scan_mode``, ``scan_en`` and ``bist_mode`` are static in functional use.
 ``bist_mode`` may change only while ``rst_n`` is low or while no header is in
-flight (every accepted header has its verdict).
+flight (every accepted header has its verdict, taken or not). Verdicts and
+slow-path requests that wait at the ports are delivered unchanged whenever
+their readies return. ``scan_mode`` changes only while ``clk`` and
+``scan_clk`` are both stopped, and a reset follows before functional use,
+because the clock mux has no glitch protection.
 
 Header format
 -------------
@@ -100,7 +104,9 @@ way                     [57:56]    way of the entry
 handle                  [55:24]    packet handle, returned in the verdict
 reserved                [23:19]    ignored
 message sequence        [18:8]     queue write only
-credit                  [7:0]      queue write (value) and credit add (amount)
+credit                  [7:0]      queue write: value, two's complement
+                                   (-128 to 127); credit add: amount,
+                                   unsigned (0 to 255)
 ======================  =========  ============================================
 
 ======  ==================  ===================================================
@@ -130,7 +136,8 @@ handle               [63:32]  handle of the header
 queue ID             [31:22]  queue ID of the header
 code                 [21:19]  verdict code
 message sequence     [18:8]   queue's message sequence after this packet
-credit               [7:0]    queue's credit after this packet, two's complement
+credit               [7:0]    queue's credit after this packet, two's complement,
+                              -128 or 127 where the credit lies beyond them
 ===================  =======  =================================================
 
 =====  ==================  ====================================================
@@ -145,6 +152,9 @@ Code   Name                Meaning
 6, 7   (none)              never sent
 =====  ==================  ====================================================
 
+For type 2 and 3 headers, which have no format, the handle and queue ID are
+taken from bits [55:24] and [97:88], as in a data header.
+
 Message sequence and credit are those of the queue named in the verdict for
 codes new, duplicate, outside window, and for configuration done of a queue
 write or credit add. They are 0 for miss, malformed and peer configuration.
@@ -156,30 +166,35 @@ Slow-path request format
 Field                  Bits       Description
 =====================  =========  =============================================
 header                 [127:24]   bits [127:24] of the missed header
-valid ways             [23:20]    valid bits of the four ways of the peer's set
-                                  as seen by the lookup
+valid ways             [23:20]    valid bits of the four ways of the peer's
+                                  set, bit 20 + w for way w
 partition              [19:18]    partition that holds the peer's set
 reserved               [17:0]     0
 =====================  =========  =============================================
 
-The valid-way mask helps firmware choose a free way. It can be stale when a
-configuration packet for the same set is in flight.
+The valid-way mask helps firmware choose a free way. It holds the set's valid
+bits as left by the packets accepted before the miss. An install or
+invalidate accepted after the miss is not shown, although it may already be
+applied when firmware reads the request.
 
 Queue state
 -----------
 
 Each of the 1,024 receive queues has a message sequence (11 bits, counting
-modulo 2,048) and a credit (8 bits, two's complement, from -128 to 127). The
-credit is the number of posted receive buffers not yet taken. The queue of a
-header is bank ``queue[1:0]``, entry ``queue[9:2]``.
+modulo 2,048) and a credit (16 bits, two's complement, from -32,768 to
+32,767). The credit is the number of posted receive buffers not yet taken,
+and it is kept exact over that range. The verdict's 8-bit credit field shows
+the credit where it lies from -128 to 127, -128 where it is lower and 127
+where it is higher, so its sign is always right. The queue of a header is
+bank ``queue[1:0]``, entry ``queue[9:2]``.
 
 ====================  ============================  ==========================
 Event                 Message sequence              Credit
 ====================  ============================  ==========================
-new packet            +1                            -1, holding at -128
+new packet            +1                            -1, holding at -32,768
 duplicate, outside    unchanged                     unchanged
-queue write           value                         value
-queue credit add      unchanged                     + amount, holding at 127
+queue write           value                         value (-128 to 127)
+queue credit add      unchanged                     + amount, holding at 32,767
 reset                 0                             0
 ====================  ============================  ==========================
 
@@ -257,6 +272,11 @@ Firmware rules
   slow path stops the partitions, then the verdict ring, then ``hdr_ready``,
   and firmware that waits for ``hdr_ready`` before taking a slow-path request
   locks both streams.
+* ``verdict_ready`` must never wait on ``hdr_ready`` or on a packet not yet
+  sent on the header stream, a credit add included. A receive DMA that holds
+  packets with a credit below zero and stops taking verdicts when its store
+  is full locks both streams, because the credit add that would free it
+  waits behind the verdict ring.
 * Firmware never completes a missed packet itself. After installing the peer
   it sends each missed header again on the header stream, as a data header,
   and acts on that verdict; or it drops the packet without acknowledgement so
@@ -276,8 +296,18 @@ Reset
 
 ``rst_n`` is the only reset, and the ``scan_clk`` domain holds no state of its
 own. The block synchronizes ``rst_n`` to ``clk``, stretches it to at least 8
-cycles and delivers it to every unit on the same edge, 4 cycles after
-``rst_n`` is seen low and 4 cycles after it is seen high.
+cycles and delivers it to every unit on the same edge. ``rst_n`` must be low
+across at least one rising edge of ``clk``. A shorter pulse may be ignored, and
+a reset is never taken in part.
+
+Edges are counted from edge 0, the first rising edge of ``clk`` that samples
+``rst_n`` low. The units' reset lines fall after edge 3, and the units clear on
+edge 4. The flops that drive ``hdr_ready``, ``verdict_valid`` and
+``slowpath_valid`` take the reset one edge earlier and clear on edge 3, so all
+three are 0 from edge 3 on and no port transfers on edge 4 or later. Release is
+counted in the same way from the first edge that samples ``rst_n`` high: the
+reset lines rise after edge 3, once they have been low for at least 8 cycles,
+and the units run from edge 4.
 
 A reset of the ``clk`` domain:
 
@@ -292,9 +322,12 @@ A reset of the ``clk`` domain:
 and until the initialization sweep that follows has written every word of the
 partitions' tables and of the queue banks (256 cycles). The first header can
 be sent in the first cycle in which ``hdr_ready`` is 1. No port accepts a
-transfer while the logic behind it is in reset: ``hdr_ready``,
-``verdict_valid`` and ``slowpath_valid`` are all 0 from the cycle in which the
-reset reaches the units.
+transfer while the logic behind it is in reset.
+
+A miss's verdict can leave before its slow-path request, and a reset drops
+that request, so firmware never learns of the miss. The NIC drops the missed
+packets that it holds when the block is reset, without acknowledgement, so
+that their senders retry.
 
 Memory BIST
 -----------
@@ -303,9 +336,17 @@ With ``bist_mode`` at 1 after reset, each partition runs March C- over its
 four way SRAMs and the top runs it over the four queue banks, all at once.
 ``bist_done`` rises when every engine has finished and ``bist_fail`` is then 1
 if any read differed from the expected value. Both stay until ``bist_mode``
-falls. When ``bist_mode`` falls, at whatever point the test has reached, the
-initialization sweep runs again, so the tables hold no test pattern, and
-``hdr_ready`` rises only when that sweep has ended.
+falls, and both fall on edge 4, counting as edge 0 the first edge that
+samples ``bist_mode`` at 0. When ``bist_mode`` falls, at whatever point the
+test has reached, the initialization sweep runs again, so the tables hold no
+test pattern. Like the sweep after reset, it leaves every peer entry invalid
+and every queue at message sequence 0 and credit 0, and ``hdr_ready`` rises
+only when it has ended.
+
+``hdr_ready`` comes from a flop, so it is still 1 in the cycle in which
+``bist_mode`` rises and falls on the first edge that samples ``bist_mode`` at 1.
+A header taken on that edge is answered after the sweep that follows BIST,
+against the cleared tables.
 
 Throughput and latency
 ----------------------

@@ -70,7 +70,10 @@ carry one header a cycle when nothing is delayed. Each slot costs about 325
 cells at the top, and depth 12 brings the top nearest its 17,000-cell
 estimate, so ``VBUF_DEPTH`` is 12. The cycle simulation (``make throughput``)
 gives 1.000 headers a cycle on the workload at 12, 16 and 24, and 0.996, 1.000
-and 1.000 with random spread.
+and 1.000 with random spread. The random-spread run installs 1,024 peers
+(peer i in set i[7:0], way i[9:8], its queue in the bank of its partition),
+sends 22,000 new data headers whose peers are drawn uniformly from them with
+both readies held at 1, and counts the last 20,000.
 
 Two loops are held to one cycle:
 
@@ -134,7 +137,7 @@ Top
   the channel and a round-robin arbiter per bank. Valid and ready both cross
   the channel from flops.
 * Four queue banks (east strip) hold message sequence and credit of 256 queues
-  each. Reads go first, write-backs are buffered, and a same-queue successor
+  each (11 and 16 bits, 27 bits of the 64-bit word). Reads go first, write-backs are buffered, and a same-queue successor
   takes the forwarded state. A read whose queue has a write pending in the
   update stage or the write buffer waits for it, unless the hit directly ahead
   forwards. Only new hits and queue operations write. Distinct queues in one
@@ -313,9 +316,11 @@ Power grid and IR drop
   holds most of the partition's drop, so M5 has half the pitch of M6.
 * Top: M7 straps over the partitions meet their M6 pins. M8 and M9 carry power
   only, as a dense mesh under the bumps.
-* Bumps: one array for each rail on a 50 um pitch over the whole top outline,
-  the VSS array offset by 25 um in x and y. Each bump is a set of source points
-  on the M9 straps under a 16 um pad.
+* Bumps: one array on a 50 um pitch over the whole top outline, first site at
+  25 um in x and y, with VDD and VSS on alternate sites in both directions
+  (6 by 5 sites over 314.5 x 232.5 um, 15 of each rail, 50 um from a bump
+  to the nearest of the other rail). Each bump is a set of source points on
+  the M9 straps under a 16 um pad.
 
 The limit is 3% on VDD and on VSS at 1.25 times the power-virus load. Static
 drop is linear in current, so that is 2.4% at the simulated virus load. The

@@ -8,6 +8,11 @@ package rdv_model_pkg;
   localparam int CODE_CONFIG = 4;
   localparam int CODE_MALFORMED = 5;
   localparam int CODE_ANY = 15;           // directed cases: no expectation
+  localparam int CREDIT_ANY = 1 << 20;    // directed cases: no credit expectation
+
+  // QUEUE CREDIT
+  localparam int CREDIT_MIN = -32768;
+  localparam int CREDIT_MAX = 32767;
 
   // CONFIGURATION OPCODES
   localparam int OP_INSTALL = 0;
@@ -30,6 +35,11 @@ package rdv_model_pkg;
 
   function automatic int credit_value(logic [7:0] credit);
     return int'(signed'(credit));
+  endfunction
+
+  // Verdict field of a credit count
+  function automatic logic [7:0] credit_field(int credit);
+    return credit < -128 ? 8'h80 : credit > 127 ? 8'h7f : 8'(credit);
   endfunction
 
   function automatic string code_name(int code);
@@ -89,7 +99,7 @@ package rdv_model_pkg;
 
     function int credit_at(int position);
       int credit = base_credit - position;
-      return credit < -128 ? -128 : credit;
+      return credit < CREDIT_MIN ? CREDIT_MIN : credit;
     endfunction
   endclass
 
@@ -103,7 +113,8 @@ package rdv_model_pkg;
     logic [9:0] queue;
     int code;
     logic [10:0] msn;                     // exact unless from_queue
-    logic [7:0] credit;
+    logic [7:0] credit;                   // verdict field
+    int case_credit;
     bit from_queue;                       // new, duplicate or outside
     QueueEpoch epoch;
     int news_before;                      // epoch news out before this was accepted
@@ -120,7 +131,7 @@ package rdv_model_pkg;
     int written_at[4][256][4];            // packet index of the last configuration write
     QueueEpoch epochs[1024];
     logic [10:0] arrival_msn[1024];       // queue state in arrival order, for messages
-    int arrival_credit[1024];
+    int arrival_credit[1024];             // whole count, not the field
     int accepted;
     Expected pending[$];
     Expected slow[4][$];
@@ -195,6 +206,7 @@ package rdv_model_pkg;
       item.credit = 8'd0;
       item.from_queue = 0;
       item.case_code = CODE_ANY;
+      item.case_credit = CREDIT_ANY;
       accepted++;
 
       case (header[127:126])
@@ -218,11 +230,11 @@ package rdv_model_pkg;
             if (item.code == CODE_NEW) begin
               epochs[queue].news_accepted++;
               arrival_msn[queue] = arrival_msn[queue] + 11'd1;
-              if (arrival_credit[queue] > -128)
+              if (arrival_credit[queue] > CREDIT_MIN)
                 arrival_credit[queue]--;
             end
             item.msn = arrival_msn[queue];
-            item.credit = 8'(arrival_credit[queue]);
+            item.credit = credit_field(arrival_credit[queue]);
           end
         end
 
@@ -246,24 +258,24 @@ package rdv_model_pkg;
               item.code = CODE_CONFIG;
               item.msn = header[18:8];
               item.credit = header[7:0];
+              arrival_msn[queue] = item.msn;
+              arrival_credit[queue] = credit;
             end
             OP_CREDIT_ADD: begin
               QueueEpoch closing = epochs[queue];
               logic [10:0] msn = closing.msn_at(closing.news_accepted);
               int credit = closing.credit_at(closing.news_accepted) + int'(header[7:0]);
-              if (credit > 127)
-                credit = 127;
+              if (credit > CREDIT_MAX)
+                credit = CREDIT_MAX;
               epochs[queue] = new(msn, credit);
               item.code = CODE_CONFIG;
               item.msn = msn;
-              item.credit = 8'(credit);
+              item.credit = credit_field(credit);
+              arrival_msn[queue] = msn;
+              arrival_credit[queue] = credit;
             end
             default: item.code = CODE_MALFORMED;
           endcase
-          if (opcode == OP_QUEUE_WRITE || opcode == OP_CREDIT_ADD) begin
-            arrival_msn[queue] = item.msn;
-            arrival_credit[queue] = credit_value(item.credit);
-          end
         end
 
         default: item.code = CODE_MALFORMED;
@@ -348,8 +360,9 @@ package rdv_model_pkg;
           return $sformatf("%s: peer %07h applied out of arrival order (position %0d after %0d), seen %s", where,
                            item.peer, position, last, seen);
       end
-      if (credit_value(credit) != epoch.credit_at(position))
-        return $sformatf("%s: msn %0d needs credit %0d, seen %s", where, msn, epoch.credit_at(position), seen);
+      if (credit != credit_field(epoch.credit_at(position)))
+        return $sformatf("%s: msn %0d needs credit %0d (field %0d), seen %s", where, msn, epoch.credit_at(position),
+                         credit_value(credit_field(epoch.credit_at(position))), seen);
 
       epoch.last_position[item.peer] = position;
       if (is_new) begin

@@ -70,5 +70,7 @@ reason = "scan flops are swapped in and stitched into two chains after placement
 # The partition is tested where it stands in the top's testbench.
 [power]
 workload = "test=workload"
+from_ns = "virus_start_ns"
+to_ns = "virus_end_ns"
 mode = "func"
 corner = "$power_corner"

@@ -5,6 +5,7 @@ module rdv_tb;
   localparam int LATENCY = 11;            // uncontended, header transfer to verdict transfer
   localparam int LATENCY_LIMIT = 12;
   localparam int RESET_REACH = 5;         // edges from rst_n seen low to quiet ports
+  localparam int PORTS_SHUT = 4;          // first edge of a reset on which no port may transfer
   localparam int RELEASE_CYCLES = 4;
   localparam int STRETCH_CYCLES = 8;
   localparam int SWEEP_CYCLES = 256;
@@ -108,6 +109,7 @@ module rdv_tb;
     logic [127:0] data;
     bit isolated;
     int case_code;
+    int case_credit;
     string case_text;
     int idle_before;                      // empty cycles forced ahead of the offer
   } send_t;
@@ -145,6 +147,11 @@ module rdv_tb;
   longint bist_done_cycle = -1;
   int bist_low_run = 0;
   int bist_high_run = 0;
+
+  // Port activity of the last reset, as edges from edge 0: hdr_ready, verdict_valid, slowpath_valid
+  bit reset_window = 0;
+  int port_last_high[3];
+  int port_last_transfer[3];
 
   // ERRORS
   function automatic void fail(string text);
@@ -208,6 +215,9 @@ module rdv_tb;
         reset_armed = 1;
         reset_seen_cycle = cycle;
         ready_allowed = cycle + STRETCH_CYCLES + SWEEP_CYCLES;
+        reset_window = !scan_mode;
+        port_last_high = '{-1, -1, -1};
+        port_last_transfer = '{-1, -1, -1};
       end
       if (cycle + 1 + RELEASE_CYCLES + SWEEP_CYCLES > ready_allowed)
         ready_allowed = cycle + 1 + RELEASE_CYCLES + SWEEP_CYCLES;
@@ -233,6 +243,11 @@ module rdv_tb;
       quiet = 0;
       ready_rise_cycle = cycle;
     end
+
+    if (reset_window && !reset_armed && !quiet)
+      reset_window = 0;
+    if (reset_window)
+      watch_reset_ports();
 
     if (quiet) begin
       if (hdr_ready || verdict_valid || slowpath_valid)
@@ -260,6 +275,26 @@ module rdv_tb;
     previous_bist_done = bist_done;
   end
 
+  // Edges are counted from edge 0, the first that samples rst_n low, until
+  // hdr_ready rises after the sweep. The core runs on scan_clk in scan mode,
+  // so those resets are left to the quiet check.
+  function automatic void watch_reset_ports();
+    int edge_number = int'(cycle - reset_seen_cycle);
+    logic [2:0] high = {slowpath_valid, verdict_valid, hdr_ready};
+    logic [2:0] moved = {slowpath_valid && slowpath_ready, verdict_valid && verdict_ready, hdr_valid && hdr_ready};
+    string names[3] = '{"header", "verdict", "slow-path request"};
+
+    for (int port = 0; port < 3; port++) begin
+      if (high[port])
+        port_last_high[port] = edge_number;
+      if (moved[port])
+        port_last_transfer[port] = edge_number;
+      if (moved[port] && edge_number >= PORTS_SHUT)
+        fail($sformatf("%s transferred on edge %0d of a reset, the ports are shut from edge %0d", names[port],
+                       edge_number, PORTS_SHUT));
+    end
+  endfunction
+
   function automatic void enter_quiet();
     quiet = 1;
     model.clear();
@@ -286,6 +321,9 @@ module rdv_tb;
       problem = model.check_verdict(verdict_data, item);
       if (problem != "")
         fail(problem);
+      else if (item.case_credit != CREDIT_ANY && credit_value(verdict_data[7:0]) != item.case_credit)
+        fail($sformatf("packet %0d (%s): verdict credit %0d, the directed case gives %0d", item.index, item.case_text,
+                       credit_value(verdict_data[7:0]), item.case_credit));
       verdicts_seen++;
       verdict_cycles.push_back(cycle);
       in_flight--;
@@ -312,6 +350,7 @@ module rdv_tb;
       item = model.accept(hdr_data, cycle);
       item.isolated = offer.isolated;
       item.case_code = offer.case_code;
+      item.case_credit = offer.case_credit;
       item.case_text = offer.case_text;
       accept_cycles.push_back(cycle);
       if (first_accept_after_reset < 0)
@@ -319,6 +358,9 @@ module rdv_tb;
       if (offer.case_code != CODE_ANY && item.code != offer.case_code)
         fail($sformatf("the model gives %s where the directed case (%s) gives %s", code_name(item.code),
                        offer.case_text, code_name(offer.case_code)));
+      if (offer.case_credit != CREDIT_ANY && credit_value(item.credit) != offer.case_credit)
+        fail($sformatf("the model gives credit %0d where the directed case (%s) gives %0d", credit_value(item.credit),
+                       offer.case_text, offer.case_credit));
       in_flight++;
       if (in_flight > max_in_flight)
         max_in_flight = in_flight;
@@ -353,6 +395,19 @@ module rdv_tb;
     item.data = data;
     item.isolated = isolated;
     item.case_code = case_code;
+    item.case_credit = CREDIT_ANY;
+    item.case_text = case_text;
+    item.idle_before = 0;
+    send_queue.push_back(item);
+  endtask
+
+  // Queue hit or queue operation whose verdict must show this credit
+  task automatic send_credit(logic [127:0] data, int case_code, int credit, string case_text);
+    send_t item;
+    item.data = data;
+    item.isolated = 0;
+    item.case_code = case_code;
+    item.case_credit = credit;
     item.case_text = case_text;
     item.idle_before = 0;
     send_queue.push_back(item);
@@ -364,6 +419,7 @@ module rdv_tb;
     item.data = data;
     item.isolated = 0;
     item.case_code = case_code;
+    item.case_credit = CREDIT_ANY;
     item.case_text = case_text;
     item.idle_before = idle;
     send_queue.push_back(item);
@@ -888,21 +944,21 @@ module rdv_tb;
     end
     drain();
 
-    // Credit below zero, holding at -128, and credit add holding at 127
+    // Credit below -128 and above 127, shown clamped in the verdict
     peer = make_peer(3, 20'hC8ED1, 6'h01);
     send(install(peer, 2, 10'h3C0, 24'd5000), CODE_CONFIG, "credit install");
     send(queue_write(10'h3C0, 11'd0, 8'd0), CODE_CONFIG, "credit queue write");
     for (int number = 0; number < 140; number++)
       send(data_to(peer, 10'h3C0, 24'd5000 + 24'(number)), CODE_NEW, "credit run");
-    send(credit_add(10'h3C0, 8'd100), CODE_CONFIG, "credit add from -128");
+    send(credit_add(10'h3C0, 8'd100), CODE_CONFIG, "credit add from -140");
     send(credit_add(10'h3C0, 8'd200), CODE_CONFIG, "credit add above 127");
-    send(data_to(peer, 10'h3C0, 24'd5140), CODE_NEW, "after hold");
+    send(data_to(peer, 10'h3C0, 24'd5140), CODE_NEW, "new above 127");
     send(credit_add(10'h3C0, 8'd0), CODE_CONFIG, "credit add zero");
     send(queue_write(10'h3C0, 11'd7, 8'h81), CODE_CONFIG, "credit write -127");
     send(data_to(peer, 10'h3C0, 24'd5141), CODE_NEW, "new at -127");
     send(data_to(peer, 10'h3C0, 24'd5142), CODE_NEW, "new at -128");
     send(queue_write(10'h3C0, 11'd9, 8'd120), CODE_CONFIG, "credit write 120");
-    send(credit_add(10'h3C0, 8'd100), CODE_CONFIG, "credit add hold");
+    send(credit_add(10'h3C0, 8'd100), CODE_CONFIG, "credit add to 220");
     drain();
 
     // Message sequence wraps at 2048
@@ -989,6 +1045,7 @@ module rdv_tb;
     case_barrier_early();
     case_barrier_dispatch();
     send_isolated(data_to(peer, 10'h3C0, 24'd5152), CODE_NEW, "config isolated");
+    test_credit_count();
   endtask
 
   // BACK-PRESSURE
@@ -1120,6 +1177,7 @@ module rdv_tb;
     send_mixed(200, 8);
     drain();
     send_isolated(data_to(pool_peer[3], pool_queue[3], expected_of(pool_peer[3])), CODE_NEW, "reset isolated");
+    test_reset_ports();
   endtask
 
   // RESET WHILE IDLE
@@ -1231,6 +1289,7 @@ module rdv_tb;
     offer.data = data_to(peer, 10'h1D0 + 10'(number), 24'(number * 3));
     offer.isolated = 0;
     offer.case_code = CODE_MISS;
+    offer.case_credit = CREDIT_ANY;
     offer.case_text = "header on a one-cycle bist_mode pulse";
     offer.idle_before = 0;
     hdr_data = offer.data;
@@ -1534,6 +1593,179 @@ module rdv_tb;
     $display("FIGURE idle_end_ns %0.1f", $realtime);
     send(install(peer, 3, 10'h2D0, 24'h00ABCD), CODE_CONFIG, "install after idle");
     send_isolated(data_to(peer, 10'h2D0, 24'h00ABCD), CODE_NEW, "first hit after idle");
+  endtask
+
+  // RESET AT THE PORTS
+  function automatic logic [127:0] stray_miss(int number);
+    return data_to(make_peer(number % 4, 20'hE5E00 + 20'(number), 6'(number / 4)), 10'(number), 24'(number));
+  endfunction
+
+  task automatic wait_ports(bit header, bit verdict, bit slowpath, string text);
+    int waited = 0;
+    while (!((!header || hdr_valid && hdr_ready) && (!verdict || verdict_valid) && (!slowpath || slowpath_valid))) begin
+      step();
+      waited++;
+      if (waited > 500) begin
+        fail($sformatf("%s: the ports never reached the state before the reset", text));
+        return;
+      end
+    end
+  endtask
+
+  // Every port that was live when rst_n fell must still be live on edge 3,
+  // so that the case shows the exact edge on which the port shuts.
+  task automatic check_reset_ports(string text);
+    string names[3] = '{"hdr_ready", "verdict_valid", "slowpath_valid"};
+
+    $display("%s: hdr_ready, verdict_valid, slowpath_valid last 1 on edges %0d, %0d, %0d, last transfers on edges %0d, %0d, %0d",
+             text, port_last_high[0], port_last_high[1], port_last_high[2], port_last_transfer[0],
+             port_last_transfer[1], port_last_transfer[2]);
+    for (int port = 0; port < 3; port++) begin
+      if (port_last_high[port] >= PORTS_SHUT)
+        fail($sformatf("%s: %s is 1 on edge %0d of the reset, it must be 0 after edge %0d", text, names[port],
+                       port_last_high[port], PORTS_SHUT - 1));
+      else if (port_last_high[port] != PORTS_SHUT - 1)
+        fail($sformatf("%s: %s was last 1 on edge %0d, the case needs it live up to edge %0d", text, names[port],
+                       port_last_high[port], PORTS_SHUT - 1));
+    end
+  endtask
+
+  // The reset_mid run ends with this test.
+  task automatic test_reset_ports();
+    start_up();
+
+    // Misses at one a cycle with both readies open
+    for (int number = 0; number < 300; number++)
+      send(stray_miss(number), CODE_MISS, "miss stream");
+    wait_taken(taken + 40);
+    wait_ports(1, 1, 1, "misses in flow");
+    rst_n = 1'b0;
+    step(20);
+    rst_n = 1'b1;
+    wait_ready();
+    check_reset_ports("reset with misses in flow");
+    drain();
+
+    // A verdict and a slow-path request waiting, headers still offered
+    verdict_hold = 1;
+    slowpath_hold = 1;
+    for (int number = 300; number < 304; number++)
+      send(stray_miss(number), CODE_MISS, "miss held at the ports");
+    wait_ports(0, 1, 1, "verdict and request waiting");
+    for (int number = 304; number < 312; number++)
+      send(stray_miss(number), CODE_MISS, "miss offered into a reset");
+    wait_ports(1, 1, 1, "verdict and request waiting");
+    rst_n = 1'b0;
+    step(20);
+    rst_n = 1'b1;
+    verdict_hold = 0;
+    slowpath_hold = 0;
+    wait_ready();
+    check_reset_ports("reset with both readies at 0");
+    drain();
+
+    // As before, but both readies rise in the cycle after edge 3
+    verdict_hold = 1;
+    slowpath_hold = 1;
+    for (int number = 312; number < 316; number++)
+      send(stray_miss(number), CODE_MISS, "miss held at the ports");
+    wait_ports(0, 1, 1, "verdict and request waiting");
+    for (int number = 316; number < 324; number++)
+      send(stray_miss(number), CODE_MISS, "miss offered into a reset");
+    wait_ports(1, 1, 1, "verdict and request waiting");
+    rst_n = 1'b0;
+    step(PORTS_SHUT);
+    // The header driver may already have run at this falling edge, so the
+    // readies are also set here.
+    verdict_hold = 0;
+    slowpath_hold = 0;
+    verdict_ready = 1'b1;
+    slowpath_ready = 1'b1;
+    step(20);
+    rst_n = 1'b1;
+    wait_ready();
+    check_reset_ports("reset with the readies rising on edge 4");
+    drain();
+
+    // The block runs again from a clean state
+    make_pool(8, 20'h0E5F0, 10'h0D0, 8);
+    install_pool(8);
+    for (int k = 0; k < 8; k++) begin
+      send_credit(data_to(pool_peer[k], pool_queue[k], pool_psn[k]), CODE_NEW, -1, "first hit after the resets");
+      pool_psn[k]++;
+    end
+    for (int k = 0; k < 8; k++)
+      send_credit(data_to(pool_peer[k], pool_queue[k], pool_psn[k] - 24'd1), CODE_DUPLICATE, -1, "repeat after the resets");
+    drain();
+    send_isolated(data_to(pool_peer[0], pool_queue[0], pool_psn[0]), CODE_NEW, "reset ports isolated");
+  endtask
+
+  // QUEUE CREDIT COUNT
+  // The count runs on in 16 bits beyond the verdict's field, which shows it
+  // clamped to -128 and 127. Each verdict is checked against the count as
+  // well as against the model. The config_race run ends with this test.
+  function automatic int shown(int credit);
+    return credit < -128 ? -128 : credit > 127 ? 127 : credit;
+  endfunction
+
+  task automatic test_credit_count();
+    logic [27:0] peer[3];
+    logic [9:0] queue[3] = '{10'd100, 10'd101, 10'd102};
+    int credit = 0;
+
+    start_up();
+    for (int index = 0; index < 3; index++) begin
+      peer[index] = make_peer(index, 20'hC4ED0 + 20'(index), 6'h30 + 6'(index));
+      send(install(peer[index], 0, queue[index], 24'd0), CODE_CONFIG, "credit install");
+    end
+    drain();
+
+    // Below -128 and back by credit adds
+    for (int number = 0; number < 200; number++)
+      send_credit(data_to(peer[0], queue[0], 24'(number)), CODE_NEW, shown(-(number + 1)), "new below -128");
+    send_credit(credit_add(queue[0], 8'd127), CODE_CONFIG, -73, "credit add of 127 at -200");
+    send_credit(credit_add(queue[0], 8'd73), CODE_CONFIG, 0, "credit add of 73 at -73");
+    for (int number = 200; number < 205; number++)
+      send_credit(data_to(peer[0], queue[0], 24'(number)), CODE_NEW, 199 - number, "new after the credit adds");
+    drain();
+
+    // Above 127 and down by new packets
+    send_credit(credit_add(queue[1], 8'd127), CODE_CONFIG, 127, "credit add of 127 at 0");
+    send_credit(credit_add(queue[1], 8'd73), CODE_CONFIG, 127, "credit add of 73 at 127");
+    for (int number = 1; number <= 200; number++)
+      send_credit(data_to(peer[1], queue[1], 24'(number - 1)), CODE_NEW, shown(200 - number), "new above 127");
+
+    // A queue write takes its value as two's complement
+    send_credit(queue_write(queue[1], 11'd5, 8'h80), CODE_CONFIG, -128, "queue write of -128");
+    send_credit(data_to(peer[1], queue[1], 24'd200), CODE_NEW, -128, "new at -128");
+    send_credit(credit_add(queue[1], 8'd2), CODE_CONFIG, -127, "credit add of 2 at -129");
+    send_credit(queue_write(queue[1], 11'd6, 8'h7f), CODE_CONFIG, 127, "queue write of 127");
+    send_credit(data_to(peer[1], queue[1], 24'd201), CODE_NEW, 126, "new at 127");
+    drain();
+
+    // Up to 32,767 by credit adds, down past -32,768 by new packets (65,535
+    // to the bound and three more) and back by credit adds. Only a return
+    // into the field's range shows that each bound held.
+    for (int number = 0; number < 130; number++) begin
+      credit = credit + 255 > 32767 ? 32767 : credit + 255;
+      send_credit(credit_add(queue[2], 8'd255), CODE_CONFIG, shown(credit), "credit add of 255 toward 32,767");
+    end
+    drain();
+    for (int number = 0; number < 65538; number++) begin
+      while (send_queue.size() > 8)
+        step();
+      credit = credit > -32768 ? credit - 1 : credit;
+      send_credit(data_to(peer[2], queue[2], 24'(number)), CODE_NEW, shown(credit), "new from 32,767 toward -32,768");
+    end
+    for (int number = 0; number < 128; number++) begin
+      credit += 255;
+      send_credit(credit_add(queue[2], 8'd255), CODE_CONFIG, shown(credit), "credit add of 255 from -32,768");
+    end
+    send_credit(credit_add(queue[2], 8'd1), CODE_CONFIG, -127, "credit add of 1 at -128");
+    send_credit(data_to(peer[2], queue[2], 24'd65538), CODE_NEW, -128, "new at -127");
+    send_credit(credit_add(queue[2], 8'd255), CODE_CONFIG, 127, "credit add of 255 at -128");
+    send_credit(data_to(peer[2], queue[2], 24'd65539), CODE_NEW, 126, "new at 127");
+    drain(100000);
   endtask
 
   // DIRECTED CASES
@@ -1908,6 +2140,8 @@ module rdv_tb;
       "random": test_random();
       "miss": test_miss();
       "idle": test_idle();
+      "reset_ports": test_reset_ports();
+      "credit_count": test_credit_count();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -54,8 +54,9 @@ set place_density 0.60
 set repair_max_utilization 95
 
 # BUMPS
-# One array per rail on a 50 um pitch over the whole outline, VSS offset by
-# 25 um in x and y. Each bump feeds the M9 straps under its 16 um pad.
+# One array on a 50 um pitch over the whole outline, first site at 25 um in
+# x and y, with VDD and VSS on alternate sites in both directions. Each bump
+# feeds the M9 straps under its 16 um pad.
 set bump_pitch 50.0
-set bump_offsets {VDD {25.0 25.0} VSS {50.0 50.0}}
+set bump_origin {25.0 25.0}
 set bump_pad 16.0

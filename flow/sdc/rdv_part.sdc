@@ -52,12 +52,13 @@ switch $::rdv_mode {
     set_case_analysis 1 [get_ports bist_mode]
   }
   shift {
-    # Shift mode opens every clock gate and selects the scan input of every flop.
-    set_case_analysis 1 [get_ports scan_en]
+    # Shift mode leaves scan_en free, so its paths to the scan flops and
+    # clock gates are timed against scan_clk.
   }
   flow {
-    # scan_en only switches between shift cycles at scan_clk, where shift
-    # mode signs its setup off, so the flow does not build it for 1 GHz.
+    # scan_en switches only in shift, at scan_clk, and shift mode times it
+    # there with the 4 ns port budget, so the flow does not build it for
+    # 1 GHz.
     set_false_path -setup -from [get_ports scan_en]
   }
 }

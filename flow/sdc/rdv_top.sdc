@@ -44,15 +44,16 @@ switch $::rdv_mode {
     set_case_analysis 1 [get_ports bist_mode]
   }
   shift {
-    # Shift mode: the mux passes scan_clk, and every flop takes its scan input.
+    # Shift mode: the mux passes scan_clk. scan_en is left free, so its paths
+    # to the scan flops and clock gates are timed against scan_clk.
     set_case_analysis 1 [get_ports scan_mode]
-    set_case_analysis 1 [get_ports scan_en]
   }
   flow {
     # Both clocks leave the mux here, but only one at a time in silicon.
     set_clock_groups -physically_exclusive -group clk -group scan_clk
-    # scan_en only switches between shift cycles at scan_clk, where shift
-    # mode signs its setup off, so the flow does not build it for 1 GHz.
+    # scan_en switches only in shift, at scan_clk, and shift mode times it
+    # there with the 4 ns port budget, so the flow does not build it for
+    # 1 GHz.
     set_false_path -setup -from [get_ports scan_en]
     # scan_mode is held by case analysis in every sign-off mode (0 in func
     # and bist, 1 in shift), so its path through the scan-out gates into

@@ -37,6 +37,7 @@ module busy_read (
   rdv_east u_gold (
     .clk                (clk),
     .rst_n              (rst_n),
+    .port_rst_n         (rst_n),
     .scan_en            (scan_en),
     .bist_mode          (bist_mode),
     .hit_valid          (hit_valid),
@@ -69,6 +70,7 @@ module busy_read (
   rdv_east_mutant u_mutant (
     .clk                (clk),
     .rst_n              (rst_n),
+    .port_rst_n         (rst_n),
     .scan_en            (scan_en),
     .bist_mode          (bist_mode),
     .hit_valid          (hit_valid),

@@ -4,6 +4,7 @@ module rdv_east #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
   input  logic        scan_en,
   input  logic        bist_mode,
 
@@ -233,6 +234,7 @@ module rdv_east #(
   ) u_verdict_buffer (
     .clk           (gated_clk),
     .rst_n         (rst_n),
+    .port_rst_n    (port_rst_n),
     .write_valid   (slot_write_valid),
     .write_index   (slot_write_index),
     .write_handle  (slot_write_handle),

@@ -79,15 +79,16 @@ module rdv_queue_bank (
   logic        update_forward;
   logic        update_stateful;
   logic        update_writer;
-  logic [18:0] update_stored;   // {credit, sequence} as read
-  logic [18:0] update_state;
-  logic [18:0] update_next;
-  logic [18:0] forward_state;
+  logic [26:0] update_stored;   // {credit, sequence} as read
+  logic [26:0] update_state;
+  logic [26:0] update_next;
+  logic [26:0] forward_state;
+  logic [7:0]  credit_field;    // verdict credit, clamped
 
   // WRITE BUFFER
   logic [BUFFER_DEPTH-1:0] buffer_valid;
   logic [7:0]              buffer_entry [BUFFER_DEPTH];
-  logic [18:0]             buffer_state [BUFFER_DEPTH];
+  logic [26:0]             buffer_state [BUFFER_DEPTH];
   logic [1:0]              buffer_head;
   logic [1:0]              buffer_tail;
   logic [2:0]              buffer_count;
@@ -146,7 +147,7 @@ module rdv_queue_bank (
   assign ram_addr   = issue_read ? issue_entry
                     : barrier_issue ? barrier_entry
                     : sweep ? sweep_address : buffer_entry[buffer_head];
-  assign ram_wdata  = sweep ? 64'd0 : {45'd0, buffer_state[buffer_head]};
+  assign ram_wdata  = sweep ? 64'd0 : {37'd0, buffer_state[buffer_head]};
 
   rdv_sram_queue u_sram (
     .clk        (clk),
@@ -200,7 +201,7 @@ module rdv_queue_bank (
   // Read data is valid only in the cycle after the read.
   always_ff @(posedge clk) begin
     if (read_valid && read_stateful && !read_forward)
-      update_stored <= ram_rdata[18:0];
+      update_stored <= ram_rdata[26:0];
   end
 
   assign update_stateful = update_barrier || update_code != CODE_MALFORMED;
@@ -208,30 +209,69 @@ module rdv_queue_bank (
   assign update_state    = update_forward ? forward_state : update_stored;
 
   // QUEUE UPDATE
+  // The credit is kept in 16 bits, so the count of posted buffers stays exact
+  // far beyond the verdict's 8-bit field, which shows it clamped.
   always_comb begin
     logic [10:0] sequence_now;
-    logic [7:0]  credit_now;
-    logic [9:0]  credit_sum;
-    logic [7:0]  credit_less;
-    logic [7:0]  credit_more;
+    logic [15:0] credit_now;
+    logic [16:0] credit_sum;
+    logic [15:0] credit_less;
+    logic [15:0] credit_more;
 
     sequence_now = update_state[10:0];
-    credit_now   = update_state[18:11];
+    credit_now   = update_state[26:11];
 
-    credit_less = credit_now == 8'h80 ? 8'h80 : credit_now - 8'd1;
-    credit_sum  = {{2{credit_now[7]}}, credit_now} + {2'b00, barrier_payload[7:0]};
-    credit_more = !credit_sum[9] && |credit_sum[8:7] ? 8'h7f : credit_sum[7:0];
+    credit_less = credit_now == 16'h8000 ? 16'h8000 : credit_now - 16'd1;
+    credit_sum  = {credit_now[15], credit_now} + {9'd0, barrier_payload[7:0]};
+    credit_more = !credit_sum[16] && credit_sum[15] ? 16'h7fff : credit_sum[15:0];
 
     // The payload is taken live from the barrier register, which holds
     // until the next queue operation and that waits for barrier_done.
     if (update_barrier && !barrier_opcode)
-      update_next = {barrier_payload[7:0], barrier_payload[18:8]};
+      update_next = {{8{barrier_payload[7]}}, barrier_payload[7:0], barrier_payload[18:8]};
     else if (update_barrier)
       update_next = {credit_more, sequence_now};
     else if (update_code == CODE_NEW)
       update_next = {credit_less, sequence_now + 11'd1};
     else
       update_next = update_state;
+  end
+
+  // VERDICT CREDIT
+  // The verdict's 8-bit field is worked out beside the 16-bit update, from
+  // the low ten bits of the credit and a range check on the rest, so the
+  // full adder and its hold stay off the path to the verdict ring.
+  always_comb begin
+    logic [15:0] credit_now;
+    logic        credit_low;
+    logic        credit_high;
+    logic [10:0] credit_step;
+    logic [10:0] credit_near;
+
+    credit_now  = update_state[26:11];
+    credit_low  = credit_now[15] && !(&credit_now[14:9]);
+    credit_high = !credit_now[15] && |credit_now[14:9];
+
+    if (update_barrier)
+      credit_step = {3'd0, barrier_payload[7:0]};
+    else if (update_code == CODE_NEW)
+      credit_step = 11'h7ff;
+    else
+      credit_step = 11'd0;
+    credit_near = {credit_now[9], credit_now[9:0]} + credit_step;
+
+    if (update_barrier && !barrier_opcode)
+      credit_field = barrier_payload[7:0];
+    else if (credit_low)
+      credit_field = 8'h80;
+    else if (credit_high)
+      credit_field = 8'h7f;
+    else if (credit_near[10] && !(&credit_near[9:7]))
+      credit_field = 8'h80;
+    else if (!credit_near[10] && |credit_near[9:7])
+      credit_field = 8'h7f;
+    else
+      credit_field = credit_near[7:0];
   end
 
   always_ff @(posedge clk) begin
@@ -245,7 +285,7 @@ module rdv_queue_bank (
   assign done_slot     = update_slot;
   assign done_code     = update_barrier ? 3'd4 : update_code == CODE_MALFORMED ? 3'd5 : {1'b0, update_code};
   assign done_sequence = update_stateful ? update_next[10:0] : 11'd0;
-  assign done_credit   = update_stateful ? update_next[18:11] : 8'd0;
+  assign done_credit   = update_stateful ? credit_field : 8'd0;
 
   // WRITE BUFFER
   // The sweep empties the buffer, because BIST can start with write-backs

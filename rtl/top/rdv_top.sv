@@ -31,6 +31,8 @@ module rdv_top #(
   logic         core_clk;
   logic         west_rst_n;
   logic         east_rst_n;
+  logic         west_port_rst_n;
+  logic         east_port_rst_n;
   logic [3:0]   part_rst_n;
 
   logic [3:0]   part_bist_mode;
@@ -101,11 +103,13 @@ module rdv_top #(
   );
 
   rdv_top_reset u_reset (
-    .clk         (core_clk),
-    .rst_n_async (rst_n),
-    .west_rst_n  (west_rst_n),
-    .east_rst_n  (east_rst_n),
-    .part_rst_n  (part_rst_n)
+    .clk             (core_clk),
+    .rst_n_async     (rst_n),
+    .west_rst_n      (west_rst_n),
+    .east_rst_n      (east_rst_n),
+    .west_port_rst_n (west_port_rst_n),
+    .east_port_rst_n (east_port_rst_n),
+    .part_rst_n      (part_rst_n)
   );
 
   // SCAN
@@ -132,9 +136,10 @@ module rdv_top #(
   );
 
   // WEST STRIP
+  // The ingress is the header port's skid buffer, so it takes the port reset.
   rdv_top_ingress u_ingress (
     .clk          (core_clk),
-    .rst_n        (west_rst_n),
+    .rst_n        (west_port_rst_n),
     .open         (ingress_open),
     .bist_mode    (bist_mode),
     .hdr_valid    (hdr_valid),
@@ -198,6 +203,7 @@ module rdv_top #(
   ) u_slow_path (
     .clk             (core_clk),
     .rst_n           (west_rst_n),
+    .port_rst_n      (west_port_rst_n),
     .miss_valid      (miss_valid),
     .miss_ready      (miss_ready),
     .miss_slot       (miss_slot),
@@ -217,6 +223,7 @@ module rdv_top #(
   ) u_east (
     .clk                (core_clk),
     .rst_n              (east_rst_n),
+    .port_rst_n         (east_port_rst_n),
     .scan_en            (scan_en),
     .bist_mode          (east_bist_mode),
     .hit_valid          (hit_valid),

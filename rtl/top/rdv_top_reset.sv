@@ -4,6 +4,8 @@ module rdv_top_reset (
   input  logic       rst_n_async,
   output logic       west_rst_n,
   output logic       east_rst_n,
+  output logic       west_port_rst_n,   // stream port flops, west strip
+  output logic       east_port_rst_n,   // stream port flops, east strip
   output logic [3:0] part_rst_n
 );
 
@@ -14,6 +16,8 @@ module rdv_top_reset (
 
   logic       west_stage;
   logic       east_stage;
+  logic       west_port_stage;
+  logic       east_port_stage;
   logic [3:0] part_stage;
 
   rdv_reset_sync u_reset_sync (
@@ -58,8 +62,25 @@ module rdv_top_reset (
     end
   end
 
+  // PORT RESET
+  // The stream port flops take the reset one edge before the units, so that
+  // no port transfers on the edge on which the units clear. Taking the
+  // synchronized reset as well as the stretched one brings assertion forward
+  // and leaves release on the units' edge.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    west_port_stage <= sync_rst_n && stretch_rst_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    east_port_stage <= sync_rst_n && stretch_rst_n;
+  end
+
   assign west_rst_n = west_stage;
   assign east_rst_n = east_stage;
   assign part_rst_n = part_stage;
+  assign west_port_rst_n = west_port_stage;
+  assign east_port_rst_n = east_port_stage;
 
 endmodule

@@ -4,6 +4,7 @@ module rdv_top_slow_path #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,
 
   // misses from the partitions
   input  logic [3:0]   miss_valid,
@@ -191,11 +192,13 @@ module rdv_top_slow_path #(
   assign miss_done_valid = done_valid_q;
 
   // OUTPUT
+  // The port reset clears the output one edge before the strip, so no
+  // request leaves on the edge on which the strip clears.
   rdv_skid #(
     .WIDTH (ENTRY_WIDTH)
   ) u_out_skid (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (port_rst_n),
     .in_valid  (count != 3'd0),
     .in_ready  (out_ready),
     .in_close  (1'b0),

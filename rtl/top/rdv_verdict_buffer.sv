@@ -4,6 +4,7 @@ module rdv_verdict_buffer #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  port_rst_n,
 
   // slot writes from the dispatcher
   input  logic                  write_valid,
@@ -116,23 +117,24 @@ module rdv_verdict_buffer #(
   end
 
   // OUTPUT SKID
+  // The port reset clears the skid one edge before the ring, so no verdict
+  // leaves on the edge on which the ring clears. A skid holding a verdict
+  // keeps the strip's clock gate open through busy.
   rdv_skid #(
     .WIDTH (64)
   ) u_skid (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (port_rst_n),
     .in_valid  (head_done),
     .in_ready  (head_ready),
     .in_close  (1'b0),
     .in_data   (head_verdict),
     .out_valid (output_valid),
-    .out_ready (verdict_ready && rst_n),
+    .out_ready (verdict_ready),
     .out_data  (verdict_data)
   );
 
-  // The skid clears on the edge that ends the first reset cycle. Masking its
-  // valid with the reset keeps the port from taking a verdict in that cycle.
-  assign verdict_valid = output_valid && rst_n;
+  assign verdict_valid = output_valid;
 
   assign slot_free = free_pulse;
   assign busy      = |slot_busy || output_valid || free_pulse;
