@@ -84,6 +84,8 @@ module rdv_queue_bank (
   logic [26:0] update_next;
   logic [26:0] forward_state;
   logic [7:0]  credit_field;    // verdict credit, clamped
+  logic        opcode;          // bank copies of the barrier's opcode and payload
+  logic [18:0] payload;
 
   // WRITE BUFFER
   logic [BUFFER_DEPTH-1:0] buffer_valid;
@@ -170,6 +172,16 @@ module rdv_queue_bank (
     read_valid <= rst_n && !sweep && start;
   end
 
+  // The barrier register holds until the next queue operation, which waits
+  // for this one to finish, so a copy taken at issue serves the update stage
+  // and keeps the wire from the barrier off the credit adder.
+  always_ff @(posedge clk) begin
+    if (barrier_issue) begin
+      opcode  <= barrier_opcode;
+      payload <= barrier_payload;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (start) begin
       read_barrier <= start_barrier;
@@ -222,13 +234,11 @@ module rdv_queue_bank (
     credit_now   = update_state[26:11];
 
     credit_less = credit_now == 16'h8000 ? 16'h8000 : credit_now - 16'd1;
-    credit_sum  = {credit_now[15], credit_now} + {9'd0, barrier_payload[7:0]};
+    credit_sum  = {credit_now[15], credit_now} + {9'd0, payload[7:0]};
     credit_more = !credit_sum[16] && credit_sum[15] ? 16'h7fff : credit_sum[15:0];
 
-    // The payload is taken live from the barrier register, which holds
-    // until the next queue operation and that waits for barrier_done.
-    if (update_barrier && !barrier_opcode)
-      update_next = {{8{barrier_payload[7]}}, barrier_payload[7:0], barrier_payload[18:8]};
+    if (update_barrier && !opcode)
+      update_next = {{8{payload[7]}}, payload[7:0], payload[18:8]};
     else if (update_barrier)
       update_next = {credit_more, sequence_now};
     else if (update_code == CODE_NEW)
@@ -253,15 +263,15 @@ module rdv_queue_bank (
     credit_high = !credit_now[15] && |credit_now[14:9];
 
     if (update_barrier)
-      credit_step = {3'd0, barrier_payload[7:0]};
+      credit_step = {3'd0, payload[7:0]};
     else if (update_code == CODE_NEW)
       credit_step = 11'h7ff;
     else
       credit_step = 11'd0;
     credit_near = {credit_now[9], credit_now[9:0]} + credit_step;
 
-    if (update_barrier && !barrier_opcode)
-      credit_field = barrier_payload[7:0];
+    if (update_barrier && !opcode)
+      credit_field = payload[7:0];
     else if (credit_low)
       credit_field = 8'h80;
     else if (credit_high)
