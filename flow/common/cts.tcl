@@ -109,6 +109,22 @@ foreach entry $block_pins {
 }
 repair_clock_nets -max_wire_length $clock_max_wire_length
 
+# CLONED GATES
+# The tree builder clones clock gates with many sinks, and at the top it
+# left eight clones in the verdict ring with no net on CLK, so their flops
+# had no clock. Such a clone takes the clock net of its original.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![regexp {^clone_[0-9]+_(.*)$} [$inst getName] -> original_name]} continue
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] ne "NULL"} continue
+  set original [[ord::get_db_block] findInst $original_name]
+  if {$original eq "NULL" || [[$original findITerm CLK] getNet] eq "NULL"} {
+    error "clock gate [$inst getName] has no clock and no original to take it from"
+  }
+  $clock_pin connect [[$original findITerm CLK] getNet]
+  puts "[$inst getName]: CLK joined to [[[$original findITerm CLK] getNet] getName]"
+}
+
 # CLOCK BUFFER SPREADING
 # Clock buffers switch every cycle, and the tree builder stacks its delay
 # buffers side by side, so each keeps free sites on both sides when it is
