@@ -115,8 +115,9 @@ Later cases
      - Credit is signed. A new packet always commits and takes one credit, so
        a negative credit tells the NIC to hold the packet until buffers are
        posted. The NIC must never drop a new packet.
-     - bench ``config_race`` (credit through zero) and ``credit_count``
-       (a credit beyond the verdict field's -128 to 127)
+     - bench ``config_race`` (credit through zero, and at its end the
+       ``credit_count`` case: a credit beyond the verdict field's -128 to
+       127)
    * - C2
      - PSN 1 of a new peer misses while its install is in flight and firmware
        accepts it itself. Bit 0 of the installed window stays clear for good

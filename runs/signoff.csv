@@ -16,13 +16,13 @@ rdv_part,cell_area_um2,1109.63
 rdv_part,core_area_um2,12553.1
 rdv_part,die_area_um2,13042.7
 rdv_part,excepted_endpoints,0
-rdv_part,exceptions,4
+rdv_part,exceptions,3
 rdv_part,hold_slack_ns,0.004794
 rdv_part,period_ns,1
-rdv_part,power_mw,23.4482
+rdv_part,power_mw,29.2676
 rdv_part,setup_slack_ns,0.00524
 rdv_part,synth_cells,6450
-rdv_part,timed_endpoints,8092
+rdv_part,timed_endpoints,9159
 rdv_part,wire_length_um,75242.7
 rdv_top,bench_bist_cycles,2570
 rdv_top,bench_bist_idle_cycles,2569

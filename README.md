@@ -12,41 +12,47 @@ ASAP7; synthesis is ORFS and every later stage is our own OpenROAD Tcl.
 ![rdv_part routed: four way SRAMs along the north edge, logic in their pin gaps and along the south edge](runs/pictures/rdv_part_route.png)
 
 The design is **not signed off**. Both levels go from RTL to GDS with our own
-flow. The partition passes the full sign-off run (SIGNOFF PASS, run again
-under the changed top bench in runs/top-route-11.rst). The top's latest
-build (runs/top-route-12.rst: flow of commit e8ac4a0, RTL of 9aca08f) went
-through its ECO stage, with setup sizing on the ECO global routes in a
-second session, and through the final stage, hand-off views and sign-off,
-which says SIGNOFF FAIL: setup -15.5 ps at SS (4 endpoints), hold -38.1 ps
-at SS, -26.5 ps at TT and -24.7 ps at FF on the bist_mode port path, port
-skew 136.9 ps at SS on a crossbar skid leaf, clock slew 60.7 ps at TT on
-four pins (404.5 ps in top-route-11), and 12 data pins over their slew
-limit at SS. Routing, LVS, DRC, parasitics, drop and power pass. Of our own
-checks, flat timing (setup -31.5 ps, hold -22.6 ps) and idle power at SS
-(15.3% against 15%) fail. A later ECO-stage step for the late crossbar
-clock gate (commit 1d04199) has been seen to global route only. The
-figures below come from the build of runs/top-route-12.rst unless a row
-says otherwise.
+flow. The current RTL (commit ab731c1) mends two faults that new bench
+cases showed: the stream ports took a transfer on the edge on which the
+units' reset acts, and the queue credit lost its count at -128 and 127.
+Shift mode now times scan_en, power and drop are averaged over the
+workload's virus window, and the bumps stand on one 50 um grid.
 
-RTL is frozen from commit 70127dc: a change to the RTL now needs a reason
-from a report, a review finding or a failing test. The one change since
-then closes the ingress on a one-cycle bist_mode pulse (the bench's bist
-run failed on it); the top of runs/top-route-11.rst is built with it.
+On that RTL and the flow of commit d6e74d0 (runs/layout-pass-1.rst), the
+partition was built again and passes its full sign-off run (SIGNOFF PASS).
+The top was built through its clock tree (setup -70.6 ps at SS, hold
++8.2 ps at FF on the flow's timer), and its global route stage had not
+finished when this was written: repair_design stops part-way on a
+repeater that it cannot legalize over a partition (DPL-0036) and leaves
+122 slew and capacitance misses, so the stage's setup repair started from
+-1,136.5 ps. The
+top of the current RTL has no detailed route, ECO stage, views, sign-off
+run or run of our own checks. Its sign-off figures below come from the
+previous build (runs/top-route-12.rst: flow of commit e8ac4a0, RTL of
+9aca08f), which had neither change, and are marked so.
+
+The RTL is changed only for a reason from a report, a review finding or a
+failing test. The changes since commit 70127dc close the ingress on a
+one-cycle bist_mode pulse (the bench's bist run failed on it), shut the
+stream ports one edge before the units clear (reset_ports), keep the
+16-bit credit (credit_count), and give each queue bank a copy of the
+barrier payload for timing.
 
 ## Targets and results
 
-Top figures come from the build of runs/top-route-12.rst (flow of commit
-e8ac4a0, RTL of 9aca08f), unless a row names another run. Our own checks (`make
-checks`) ran on the final netlists and parasitics of both levels of that
-build. The partition's figures equal those of its sign-off runs 8 and 9
-(runs/partition-clock-1.rst), and a clean checkout builds that partition
-bit for bit (runs/clean-build-1.rst).
+Partition figures come from runs/layout-pass-1.rst (RTL of ab731c1, flow of
+d6e74d0). Top figures and our own checks (`make checks`) come from the build
+of runs/top-route-12.rst (flow of commit e8ac4a0, RTL of 9aca08f, before the
+port reset, the 16-bit credit, the virus window, scan_en in shift and the
+bump grid), unless a row names another run; they are not figures of the
+current RTL.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Partition timing, every mode, SS and FF, extracted | setup and hold met | setup +5.2 ps (SS), hold +4.8 ps (FF) | partition sign-off runs 8 and 9 |
-| Partition clocks | slew <= 60 ps at TT; port registers within 50 ps of the mean | 34.4 ps; port skew 40.9 ps, skew 81 ps, latency 389 ps (SS) | partition sign-off runs 8 and 9 |
-| Partition static drop at the virus load | <= 0.6% (its share of 2.4%) | 0.24% VDD, 0.23% VSS at SS; 0.25% and 0.24% at FF | partition sign-off runs 8 and 9, FF run |
+| Partition timing, every mode, SS and FF, extracted | setup and hold met | setup +5.2 ps (SS, func and bist), +4,552.9 ps (SS, shift, scan_en timed); hold +4.8 ps (FF) | partition sign-off, runs/layout-pass-1.rst |
+| Partition clocks | slew <= 60 ps at TT; port registers within 50 ps of the mean | 34.4 ps; port skew 40.9 ps, skew 81 ps, latency 389 ps (SS) | partition sign-off, runs/layout-pass-1.rst |
+| Partition power, virus window | reported | 29.27 mW at SS, 30.22 mW at FF | partition sign-off and FF run, runs/layout-pass-1.rst |
+| Partition static drop at the virus load | <= 0.6% (its share of 2.4%) | 0.45% VDD, 0.42% VSS at SS; 0.46% and 0.44% at FF (virus window) | partition sign-off and FF run, runs/layout-pass-1.rst |
 | Top timing, every mode, SS and FF, extracted | met | setup -15.5 ps (SS, func and bist, 4 endpoints, hdr_data[111] into head_part[1]); hold -38.1 ps (SS), -26.5 ps (TT) and -24.7 ps (FF, 8 endpoints), bist_mode into u_control.bist_mode_q | top sign-off, runs/top-route-12.rst |
 | Top clocks | slew <= 60 ps at TT; port registers within 50 ps of the mean | slew 60.7 ps at TT (4 of 4,630 pins, barrier payload registers); port skew 136.9 ps at SS (a crossbar skid leaf behind a clock gate fed through five repeaters from a leaf 200 um away) | top sign-off |
 | Top slew and capacitance | slew <= 320 ps | 12 pins over at SS, 6 at TT and at FF, worst 526.7 ps (wire4521/A), and u_part3/req_peer[1] 466.3 ps against its 250 ps pin limit; capacitance met | top sign-off |
@@ -58,29 +64,41 @@ bit for bit (runs/clean-build-1.rst).
 | Flat timing across the hierarchy | met, every mode, SS and FF | setup -31.5 ps (SS, func and bist); hold -24.2 ps (SS, shift), -22.6 ps (SS, func), -19.6 ps (FF, func) | `make checks`, flat_timing (FAIL) |
 | Clock insertion and skew (no derates) | reported | partition flops 356 to 443 ps (SS), SRAMs 323 to 364 ps; top flops 652 to 900 ps and the partitions' flops, flat, 731 to 864 ps (runs/top-route-12.rst) | `make checks`, clock_report |
 | Throughput, workload | >= 1.0 headers/cycle | 1.000 | bench `workload` |
-| Throughput, random spread | reported | 0.996 (12), 1.000 (16), 1.000 (24) | `make throughput` |
+| Throughput, random spread | reported | 0.996 (12), 1.000 (16), 1.000 (24) on the current RTL (1,024 installed peers drawn uniformly, both readies at 1) | `make throughput` |
 | Latency, uncontended | <= 12 cycles | 11 | bench `workload` |
 | One hot queue | 1 verdict/cycle | 1.0 | bench `hot_queue` |
 | Distinct queues in one bank | 0.5 headers/cycle (stated) | 0.5 in every bank | bench `hot_queue` |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off coverage, in CI |
-| Mutants | 26 of 30 and 14 of 20 | partition 29 and 19; top 30 and 19 (sign-off mutant runs of commit 1381f8d, and the same in CI on the RTL change of commit 9aca08f); the two partition survivors proved equivalent by our own proofs, the top survivor by an invariant of the east strip under four stated rules | sign-off mutants and `make mutant-proofs`, in CI |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels (CI of commit d6e74d0) | sign-off coverage, in CI |
+| Mutants | 26 of 30 and 14 of 20 | partition 29 and 19; top 30 and 19 (CI of commit d6e74d0, the current RTL; the partition's sign-off run of runs/layout-pass-1.rst gives the same); the two partition survivors proved equivalent by our own proofs, the top survivor by an invariant of the east strip under four stated rules | sign-off mutants and `make mutant-proofs`, in CI |
 | Control outputs after reset | never unknown | none unknown on both final netlists | `make checks`, reset_x |
 | Scan chains | every chain flushes | all 14 chains pass on both final netlists | `make checks`, scan_flush |
 | SLVT share | <= 32% each level | 0% at both levels (no SLVT cell is allowed to the flow) | `make checks`, vt_share |
 | Partition cells | about 22,000 (estimate) | 5,979 logic cells synthesized, 8,343 placed with tree and repair | partition sign-off runs 8 and 9 |
-| Top own cells | about 17,000 (estimate) | 18,120 synthesized at 12 slots (with the bist_mode change); cell area 3,680.5 um2 routed in runs/top-route-10.rst | top synthesis and sign-off |
+| Top own cells | about 17,000 (estimate) | 19,475 synthesized at 12 slots on the current RTL (runs/layout-pass-1.rst; 18,120 before the 16-bit credit and the payload copy); cell area 3,680.5 um2 routed in runs/top-route-10.rst | top synthesis and sign-off |
 | Partition utilization | 52% at floorplan, near square | 54.2% routed, 121.1 x 107.7 um | partition sign-off runs 8 and 9 |
 | Channels | <= 12 um, plain | 11.88 um (horizontal), 11.99 um (vertical) | top floorplan |
-| Sign-off | SIGNOFF PASS | partition PASS; top FAIL (slack failed on hold at SS, which had no pending row; clocks and electrical open) | both sign-off runs |
+| Sign-off | SIGNOFF PASS | partition PASS (runs/layout-pass-1.rst); top not run on the current RTL (FAIL in runs/top-route-12.rst: slack, clocks and electrical) | both sign-off runs |
 
 ## What is closed and what is open
 
 Closed:
 - Specification (doc/interface.rst), plan (doc/plan.rst), review table
   (doc/design_review.rst) and integration notes (doc/integration.rst).
-- Full RTL of both levels, frozen from commit 70127dc; the reference model and
-  the self-checking testbench (twelve runs, all pass); two Murphi models
+- Full RTL of both levels; the reference model and the self-checking
+  testbench (twelve runs, all pass on the current RTL); two Murphi models
   (`make model`).
+- The stream ports are shut on edge 3 of a reset. Before, hdr_ready and
+  slowpath_valid were still 1 on edge 4, when the units clear, and a
+  header and a slow-path request transferred into logic in reset. The port
+  flops now take a reset one edge ahead of the units, so all three port
+  signals come straight from flops. A bench-wide check fails any transfer
+  on edge 4 or later, and the reset_ports case (end of the reset_mid run)
+  fails on the old RTL and passes now.
+- The queue credit is 16 bits (-32,768 to 32,767), and the verdict's field
+  shows it clamped to -128..127. Before, the 8-bit credit held at both
+  bounds and lost the count of posted buffers. The credit_count case (end
+  of the config_race run) covers both cases of the loss and both 16-bit
+  bounds, fails on the old RTL and passes now.
 - A header offered right after a one-cycle bist_mode pulse was taken and
   lost, because hdr_ready stayed 1 for a cycle after the pulse and the
   ingress reopened on the old sweep status for three more (bench run
@@ -109,15 +127,16 @@ Closed:
   fill, GDS (written without dates, so an unchanged database gives
   an unchanged file), abstracts one corner a session, and the hand-off
   views (`make views`).
-- The partition passes the full sign-off run (SIGNOFF PASS, runs 8 and 9),
-  and a clean checkout builds it bit for bit; the top's stages up to its
-  ECO stage also came out identical in a clean checkout, and `make views`
-  writes the hand-off views of both levels (runs/clean-build-1.rst).
-- At the top: structure, equivalence, crossings, DRC, placement, grid,
-  routing, LVS, parasitics, drop, power, bench, gate simulation, coverage
-  and mutants pass (runs/top-route-12.rst); every failing item of its
-  sign-off run but hold at SS stands in signoff/pending (that row is
-  added after the run).
+- The partition passes the full sign-off run on the current RTL and flow
+  (SIGNOFF PASS, runs/layout-pass-1.rst), with scan_en timed in shift and
+  power and drop over the virus window. Its stages came out identical
+  after the clock-tree stage's change, and a clean checkout built the
+  earlier partition bit for bit (runs/clean-build-1.rst).
+- Shift mode holds only scan_mode by case analysis (nothing at the
+  partition), so scan_en is timed against scan_clk with the 4 ns budget.
+  Power and drop are taken over the workload's virus window at both
+  levels. The bumps stand on one 50 um grid, VDD and VSS alternating, and
+  the top's sources were generated again for it.
 - Our own checks on both final netlists of runs/top-route-12.rst: scan
   flush (14 chains, the partitions' through the scan-out gates), four-state
   reset, VT share, drop at 1.25 times the virus load, the clock report and
@@ -127,24 +146,25 @@ Closed:
   mutant proofs, the partition through detailed placement with its
   floorplan and scan check, and signoff's early checks on both levels.
 
-Open (signoff/pending lists each miss with its figure; runs/top-route-12.rst
-has the build, the sign-off run and what each miss is):
-- The top is not signed off: slack failed (hold at SS had no pending row)
-  and clocks and electrical are open in its last run.
-- Top setup -15.5 ps at SS on 4 endpoints (hdr_data[111] into
-  head_part[1], hdr_valid into a clock gate, a path into a bank SRAM).
-- Top hold -38.1 ps at SS, -26.5 ps at TT and -24.7 ps at FF on one path,
-  bist_mode into u_control.bist_mode_q, whose clock arrives 128 ps after
-  the mean that the port's budget counts from.
-- Top port skew 136.9 ps at SS on a crossbar skid leaf, under a clock gate
-  fed through five clock-net repeaters from a leaf 200 um away. The ECO
-  stage's late clock gate step (commit 1d04199) moves its input beside its
-  sibling gates; seen to global route only.
-- Top clock slew 60.7 ps at TT on four barrier payload registers.
-- Top data slew on 12 pins at SS (worst 526.7 ps), on nets from the west
-  strip to the vertical channel that run along the gap under the south
-  partitions, outside the core, where no repeater can stand; and the
-  partition pin u_part3/req_peer[1] at 466.3 ps against its 250 ps limit.
+Open (signoff/pending lists each sign-off miss with its figure):
+- The top of the current RTL has not been laid out past its clock tree.
+  Its global route stage was still in setup repair after more than an
+  hour: repair_design stops part-way on a repeater over a partition that
+  it cannot legalize (DPL-0036; its progress report ends at 10,000 of
+  23,239 nets) and leaves 122 slew and capacitance misses (worst
+  1,203.6 ps), a second call stops the same way, and setup repair on the
+  routes started from -1,136.5 ps (runs/layout-pass-1.rst). No detailed route, ECO stage,
+  views, sign-off run or own checks exist for it. Power and drop over the
+  virus window, the new bump grid, scan_en in shift and the port reset
+  are therefore not measured at the top.
+- The figures of the previous top build (runs/top-route-12.rst, RTL of
+  9aca08f), which the pending rows give: SIGNOFF FAIL with setup
+  -15.5 ps at SS, hold -38.1 ps at SS, -26.5 ps at TT and -24.7 ps at FF
+  on bist_mode into u_control.bist_mode_q, port skew 136.9 ps at SS on a
+  crossbar skid leaf, clock slew 60.7 ps at TT on four barrier payload
+  registers, and data slew on 12 pins at SS (worst 526.7 ps on nets along
+  the gap under the south partitions; u_part3/req_peer[1] 466.3 ps
+  against its 250 ps pin limit).
 - Flat timing fails: setup -31.5 ps at SS and hold -24.2 ps at SS and
   -19.6 ps at FF (runs/top-route-12.rst).
 - Idle standard-cell power is 15.3% of virus power at SS (limit 15%), the
@@ -158,10 +178,12 @@ has the build, the sign-off run and what each miss is):
   gates to scan_out, which no sign-off mode has, and the ECO stage's setup
   repair spends its effort there; it also hides the clock-gate enable
   paths above behind them.
-- The tree builder clones two clock gates at the top by itself (its
-  "clock gate cloning" step, which has no option to turn it off in this
-  OpenROAD build); the ECO stage renames the clones so that its extraction
-  matches.
+- The tree builder clones clock gates at the top by itself (its "clock
+  gate cloning" step, which has no option to turn it off in this OpenROAD
+  build). On the current RTL it left eight clones in the verdict ring
+  without a net on CLK; the clock-tree stage joins such a clone to its
+  original's clock net (commit d6e74d0), and the ECO stage renames the
+  clones so that its extraction matches.
 - The top's ECO route is a full detailed route (2 h 26 min at 12 threads
   in runs/top-route-12.rst), because that stage removes every signal wire
   and routes again. Keeping the unchanged wires gained no time on the
@@ -200,8 +222,11 @@ has the build, the sign-off run and what each miss is):
   checked with a trace: a queue operation or hit in a bank's read stage
   when bist_mode starts the sweep is dropped, and its slot waits for good. The sweep's
   init_done term is now caught by the bist run's one-cycle bist_mode pulses.
-- The partition's sign-off was run again under the changed top bench
-  (SIGNOFF PASS); its layout is unchanged.
+- The edge-4 transfer check skips resets in scan mode, where the core runs
+  on scan_clk, and the check that all three port signals are 0 after
+  edge 3 is made only in the reset_ports case. The config_race run is now
+  71,640 cycles (the credit_count descent past -32,768), which lengthens
+  gate simulation and mutant runs.
 - The partition is 6,000 logic cells against an estimate of 22,000, and the
   design about 45,000 against 105,000. Every unit of the plan is built; no
   logic was added to reach a size.
