@@ -104,6 +104,7 @@ top-route-12       top    late-gate probe, GR   -22.7               +2.0        
 layout-pass-1      top    RTL, first credit     -136.0                                        detailed placement        layout-pass-1.rst
 layout-pass-1      top    payload copy, placed  -32.0     -47       -50.0                     19,475 cells synthesized  layout-pass-1.rst
 layout-pass-1      top    clock tree            -70.6     -150      +8.2                      8 clones joined to CLK    layout-pass-1.rst
-layout-pass-1      top    global route repair   -1,136.5                                      not finished              layout-pass-1.rst
+layout-pass-1      top    global route repair   -1,136.5                                      before setup repair       layout-pass-1.rst
+layout-pass-1      top    global route repair   -280.0              -195.0                    hold repair not finished  layout-pass-1.rst
 layout-pass-1      part   sign-off              +5.2      0         +4.8       0         0    PASS, drop 0.45%          layout-pass-1.rst
 =================  =====  ====================  ========  ========  =========  ========  ===  ========================  =====================

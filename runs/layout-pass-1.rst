@@ -127,8 +127,15 @@ and could not legalize::
     wire6129 moved off a partition by 49.626 um
 
 Setup repair on the routes then started from -1,136.5 ps at
-u_part3/req_slot[3] and was still in its first pass over an hour later,
-legalizing after each batch of moves. A probe on the same clock-tree
+u_part3/req_slot[3], legalizing after each batch of moves, and ended about
+1 h 30 min later at -280.0 ps (30 endpoints, worst u_part1/req_peer[1])::
+
+    final |  45 | 692 | 69 | 0 | 45 | +0.0% | -279.955 | -6775.6 | -1692.0 | 30 | u_part1/req_peer[1]
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    [INFO RSZ-0046] Found 244 endpoints with hold violations.
+
+Hold repair started from -195.0 ps at FF and was still running when this
+record was written. A probe on the same clock-tree
 database repeated the stage up to setup repair. Its worst path runs from
 the dispatcher's req_slot[18] register through an INVx1 that drives
 65 fF (1,092 ps of slew, 801 ps of delay) into the partition. With

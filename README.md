@@ -148,12 +148,13 @@ Closed:
 
 Open (signoff/pending lists each sign-off miss with its figure):
 - The top of the current RTL has not been laid out past its clock tree.
-  Its global route stage was still in setup repair after more than an
-  hour: repair_design stops part-way on a repeater over a partition that
+  Its global route stage had not finished:
+  repair_design stops part-way on a repeater over a partition that
   it cannot legalize (DPL-0036; its progress report ends at 10,000 of
   23,239 nets) and leaves 122 slew and capacitance misses (worst
   1,203.6 ps), a second call stops the same way, and setup repair on the
-  routes started from -1,136.5 ps (runs/layout-pass-1.rst). No detailed route, ECO stage,
+  routes went from -1,136.5 ps to -280.0 ps in about 1 h 30 min, with
+  hold repair from -195.0 ps still running (runs/layout-pass-1.rst). No detailed route, ECO stage,
   views, sign-off run or own checks exist for it. Power and drop over the
   virus window, the new bump grid, scan_en in shift and the port reset
   are therefore not measured at the top.
