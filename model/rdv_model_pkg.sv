@@ -145,6 +145,16 @@ package rdv_model_pkg;
 
     // RESET STATE
     function void clear();
+      clear_tables();
+      pending.delete();
+      foreach (slow[partition])
+        slow[partition].delete();
+      accepted = 0;
+    endfunction
+
+    // The sweep after BIST clears the tables only. Verdicts and slow-path
+    // requests that were waiting keep the values fixed when they were accepted.
+    function void clear_tables();
       foreach (entries[partition, set, way]) begin
         entries[partition][set][way] = '0;
         written_at[partition][set][way] = -1000000;
@@ -154,10 +164,6 @@ package rdv_model_pkg;
         arrival_msn[queue] = 11'd0;
         arrival_credit[queue] = 0;
       end
-      pending.delete();
-      foreach (slow[partition])
-        slow[partition].delete();
-      accepted = 0;
     endfunction
 
     function int lookup(logic [27:0] peer);

@@ -13,6 +13,7 @@ module rdv_tb;
   localparam int BIST_TIMEOUT = 20000;
   localparam int BIST_IDLE_CYCLES = 2569; // bist_mode raised in operation to bist_done
   localparam int INFLIGHT_LIMIT = 40;     // ring of at most 24 plus both skid buffers
+  localparam int VBUF_DEPTH = 12;         // verdict ring of rdv_top at its default depth
   localparam int ERROR_LIMIT = 12;
   localparam int SCAN_RATIO = 10;         // scan_clk period in clk periods
 
@@ -130,6 +131,8 @@ module rdv_tb;
   // Monitor results that the tests read
   bit checks_on = 0;
   bit quiet = 0;                          // reset, BIST or sweep: no port may be active
+  bit waiting_kept = 0;                   // quiet for BIST, where verdicts and requests already waiting may leave
+  longint bist_edge_cycle = -1;           // first edge of the last bist_mode high that sampled it at 1
   bit reset_armed = 0;
   longint reset_seen_cycle = 0;
   longint reset_last_low = -1000;
@@ -211,7 +214,7 @@ module rdv_tb;
     // Reset tracking
     if (!rst_n) begin
       reset_last_low = cycle;
-      if (!reset_armed && !quiet) begin
+      if (!reset_armed && (!quiet || waiting_kept)) begin
         reset_armed = 1;
         reset_seen_cycle = cycle;
         ready_allowed = cycle + STRETCH_CYCLES + SWEEP_CYCLES;
@@ -231,16 +234,23 @@ module rdv_tb;
     end
 
     // bist_mode raised in operation. One edge is allowed for the input
-    // register and one for hdr_ready before the ports must be quiet.
+    // register and one for hdr_ready before the ports must be quiet. The
+    // tables are cleared in the model on the first edge, so a header taken
+    // on that edge is classified as the sweep after BIST will leave them.
     bist_high_run = bist_mode ? bist_high_run + 1 : 0;
+    if (bist_high_run == 1) begin
+      bist_edge_cycle = cycle;
+      model.clear_tables();
+    end
     if (checks_on && !quiet && !reset_armed && bist_high_run >= 3)
-      enter_quiet();
+      enter_quiet(1);
 
     if (quiet && hdr_ready) begin
       if (!rst_n || bist_mode || cycle < ready_allowed)
         fail($sformatf("hdr_ready is 1 with rst_n %0d and bist_mode %0d, the sweep allows it from cycle %0d", rst_n,
                        bist_mode, ready_allowed));
       quiet = 0;
+      waiting_kept = 0;
       ready_rise_cycle = cycle;
     end
 
@@ -250,9 +260,11 @@ module rdv_tb;
       watch_reset_ports();
 
     if (quiet) begin
-      if (hdr_ready || verdict_valid || slowpath_valid)
+      if (hdr_ready || !waiting_kept && (verdict_valid || slowpath_valid))
         fail($sformatf("port active in reset or sweep: hdr_ready %0d verdict_valid %0d slowpath_valid %0d",
                        hdr_ready, verdict_valid, slowpath_valid));
+      if (waiting_kept)
+        monitor_streams();
       if (rst_n && !bist_mode && cycle > ready_allowed + (scan_mode ? SCAN_RATIO * (SWEEP_CYCLES + READY_TIMEOUT) : READY_TIMEOUT)) begin
         fail("hdr_ready never rose after reset");
         ready_allowed = cycle;
@@ -295,12 +307,16 @@ module rdv_tb;
     end
   endfunction
 
-  function automatic void enter_quiet();
+  // A reset drops everything in flight. BIST keeps what waits at the ports.
+  function automatic void enter_quiet(bit keep_waiting = 0);
     quiet = 1;
+    waiting_kept = keep_waiting;
+    first_accept_after_reset = -1;
+    if (keep_waiting)
+      return;
     model.clear();
     slowpath_log.delete();
     in_flight = 0;
-    first_accept_after_reset = -1;
   endfunction
 
   function automatic void monitor_streams();
@@ -319,11 +335,16 @@ module rdv_tb;
 
     if (verdict_valid && verdict_ready) begin
       problem = model.check_verdict(verdict_data, item);
-      if (problem != "")
+      if (problem != "" && item != null && item.case_text != "")
+        fail($sformatf("%s (%s)", problem, item.case_text));
+      else if (problem != "")
         fail(problem);
       else if (item.case_credit != CREDIT_ANY && credit_value(verdict_data[7:0]) != item.case_credit)
         fail($sformatf("packet %0d (%s): verdict credit %0d, the directed case gives %0d", item.index, item.case_text,
                        credit_value(verdict_data[7:0]), item.case_credit));
+      if (problem == "" && item.accept_cycle == bist_edge_cycle && cycle < ready_allowed)
+        fail($sformatf("packet %0d (%s) was taken on the edge on which bist_mode rose and answered at cycle %0d, before the sweep after BIST could end (cycle %0d)",
+                       item.index, item.case_text, cycle, ready_allowed));
       verdicts_seen++;
       verdict_cycles.push_back(cycle);
       in_flight--;
@@ -1312,7 +1333,7 @@ module rdv_tb;
 
   // A one-cycle bist_mode pulse in operation starts a sweep, and hdr_ready
   // must stay 0 until that sweep has ended. A header is then offered at
-  // once, and it must get its verdict. The bist run ends with this one.
+  // once, and it must get its verdict.
   task automatic test_bist_offer();
     logic [27:0] peer = make_set_peer(0, 20'hC1500, 8'h40);
     int early_ready = 0;
@@ -1333,6 +1354,169 @@ module rdv_tb;
       fail($sformatf("hdr_ready was 1 in %0d of the %0d cycles after a one-cycle bist_mode pulse", early_ready,
                      SWEEP_CYCLES));
     drain();
+  endtask
+
+  // The header is driven here rather than through the driver, so that it is
+  // offered in the cycle in which bist_mode rises and taken on the first edge
+  // that samples bist_mode at 1.
+  task automatic offer_on_bist_edge(logic [127:0] data, int case_code, int case_credit, string case_text);
+    if (!hdr_ready || hdr_valid || send_queue.size() != 0)
+      fail($sformatf("%s: the header port is not free before bist_mode rises", case_text));
+    offer.data = data;
+    offer.isolated = 0;
+    offer.case_code = case_code;
+    offer.case_credit = case_credit;
+    offer.case_text = case_text;
+    offer.idle_before = 0;
+    hdr_data = data;
+    hdr_valid = 1'b1;
+    offered++;
+    bist_mode = 1'b1;
+    step();
+    if (taken != offered)
+      fail($sformatf("%s: the header was not taken on the edge on which bist_mode rose", case_text));
+  endtask
+
+  // Once a verdict is lost every later one differs from the model, so the
+  // case stops at its first error. The readies are dropped at once and the
+  // block is reset, which discards the rest of the case's traffic.
+  task automatic drain_case(string text, int limit = 6000);
+    int waited = 0;
+    int errors_before = errors;
+
+    while (!(sent_all() && model.drained() && !reset_armed && !quiet) && errors == errors_before) begin
+      step();
+      waited++;
+      if (waited > limit)
+        fail($sformatf("%s: not answered within %0d cycles, %0d to send, %0d verdicts and %0d slow-path requests outstanding",
+                       text, limit, send_queue.size() + offered - taken, model.pending.size(),
+                       model.slow[0].size() + model.slow[1].size() + model.slow[2].size() + model.slow[3].size()));
+    end
+    if (errors == errors_before)
+      return;
+
+    verdict_hold = 1;
+    slowpath_hold = 1;
+    verdict_ready = 1'b0;
+    slowpath_ready = 1'b0;
+    send_queue.delete();
+    if (taken != offered) begin
+      hdr_valid = 1'b0;
+      offered = taken;
+    end
+    start_up();
+    open_readies();
+  endtask
+
+  // A queue operation taken on the edge on which bist_mode rises is applied
+  // after the sweep that follows BIST, to the cleared queue. A peer installed
+  // afterwards counts on from the values in its verdict.
+  task automatic bist_queue_op(bit write, bit verdict_waiting, int hold);
+    logic [27:0] peer = make_set_peer(3, 20'hB1A00 + 20'(hold), 8'h5C);
+    logic [9:0] queue = 10'h2E6;
+    logic [23:0] psn = 24'h000300;
+    logic [10:0] msn = write ? 11'd1500 : 11'd0;
+    int credit = write ? -20 : 9;
+    string text;
+
+    if (write)
+      text = "queue write";
+    else
+      text = "credit add of 9";
+    text = {text, $sformatf(" taken as bist_mode rises, bist_mode high for %0d cycles", hold)};
+    if (verdict_waiting)
+      text = {text, ", an earlier verdict waiting"};
+
+    start_up();
+    if (verdict_waiting) begin
+      send(install(peer, 1, queue, psn), CODE_CONFIG, "install before a held verdict");
+      drain();
+      verdict_hold = 1;
+      send_credit(data_to(peer, queue, psn), CODE_NEW, -1, "verdict held over BIST");
+      psn++;
+      wait_ports(0, 1, 0, text);
+    end
+    step(20);
+
+    // The held verdict is released 20 cycles after bist_mode rises, so in BIST
+    // or in the sweep depending on the hold.
+    fork
+      begin
+        offer_on_bist_edge(write ? queue_write(queue, msn, 8'(credit)) : credit_add(queue, 8'd9), CODE_CONFIG, credit,
+                           text);
+        step(hold - 1);
+        bist_mode = 1'b0;
+      end
+      begin
+        step(20);
+        verdict_hold = 0;
+      end
+    join
+
+    wait_ready();
+    send(install(peer, 1, queue, psn), CODE_CONFIG, "install after BIST");
+    send_credit(data_to(peer, queue, psn), CODE_NEW, credit - 1, "first hit after the queue operation");
+    drain_case(text);
+  endtask
+
+  task automatic test_bist_queue_op();
+    int holds[2] = '{3, 40};
+
+    foreach (holds[index]) begin
+      bist_queue_op(0, 0, holds[index]);
+      bist_queue_op(1, 0, holds[index]);
+      bist_queue_op(1, 1, holds[index]);
+    end
+  endtask
+
+  // Held verdicts fill the ring and the verdict port while the ingress stays
+  // empty. The header taken on the edge on which bist_mode rises waits in the
+  // ingress through BIST and the sweep, then misses in the cleared table.
+  // Later headers follow it straight away.
+  task automatic bist_ring_full(int hold, int release_delay);
+    logic [27:0] peer = make_set_peer(1, 20'hB1B00 + 20'(hold), 8'h6D);
+    logic [9:0] queue = 10'h2F1;
+    logic [23:0] psn = 24'h00A000;
+    int waited = 0;
+    string text = $sformatf("header taken as bist_mode rises behind a full verdict ring, bist_mode high for %0d cycles, verdict_ready %0d cycles after it falls",
+                            hold, release_delay);
+
+    start_up();
+    send(install(peer, 0, queue, psn), CODE_CONFIG, "install before the ring fills");
+    drain();
+
+    verdict_hold = 1;
+    for (int number = 1; number <= VBUF_DEPTH + 2; number++) begin
+      send_credit(data_to(peer, queue, psn), CODE_NEW, -number, "verdict held in a full ring");
+      psn++;
+    end
+    while (!sent_all() && waited < 200) begin
+      step();
+      waited++;
+    end
+    step(40);
+    if (!sent_all() || !hdr_ready || !verdict_valid)
+      fail($sformatf("%s: %0d of %0d headers taken, hdr_ready %0d, verdict_valid %0d before bist_mode rises", text,
+                     taken, offered, hdr_ready, verdict_valid));
+
+    offer_on_bist_edge(data_to(peer, queue, psn), CODE_MISS, CREDIT_ANY, text);
+    step(hold - 1);
+    bist_mode = 1'b0;
+    send(install(peer, 0, queue, psn), CODE_CONFIG, "install after BIST");
+    send_credit(data_to(peer, queue, psn), CODE_NEW, -1, "first hit after BIST");
+    send(data_to(make_set_peer(1, 20'hB1C00, 8'h6D), queue, psn), CODE_MISS, "miss after BIST");
+    step(release_delay);
+    verdict_hold = 0;
+    drain_case(text);
+  endtask
+
+  task automatic test_bist_ring_full();
+    int holds[2] = '{3, 40};
+    int delays[2] = '{50, 400};
+
+    foreach (holds[index])
+      foreach (delays[order])
+        bist_ring_full(holds[index], delays[order]);
   endtask
 
   task automatic test_bist();
@@ -1427,6 +1611,8 @@ module rdv_tb;
     for (int number = 0; number < 8; number++)
       bist_pulse(number % 4, number);
     test_bist_offer();
+    test_bist_queue_op();
+    test_bist_ring_full();
   endtask
 
   // RANDOM MIX

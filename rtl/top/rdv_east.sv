@@ -187,7 +187,7 @@ module rdv_east #(
   // operation is released to it.
   for (genvar bank = 0; bank < 4; bank++) begin : g_hold
     assign barrier_bank[bank] = barrier_release && barrier_queue[1:0] == 2'(bank);
-    assign bank_hold[bank]    = sweep_active || barrier_bank[bank];
+    assign bank_hold[bank]    = bist_mode || sweep_active || barrier_bank[bank];
   end
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank

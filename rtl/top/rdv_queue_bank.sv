@@ -108,7 +108,11 @@ module rdv_queue_bank (
   // ISSUE SELECT
   // A queue operation waits for an empty bank, so it needs no hazard check.
   // The crossbar is held while it is released, so the two never meet.
-  assign barrier_issue  = barrier_valid && !busy;
+  // The sweep drops whatever is in the read and update stages, so nothing is
+  // issued from the cycle in which bist_mode reaches the bank to the end of
+  // the sweep, and a queue operation taken as BIST starts waits for the
+  // cleared table.
+  assign barrier_issue  = barrier_valid && !busy && !bist_mode && !sweep;
   assign barrier_accept = barrier_issue;
 
   assign start         = issue_valid || barrier_issue;

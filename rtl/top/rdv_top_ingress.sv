@@ -22,7 +22,7 @@ module rdv_top_ingress (
   logic [27:0]  hdr_peer;
   logic [1:0]   hdr_class;
   logic [1:0]   hdr_part;
-  logic         skid_rst_n;
+  logic         in_close;
   logic [124:0] skid_in;
   logic [124:0] skid_out;
 
@@ -51,24 +51,21 @@ module rdv_top_ingress (
   end
 
   // SKID BUFFER
-  // Holding the buffer in reset while the ingress is closed keeps hdr_ready
-  // low straight from its flop. The ingress closes only for reset and BIST,
-  // when no header may be in flight.
-  // open is registered from bist_mode, so the port also closes the buffer
-  // directly. Otherwise hdr_ready stays 1 for one cycle after a one-cycle
-  // bist_mode pulse, and the header taken then is lost when open resets
-  // the buffer.
-  assign skid_rst_n = rst_n && open;
-  assign skid_in    = {hdr_class, hdr_part, hdr_data[125:24], hdr_data[18:0]};
+  // The buffer keeps its contents while the ingress is closed, because a
+  // header can be taken on the edge on which bist_mode rises. bist_mode also
+  // closes it directly, since open is registered from it and hdr_ready
+  // would otherwise stay 1 for a cycle after a one-cycle bist_mode pulse.
+  assign in_close = bist_mode || !open;
+  assign skid_in  = {hdr_class, hdr_part, hdr_data[125:24], hdr_data[18:0]};
 
   rdv_skid #(
     .WIDTH (125)
   ) u_skid (
     .clk       (clk),
-    .rst_n     (skid_rst_n),
+    .rst_n     (rst_n),
     .in_valid  (hdr_valid),
     .in_ready  (hdr_ready),
-    .in_close  (bist_mode),
+    .in_close  (in_close),
     .in_data   (skid_in),
     .out_valid (head_valid),
     .out_ready (head_ready),
