@@ -34,7 +34,9 @@ Firmware and neighbours
 * Buffers are returned to a live queue with a credit add. A queue write is for
   queues that no header in flight names.
 * ``bist_mode`` changes only in reset or with no header in flight.
-  ``hdr_ready`` stays low during BIST and through the sweep that follows it.
+  ``hdr_ready`` falls on the first edge that samples ``bist_mode`` at 1 and
+  stays low through BIST and the sweep that follows it. A header taken on
+  that edge is answered after the sweep.
 
 Power
 -----

@@ -66,9 +66,11 @@ bist      0            0          1            ``clk``
 
 ``scan_mode``, ``scan_en`` and ``bist_mode`` are static in functional use.
 ``bist_mode`` may change only while ``rst_n`` is low or while no header is in
-flight (every accepted header has its verdict, taken or not). Verdicts and
+flight (every accepted header has its verdict, taken or not). A header taken
+on the edge on which ``bist_mode`` rises is the one exception, since it is
+answered only after the sweep that follows BIST (Memory BIST). Verdicts and
 slow-path requests that wait at the ports are delivered unchanged whenever
-their readies return. ``scan_mode`` changes only while ``clk`` and
+their readies return, during BIST too. ``scan_mode`` changes only while ``clk`` and
 ``scan_clk`` are both stopped, and a reset follows before functional use,
 because the clock mux has no glitch protection.
 
@@ -318,9 +320,10 @@ A reset of the ``clk`` domain:
   invalid) and sets every queue to message sequence 0 and credit 0;
 * returns the BIST engines to idle.
 
-``hdr_ready`` stays low while the block is in reset, while ``bist_mode`` is 1,
-and until the initialization sweep that follows has written every word of the
-partitions' tables and of the queue banks (256 cycles). The first header can
+``hdr_ready`` is 0 from edge 3 of a reset and from the first edge that samples
+``bist_mode`` at 1, until the initialization sweep that follows has written
+every word of the partitions' tables and of the queue banks (256 cycles). The
+first header can
 be sent in the first cycle in which ``hdr_ready`` is 1. No port accepts a
 transfer while the logic behind it is in reset.
 

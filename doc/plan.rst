@@ -389,12 +389,24 @@ run asked for. From there an RTL change needs a reason from a report, a
 review finding or a failing test, and the commit that makes it names that
 reason.
 
-Changes since the freeze:
+Changes since the freeze, each with the bench case that failed before it:
 
 * The ingress closes on the ``bist_mode`` port's own edge and stays closed
   for four edges after it falls, because a header offered right after a
-  one-cycle pulse was lost (bench run ``bist_offer``, now part of the bist
-  run).
+  one-cycle pulse was lost (``bist_offer``, part of the bist run).
+* The flops behind ``hdr_ready``, ``verdict_valid`` and ``slowpath_valid``
+  take the reset one edge ahead of the units, so no port transfers into
+  logic in reset (``reset_ports``, end of the reset_mid run).
+* The queue credit is kept in 16 bits and shown clamped in the verdict, so
+  the count of posted buffers stays exact past -128 and 127
+  (``credit_count``, end of the config_race run).
+* Each queue bank keeps a copy of the barrier's opcode and payload, taken
+  at issue, to shorten the path from the barrier register into the credit
+  adder (timing, no change of behaviour).
+* The ingress keeps its contents while it is closed, and a queue bank
+  issues nothing while ``bist_mode`` or its sweep is 1, so that a header
+  taken on the edge on which ``bist_mode`` rises is answered after the
+  sweep (``bist_queue_op`` and ``bist_ring_full``, end of the bist run).
 
 Figures measured by our own scripts
 -----------------------------------
