@@ -718,9 +718,17 @@ foreach entry $late_leaves {
 # moved off them, leaving long wires undriven (142 slew misses at SS).
 # Repair runs outside an incremental global route, since the level is
 # routed globally again from the start below.
+# A repeater that repair_design cannot legalize over a partition ends it
+# part-way (DPL-0036), so the repeaters are moved off and it runs again.
 protect_clock_nets 1
-if {[catch {repair_design {*}$route_repair_options} message]} {
-  puts "repair_design: $message"
+set design_rounds 0
+while {[catch {repair_design {*}$route_repair_options} message]} {
+  if {![string match *DPL-0036* $message] || [incr design_rounds] == 5} {
+    error "repair_design: $message"
+  }
+  puts "ECO: repair_design stopped by DPL-0036, round $design_rounds"
+  move_off_partitions
+  detailed_placement
 }
 repair_timing -setup -repair_tns 100 -max_utilization $repair_max_utilization {*}$setup_repair_options
 repair_timing -hold {*}$eco_hold_options -max_utilization $repair_max_utilization

@@ -25,18 +25,30 @@ global_route -congestion_iterations 50 -congestion_report_file $report_dir/5_1_c
 # followed by legalization and a route of the nets that moved.
 estimate_parasitics -global_routing
 protect_clock_nets 1
-# At the top, repair_design's own legalization still failed on four
-# repeaters over the partitions (DPL-0036). The repeaters stay in, and
-# are moved off the partitions and legalized below.
-if {[catch {repair_design {*}$route_repair_options} message]} {
-  puts "repair_design: $message"
+# At the top, repair_design's own legalization fails on repeaters that it
+# puts over a partition more than about 27 um from its edge (DPL-0036), and
+# the error ends the repair part-way through the nets. The repeaters stay
+# in, are moved off the partitions and legalized, and the repair runs again
+# from the start until it ends without the error.
+set design_rounds 0
+while 1 {
+  incr design_rounds
+  set design_failed [catch {repair_design {*}$route_repair_options} message]
+  if {$design_failed && ![string match *DPL-0036* $message]} {
+    error "repair_design: $message"
+  }
+  global_route -start_incremental
+  move_off_partitions
+  legalize_outside_channels
+  global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_repair_design.rpt
+  estimate_parasitics -global_routing
+  puts "repair_design round $design_rounds: [expr {$design_failed ? "stopped by DPL-0036" : "complete"}]"
+  if {!$design_failed} break
+  if {$design_rounds == 5} {
+    error "repair_design still stopped by DPL-0036 after 5 rounds"
+  }
 }
-global_route -start_incremental
-move_off_partitions
-legalize_outside_channels
-global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_repair_design.rpt
 
-estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -max_utilization $repair_max_utilization {*}$setup_repair_options
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
 protect_clock_nets 0
