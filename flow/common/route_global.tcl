@@ -25,6 +25,12 @@ global_route -congestion_iterations 50 -congestion_report_file $report_dir/5_1_c
 # followed by legalization and a route of the nets that moved.
 estimate_parasitics -global_routing
 protect_clock_nets 1
+set firm_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+    dict set firm_masters [$inst getName] [[$inst getMaster] getName]
+  }
+}
 # At the top, repair_design's own legalization fails on repeaters that it
 # puts over a partition more than about 27 um from its edge (DPL-0036), and
 # the error ends the repair part-way through the nets. The repeaters stay
@@ -52,10 +58,26 @@ while 1 {
 repair_timing -setup -repair_tns 100 -max_utilization $repair_max_utilization {*}$setup_repair_options
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
 protect_clock_nets 0
+
+# A firm channel repeater that repair sized up can reach over the row's
+# end cap, as in the clock-tree stage, so it is legalized with the rest
+# and made firm again.
+set resized_firm {}
+dict for {name master} $firm_masters {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst ne "NULL" && [[$inst getMaster] getName] ne $master} {
+    $inst setPlacementStatus PLACED
+    lappend resized_firm $inst
+  }
+}
+puts "Resized firm cells legalized: [llength $resized_firm]"
 global_route -start_incremental
 move_off_partitions
 legalize_outside_channels
 global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_repair_timing.rpt
+foreach inst $resized_firm {
+  $inst setPlacementStatus FIRM
+}
 check_placement -verbose
 
 write_db $build_dir/5_1_route_global.odb
