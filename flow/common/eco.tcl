@@ -100,6 +100,11 @@ proc split_clock_leaf {driver} {
     lassign [$iterm getAvgXY] ok x y
     lappend sinks [list $x $y $iterm]
   }
+  # A leaf with one register has nothing to share out.
+  if {[llength $sinks] < 2} {
+    puts "ECO: clock net [$out_net getName] not split, [llength $sinks] register"
+    return
+  }
   set xs [lmap sink $sinks {lindex $sink 0}]
   set ys [lmap sink $sinks {lindex $sink 1}]
   set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
