@@ -60,6 +60,15 @@ foreach inst [$block getInsts] {
 puts "ECO: [llength $sized] cells sized for setup on the global routes"
 if {[llength $sized]} {
   global_route -start_incremental
+  # A sized firm channel repeater can overlap its neighbour, so it is
+  # legalized with the other sized cells and made firm again.
+  set unfirmed {}
+  foreach inst $sized {
+    if {[$inst getPlacementStatus] eq "FIRM"} {
+      $inst setPlacementStatus PLACED
+      lappend unfirmed $inst
+    }
+  }
   set locked {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ne "PLACED" || [lsearch -exact $sized $inst] >= 0} continue
@@ -70,6 +79,9 @@ if {[llength $sized]} {
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
+  }
+  foreach inst $unfirmed {
+    $inst setPlacementStatus FIRM
   }
   global_route -end_incremental -congestion_report_file $report_dir/5_3_eco_congestion_sizing.rpt
   check_placement -verbose
