@@ -107,4 +107,8 @@ layout-pass-1      top    clock tree            -70.6     -150      +8.2        
 layout-pass-1      top    global route repair   -1,136.5                                      before setup repair       layout-pass-1.rst
 layout-pass-1      top    global route repair   -280.0              -195.0                    hold repair not finished  layout-pass-1.rst
 layout-pass-1      part   sign-off              +5.2      0         +4.8       0         0    PASS, drop 0.45%          layout-pass-1.rst
+layout-pass-2      top    clock tree            -48.7     -148      -7.5                      19,433 cells synthesized  layout-pass-2.rst
+layout-pass-2      top    global route repair   -16.9               +8.0                      repair_design 1 round     layout-pass-2.rst
+layout-pass-2      top    ECO route, final      -15.3     -72       +8.5       0         0    flow mode                 layout-pass-2.rst
+layout-pass-2      top    sign-off              -18.1     -99       +8.5       0         0    FAIL, clocks and slew     layout-pass-2.rst
 =================  =====  ====================  ========  ========  =========  ========  ===  ========================  =====================

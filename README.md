@@ -12,40 +12,35 @@ ASAP7; synthesis is ORFS and every later stage is our own OpenROAD Tcl.
 ![rdv_part routed: four way SRAMs along the north edge, logic in their pin gaps and along the south edge](runs/pictures/rdv_part_route.png)
 
 The design is **not signed off**. Both levels go from RTL to GDS with our own
-flow. The current RTL (commit ab731c1) mends two faults that new bench
-cases showed: the stream ports took a transfer on the edge on which the
-units' reset acts, and the queue credit lost its count at -128 and 127.
-Shift mode now times scan_en, power and drop are averaged over the
-workload's virus window, and the bumps stand on one 50 um grid.
+flow, and both were laid out and signed off on the current RTL (commit
+c27b135) and flow (commit 19835c9) in one pass (runs/layout-pass-1.rst for
+the partition, runs/layout-pass-2.rst for the top). The pass mends four
+faults that new bench cases showed: the stream ports took a transfer on
+the edge on which the units' reset acts, the queue credit lost its count
+at -128 and 127, and a header taken on the edge on which bist_mode rises
+was either never answered (a queue operation, which then stopped the
+verdict stream) or dropped (behind a full verdict ring). Shift mode now
+times scan_en, power and drop are averaged over the workload's virus
+window, and the bumps stand on one 50 um grid.
 
-On that RTL and the flow of commit d6e74d0 (runs/layout-pass-1.rst), the
-partition was built again and passes its full sign-off run (SIGNOFF PASS).
-The top was built through its clock tree (setup -70.6 ps at SS, hold
-+8.2 ps at FF on the flow's timer), and its global route stage had not
-finished when this was written: repair_design stops part-way on a
-repeater that it cannot legalize over a partition (DPL-0036) and leaves
-122 slew and capacitance misses, so the stage's setup repair started from
--1,136.5 ps. The
-top of the current RTL has no detailed route, ECO stage, views, sign-off
-run or run of our own checks. Its sign-off figures below come from the
-previous build (runs/top-route-12.rst: flow of commit e8ac4a0, RTL of
-9aca08f), which had neither change, and are marked so.
+The partition passes its full sign-off run (SIGNOFF PASS). The top fails
+it (SIGNOFF FAIL) on setup by 18.1 ps at SS, on clock port skew
+(82.9 ps at SS against 50 ps) and clock slew (66.8 ps at TT against
+60 ps), and on data slew at 41 pins (worst 909.3 ps against 320 ps); hold
+is met at every corner, and so are the drop, LVS, DRC and the other
+checks (26 pass). signoff/pending lists each miss with its figure.
 
 The RTL is changed only for a reason from a report, a review finding or a
-failing test. The changes since commit 70127dc close the ingress on a
-one-cycle bist_mode pulse (the bench's bist run failed on it), shut the
-stream ports one edge before the units clear (reset_ports), keep the
-16-bit credit (credit_count), and give each queue bank a copy of the
-barrier payload for timing.
+failing test; the plan's RTL freeze section lists every change since the
+freeze with the case that failed before it.
 
 ## Targets and results
 
-Partition figures come from runs/layout-pass-1.rst (RTL of ab731c1, flow of
-d6e74d0). Top figures and our own checks (`make checks`) come from the build
-of runs/top-route-12.rst (flow of commit e8ac4a0, RTL of 9aca08f, before the
-port reset, the 16-bit credit, the virus window, scan_en in shift and the
-bump grid), unless a row names another run; they are not figures of the
-current RTL.
+Partition figures come from runs/layout-pass-1.rst, whose files the current
+flow gives again bit for bit (signed off again on commit 862b99f, the same
+figures); top figures and our own checks (`make checks`) come from the build
+of runs/layout-pass-2.rst (RTL of c27b135, flow of 19835c9), unless a row
+names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -53,16 +48,16 @@ current RTL.
 | Partition clocks | slew <= 60 ps at TT; port registers within 50 ps of the mean | 34.4 ps; port skew 40.9 ps, skew 81 ps, latency 389 ps (SS) | partition sign-off, runs/layout-pass-1.rst |
 | Partition power, virus window | reported | 29.27 mW at SS, 30.22 mW at FF | partition sign-off and FF run, runs/layout-pass-1.rst |
 | Partition static drop at the virus load | <= 0.6% (its share of 2.4%) | 0.45% VDD, 0.42% VSS at SS; 0.46% and 0.44% at FF (virus window) | partition sign-off and FF run, runs/layout-pass-1.rst |
-| Top timing, every mode, SS and FF, extracted | met | setup -15.5 ps (SS, func and bist, 4 endpoints, hdr_data[111] into head_part[1]); hold -38.1 ps (SS), -26.5 ps (TT) and -24.7 ps (FF, 8 endpoints), bist_mode into u_control.bist_mode_q | top sign-off, runs/top-route-12.rst |
-| Top clocks | slew <= 60 ps at TT; port registers within 50 ps of the mean | slew 60.7 ps at TT (4 of 4,630 pins, barrier payload registers); port skew 136.9 ps at SS (a crossbar skid leaf behind a clock gate fed through five repeaters from a leaf 200 um away) | top sign-off |
-| Top slew and capacitance | slew <= 320 ps | 12 pins over at SS, 6 at TT and at FF, worst 526.7 ps (wire4521/A), and u_part3/req_peer[1] 466.3 ps against its 250 ps pin limit; capacitance met | top sign-off |
+| Top timing, every mode, SS and FF, extracted | met | setup -18.1 ps (SS, func, 11 endpoints, bist_mode into the ingress skid's valid register) and -15.3 ps (SS, bist, 8 endpoints, verdict_data[51]); shift +879.8 ps; hold +15.8 ps (SS), +12.6 ps (TT), +8.5 ps (FF) | top sign-off |
+| Top clocks | slew <= 60 ps at TT; port registers within 50 ps of the mean | slew 66.8 ps at TT (9 of 4,904 pins, worst u_control.bist_mode_q); port skew 82.9 ps at SS, 65.1 ps at TT, 53.5 ps at FF (2 of 441 port registers, a bank write-buffer leaf) | top sign-off |
+| Top slew and capacitance | slew <= 320 ps | 41 pins over at SS, 21 at TT and at FF, worst 909.3 ps (req_way[6] SI) and 549.1 ps (wire4540/A); capacitance met | top sign-off |
 | Top routing, LVS, parasitics | no open net | pass | top sign-off |
-| Top static drop at the virus load | <= 1.8% (its share of 2.4%) | pass at SS and FF (worst 1.13% at SS in runs/top-route-12.rst; runs/top-route-10.rst: 0.93% VDD, 1.13% VSS at SS, 0.69% and 0.76% at FF) | top sign-off and FF run |
-| Drop at 1.25x virus, both levels | <= 3% | pass (IR SCALE PASS): 1.70% VSS, 1.46% VDD at SS; 1.24% and 1.25% at FF | `make checks`, ir_scale |
+| Top static drop at the virus load | <= 1.8% (its share of 2.4%) | 1.58% VDD, 1.45% VSS at SS; 1.09% and 0.97% at FF | top sign-off and FF run |
+| Drop at 1.25x virus, both levels | <= 3% | pass (IR SCALE PASS): 2.54% VDD, 2.34% VSS at SS; 1.93% and 1.77% at FF | `make checks`, ir_scale |
 | DRC, equivalence, gate simulation | clean | pass at both levels (DRC: markers in rules that stock blocks break are not judged) | both sign-off runs |
-| Idle standard-cell power | < 15% of virus, SS and FF | 15.3% SS (the top's own cells 16.6%), 11.5% FF | `make checks`, idle_power (FAIL) |
-| Flat timing across the hierarchy | met, every mode, SS and FF | setup -31.5 ps (SS, func and bist); hold -24.2 ps (SS, shift), -22.6 ps (SS, func), -19.6 ps (FF, func) | `make checks`, flat_timing (FAIL) |
-| Clock insertion and skew (no derates) | reported | partition flops 356 to 443 ps (SS), SRAMs 323 to 364 ps; top flops 652 to 900 ps and the partitions' flops, flat, 731 to 864 ps (runs/top-route-12.rst) | `make checks`, clock_report |
+| Idle standard-cell power | < 15% of virus, SS and FF | 14.8% SS, 11.0% FF | `make checks`, idle_power (PASS) |
+| Flat timing across the hierarchy | met, every mode, SS and FF | setup -44.0 ps (SS, func), -33.1 ps (SS, bist) | `make checks`, flat_timing (FAIL, 8 problems) |
+| Clock insertion and skew (no derates) | reported | top flops 557 to 768 ps at SS; the partitions' flops, flat, 696 to 793 ps | `make checks`, clock_report |
 | Throughput, workload | >= 1.0 headers/cycle | 1.000 | bench `workload` |
 | Throughput, random spread | reported | 0.996 (12), 1.000 (16), 1.000 (24) on the current RTL (1,024 installed peers drawn uniformly, both readies at 1) | `make throughput` |
 | Latency, uncontended | <= 12 cycles | 11 | bench `workload` |
@@ -74,10 +69,10 @@ current RTL.
 | Scan chains | every chain flushes | all 14 chains pass on both final netlists | `make checks`, scan_flush |
 | SLVT share | <= 32% each level | 0% at both levels (no SLVT cell is allowed to the flow) | `make checks`, vt_share |
 | Partition cells | about 22,000 (estimate) | 5,979 logic cells synthesized, 8,343 placed with tree and repair | partition sign-off runs 8 and 9 |
-| Top own cells | about 17,000 (estimate) | 19,475 synthesized at 12 slots on the current RTL (runs/layout-pass-1.rst; 18,120 before the 16-bit credit and the payload copy); cell area 3,680.5 um2 routed in runs/top-route-10.rst | top synthesis and sign-off |
+| Top own cells | about 17,000 (estimate) | 19,433 synthesized at 12 slots; 23,760 placed with tree and repair, cell area 3,766.3 um2 routed | top synthesis and sign-off |
 | Partition utilization | 52% at floorplan, near square | 54.2% routed, 121.1 x 107.7 um | partition sign-off runs 8 and 9 |
 | Channels | <= 12 um, plain | 11.88 um (horizontal), 11.99 um (vertical) | top floorplan |
-| Sign-off | SIGNOFF PASS | partition PASS (runs/layout-pass-1.rst); top not run on the current RTL (FAIL in runs/top-route-12.rst: slack, clocks and electrical) | both sign-off runs |
+| Sign-off | SIGNOFF PASS | partition PASS; top FAIL (slack; clocks and electrical open) | both sign-off runs |
 
 ## What is closed and what is open
 
@@ -108,6 +103,14 @@ Closed:
   four edges after the port falls, until the sweeps' status has fallen.
   The bist run now ends with that case and passes; each half of the change
   alone still fails it.
+- A header taken on the edge on which bist_mode rises is answered after
+  the sweep that follows BIST. Before, a credit add or queue write taken
+  there was issued to its bank during the sweep and dropped, and the
+  verdict ring waited on its slot for good; and a header of any kind was
+  discarded when the ingress closed with no ring slot free. The ingress
+  now keeps its contents while closed, and a bank issues nothing while
+  bist_mode or its sweep is 1. The cases bist_queue_op and bist_ring_full
+  (end of the bist run) fail on the old RTL (10 errors) and pass now.
 - Our own flow at both levels from synthesis to GDS: floorplan with fixed
   channel repeaters on the partitions' scan nets, power grid, scan swap and
   stitch, placement, clock tree with its branches balanced at the top,
@@ -137,40 +140,32 @@ Closed:
   Power and drop are taken over the workload's virus window at both
   levels. The bumps stand on one 50 um grid, VDD and VSS alternating, and
   the top's sources were generated again for it.
-- Our own checks on both final netlists of runs/top-route-12.rst: scan
-  flush (14 chains, the partitions' through the scan-out gates), four-state
-  reset, VT share, drop at 1.25 times the virus load, the clock report and
-  the throughput figures pass or are written. Flat timing and idle power
-  at SS fail (see Open).
+- Our own checks on both final netlists of runs/layout-pass-2.rst: scan
+  flush, four-state reset, VT share, idle power (14.8% at SS), drop at
+  1.25 times the virus load, the clock report and the throughput figures
+  pass or are written. Flat timing fails (see Open).
 - CI runs lock, design, bench, mutants and coverage at both levels, our
   mutant proofs, the partition through detailed placement with its
   floorplan and scan check, and signoff's early checks on both levels.
 
 Open (signoff/pending lists each sign-off miss with its figure):
-- The top of the current RTL has not been laid out past its clock tree.
-  Its global route stage had not finished:
-  repair_design stops part-way on a repeater over a partition that
-  it cannot legalize (DPL-0036; its progress report ends at 10,000 of
-  23,239 nets) and leaves 122 slew and capacitance misses (worst
-  1,203.6 ps), a second call stops the same way, and setup repair on the
-  routes went from -1,136.5 ps to -280.0 ps in about 1 h 30 min, with
-  hold repair from -195.0 ps still running (runs/layout-pass-1.rst). No detailed route, ECO stage,
-  views, sign-off run or own checks exist for it. Power and drop over the
-  virus window, the new bump grid, scan_en in shift and the port reset
-  are therefore not measured at the top.
-- The figures of the previous top build (runs/top-route-12.rst, RTL of
-  9aca08f), which the pending rows give: SIGNOFF FAIL with setup
-  -15.5 ps at SS, hold -38.1 ps at SS, -26.5 ps at TT and -24.7 ps at FF
-  on bist_mode into u_control.bist_mode_q, port skew 136.9 ps at SS on a
-  crossbar skid leaf, clock slew 60.7 ps at TT on four barrier payload
-  registers, and data slew on 12 pins at SS (worst 526.7 ps on nets along
-  the gap under the south partitions; u_part3/req_peer[1] 466.3 ps
-  against its 250 ps pin limit).
-- Flat timing fails: setup -31.5 ps at SS and hold -24.2 ps at SS and
-  -19.6 ps at FF (runs/top-route-12.rst).
-- Idle standard-cell power is 15.3% of virus power at SS (limit 15%), the
-  top's own cells 16.6%; mostly the top's clock network
-  (runs/top-route-10.rst), not traced further.
+- The top's sign-off misses (runs/layout-pass-2.rst): setup -18.1 ps at
+  SS in func (bist_mode into the ingress skid's valid register, 11
+  endpoints) and -15.3 ps in bist (the verdict buffer's verdict_data[51],
+  8 endpoints); clock port skew 82.9 ps at SS on two bank write-buffer
+  registers whose leaf the ECO stage's late-leaf step bypassed; clock
+  slew 66.8 ps at TT on nine pins (worst u_control.bist_mode_q); data
+  slew on 41 pins at SS (worst req_way[6] 909.3 ps), on the dispatcher's
+  nets into the partitions where the ECO stage found no spot for a
+  repeater off them. No ECO for these was run; the top's ECO route alone
+  is 1 h 9 min at 12 threads, and its arrivals after the final route were
+  not read before sign-off.
+- Flat timing fails: setup -44.0 ps at SS in func and -33.1 ps in bist
+  (8 problems, runs/layout-pass-2.rst).
+- The global route stage's own report reads -133.3 ps at SS on
+  head_header[84] into req_peer[94] after its last incremental route,
+  where repair had read -16.9 ps just before; the net's 99 fF global
+  route was not examined. Later stages do not show it.
 - The ECO stage removes every signal wire before its route, the clock
   tree's too, so the clock arrivals after the stage are not those that its
   repair worked against.
@@ -193,18 +188,20 @@ Open (signoff/pending lists each sign-off miss with its figure):
   first route stops after its first pass, since it only feeds the ECO
   stage's extraction (runs/top-route-11.rst and top-route-12.rst were
   built on it).
-- No uninterrupted `make signoff` from a clean checkout has run. The
-  build of runs/top-route-10.rst was made in parts through the Makefile's
-  targets, its ECO stage started again on the cached first route after a
-  first attempt was stopped. End to end the two levels take about 6.5 h
-  at 8 and 12 threads (partition 45 min, top to global route 50 min,
-  first route 1 h 49 min at four passes, ECO repair 20 min and route
-  2 h 48 min, final stage and views 8 min, top sign-off 32 min).
+- No uninterrupted `make signoff` from a clean checkout has run. The top
+  of runs/layout-pass-2.rst was built in parts: the global route and the
+  ECO route session were run again by hand after a fix each, with the
+  stage hashes written as the Makefile writes them. On this machine the
+  top took about 3 h from synthesis to the end of its sign-off at
+  8 to 12 threads (clock tree 20 min, global route 20 min, first route
+  17 min, ECO repair 15 min and route session 1 h 17 min, final stage and
+  views 4 min, sign-off 19 min, FF run 15 min); the partition's full flow
+  takes about 15 min and its sign-off about 20 min.
+- The 15 ps ECO hold margin at the top took 598 hold buffers in this
+  pass.
 - Clock buffers that the tree builder names with an escaped '/'
   (clkbuf_leaf_*_u_east\/gated_clk) are not found by the clock-tree
   stage's padding query (STA-0349), so they get no padding.
-- The 15 ps ECO hold margin at the top took 678 hold buffers, against 125
-  at 8 ps in top-route-4.
 - Mutant survivors. Sign-off still counts three: a queue bank's busy read
   term at the top, and at the partition one bit of the write buffer's
   bitmap word and the request counter's reset. The last two are proved
@@ -219,10 +216,13 @@ Open (signoff/pending lists each sign-off miss with its figure):
   the term. The step from that invariant to the mutant's outputs is
   argued, not checked by the solver, and the proof assumes four slot rules
   of the partitions, slow path and dispatcher that are read from the RTL
-  but not proved (formal/mutants/README.md). Found on the way and not
-  checked with a trace: a queue operation or hit in a bank's read stage
-  when bist_mode starts the sweep is dropped, and its slot waits for good. The sweep's
-  init_done term is now caught by the bist run's one-cycle bist_mode pulses.
+  but not proved (formal/mutants/README.md). The sweep's init_done term is
+  caught by the bist run's one-cycle bist_mode pulses.
+- The crossbar's hold on a bank while bist_mode is 1 (ahead of the sweep)
+  is only reached by a hit already in flight when bist_mode rises, which
+  the Modes rule excludes, so no bench case exercises that term. The bist
+  run's queue operations all start from a queue at 0 and 0, so only the
+  hit after each one tells the cleared table from the old one.
 - The edge-4 transfer check skips resets in scan mode, where the core runs
   on scan_clk, and the check that all three port signals are 0 after
   edge 3 is made only in the reset_ports case. The config_race run is now
