@@ -33,8 +33,8 @@ Firmware and neighbours
   sends the missed headers again on the header stream.
 * Buffers are returned to a live queue with a credit add. A queue write is for
   queues that no header in flight names.
-* ``bist_mode`` changes only in reset or with no header in flight.
-  ``hdr_ready`` falls on the first edge that samples ``bist_mode`` at 1 and
+* ``bist_mode`` changes only in reset or with no header in flight, apart
+  from a header taken on the edge on which it rises. ``hdr_ready`` falls on the first edge that samples ``bist_mode`` at 1 and
   stays low through BIST and the sweep that follows it. A header taken on
   that edge is answered after the sweep.
 

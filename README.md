@@ -82,35 +82,17 @@ Closed:
 - Full RTL of both levels; the reference model and the self-checking
   testbench (twelve runs, all pass on the current RTL); two Murphi models
   (`make model`).
-- The stream ports are shut on edge 3 of a reset. Before, hdr_ready and
-  slowpath_valid were still 1 on edge 4, when the units clear, and a
-  header and a slow-path request transferred into logic in reset. The port
-  flops now take a reset one edge ahead of the units, so all three port
-  signals come straight from flops. A bench-wide check fails any transfer
-  on edge 4 or later, and the reset_ports case (end of the reset_mid run)
-  fails on the old RTL and passes now.
+- The stream ports are shut on edge 3 of a reset. hdr_ready and
+  slowpath_valid come from port flops that take the reset one edge ahead
+  of the units, so no transfer is accepted on edge 4 or later.
 - The queue credit is 16 bits (-32,768 to 32,767), and the verdict's field
-  shows it clamped to -128..127. Before, the 8-bit credit held at both
-  bounds and lost the count of posted buffers. The credit_count case (end
-  of the config_race run) covers both cases of the loss and both 16-bit
-  bounds, fails on the old RTL and passes now.
-- A header offered right after a one-cycle bist_mode pulse was taken and
-  lost, because hdr_ready stayed 1 for a cycle after the pulse and the
-  ingress reopened on the old sweep status for three more (bench run
-  `test=bist_offer`: "drain timed out: 0 to send, 1 verdicts and 1
-  slow-path requests outstanding"). The port now drops the ingress skid
-  buffer's ready flop on its own edge, and the ingress stays closed for
-  four edges after the port falls, until the sweeps' status has fallen.
-  The bist run now ends with that case and passes; each half of the change
-  alone still fails it.
-- A header taken on the edge on which bist_mode rises is answered after
-  the sweep that follows BIST. Before, a credit add or queue write taken
-  there was issued to its bank during the sweep and dropped, and the
-  verdict ring waited on its slot for good; and a header of any kind was
-  discarded when the ingress closed with no ring slot free. The ingress
-  now keeps its contents while closed, and a bank issues nothing while
-  bist_mode or its sweep is 1. The cases bist_queue_op and bist_ring_full
-  (end of the bist run) fail on the old RTL (10 errors) and pass now.
+  shows it clamped to -128..127.
+- hdr_ready falls on the first edge that samples bist_mode at 1, and the
+  ingress stays closed until the sweeps that follow BIST have ended, also
+  after a one-cycle bist_mode pulse.
+- A header taken on the edge on which bist_mode rises is kept in the
+  ingress and answered after the sweep. A queue bank issues no queue
+  operation while bist_mode or its sweep is 1.
 - Our own flow at both levels from synthesis to GDS: floorplan with fixed
   channel repeaters on the partitions' scan nets, power grid, scan swap and
   stitch, placement, clock tree with its branches balanced at the top,
