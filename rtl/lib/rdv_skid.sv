@@ -35,17 +35,21 @@ module rdv_skid #(
   assign main_valid_next = skid_valid || in_take || !main_open;
   assign skid_valid_next = !main_open && (skid_valid || in_take);
 
-  // The state holds while the buffer is empty and open, so idle cycles give
-  // the clock gate nothing to do.
-  assign state_load = !rst_n || in_close || in_valid || main_valid || !ready_q;
+  // The valid flags load only while the buffer holds or takes a beat.
+  // in_close is kept out of that enable and ready_q loads every cycle, so a
+  // late close input passes through one gate.
+  assign state_load = !rst_n || in_valid || main_valid || !ready_q;
 
   // STATE
   always_ff @(posedge clk) begin
     if (state_load) begin
       main_valid <= rst_n && main_valid_next;
       skid_valid <= rst_n && skid_valid_next;
-      ready_q    <= rst_n && !in_close && !skid_valid_next;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    ready_q <= rst_n && !in_close && !skid_valid_next;
   end
 
   // DATA
