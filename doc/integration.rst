@@ -16,8 +16,9 @@ Connections
 * The slow-path stream leaves on the north edge, above the west strip, with
   500 ps outside, because the firmware queues are far away.
 * ``clk``, ``scan_clk`` and ``rst_n`` enter on the south edge at the foot of the
-  vertical channel between the partitions, next to the scan and BIST pins.
-  The clock root stands there, so the chip's clock should arrive at that pin.
+  vertical channel between the partitions, next to the scan pins. The clock
+  root stands there, so the chip's clock should arrive at that pin. The BIST
+  pins are on the south edge at the foot of the west strip.
 * Every port is driven and loaded as by a ``BUFx2_ASAP7_75t_R`` with 5 fF.
 
 Firmware and neighbours

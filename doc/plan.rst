@@ -280,8 +280,13 @@ channel. A west strip of about 20 um holds the header pins, ingress,
 dispatcher and header store, with the slow path under the ``slowpath_*`` pins at
 its north end. An east strip of about 36 um holds the crossbar skid buffers and
 arbiters, the four banks stacked with their pins facing west, the verdict ring
-and the verdict pins. With the smaller partitions the outline is 314.5 x
-232.5 um. Top signals route on M1 to M7 and cross the partitions on M7 only.
+and the verdict pins. The clock, reset and scan pins are at the foot of the
+vertical channel, and the BIST pins at the foot of the west strip, below the
+control and ingress logic that samples ``bist_mode``. With the smaller
+partitions the outline is 314.5 x 232.5 um. Top signals route on M1 to M7 and cross the partitions on M7 only. The die
+margin under the south partitions and over the north ones has no rows, so it
+is closed to routing on M2 to M6, and long nets take the channels, where
+repeaters can stand.
 
 Channel capacity is counted from the RTL port widths:
 

@@ -67,8 +67,11 @@ foreach cell [get_cells -filter "ref_name =~ ICGx1_*" *] {
 # stands at their centre. Both halves keep one buffer stage, so their
 # latency changes by the few ps that the smaller loads give.
 # A pin's slew at SS is never below its slew at TT, so the limit is applied
-# at SS, the corner that repair loads.
-set clock_slew_limit 60.0
+# at SS, the corner that repair loads. It stands 10 ps under sign-off's
+# 60 ps because the route session routes every net again: a west-strip
+# leaf of nine registers (net4839) passed here and read 76.7 ps at SS and
+# 66.8 ps at TT after the final route, with 16% more wire capacitance.
+set clock_slew_limit 50.0
 proc slow_clock_leaves {limit} {
   set drivers {}
   foreach pin [sta::all_registers -clock_pins] {
@@ -954,60 +957,168 @@ global_route -congestion_iterations 50 -congestion_report_file $report_dir/5_3_e
 set route_slew_limit 260.0
 set route_repeat_distance 60.0
 set route_hold_guard 20.0
-# The repeater's spot: halfway along the straight line from the driver to
-# its far loads landed over a partition for 14 of the 34 repeaters of the
-# top's build on the new partition views, and moving such a repeater off
-# the partition put it up to 60 um from both ends. route_repeater_29 so
-# stood beside neither end of a 178 um net, and after the route it drove
-# 41 fF with 227.5 ps of delay and left its load (wire4224/A) at 418 ps of
-# slew, on the worst setup path of that sign-off (-52.0 ps at SS). So the
-# spot is looked for along the two L-shaped routes from the driver to the
-# loads' centre, from their middle outwards (0.5, 0.4, 0.6, 0.3, 0.7 of
-# their length), and taken where it lies at least 2 um off every
-# partition. With no such spot the net gets no repeater.
-proc route_repeater_spot {from_x from_y to_x to_y} {
+# The repeater's spot is taken on the net's own global route. Looked for
+# along straight L-shaped lines, it found no place off the partitions for
+# 16 nets of the top's build of the bist_mode-edge RTL: a net from the
+# vertical channel to the west strip at the south partitions' mid-height
+# runs straight across the south-west partition, while its route goes round
+# it through the horizontal channel (wire4540/A, 126 um apart and about
+# 230 um of route, 549 ps at SS in sign-off). So the guides are walked from
+# the driver to the farthest moved load, and the repeater stands on the
+# guide nearest to half that distance that lies in the core off every
+# partition, within a quarter of the length of the middle.
+# With no such guide the net gets no repeater.
+proc route_repeater_spot {net driver_x driver_y load_points} {
   set block [ord::get_db_block]
   set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+  set core [$block getCoreArea]
   set boxes {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
       set box [$inst getBBox]
-      lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
   }
-  set dx [expr {$to_x - $from_x}]
-  set dy [expr {$to_y - $from_y}]
-  set length [expr {abs($dx) + abs($dy)}]
-  foreach fraction {0.5 0.4 0.6 0.3 0.7} {
-    set along [expr {$fraction * $length}]
-    # Across first, then up; and up first, then across.
-    foreach first {x y} {
-      set first_length [expr {$first eq "x" ? abs($dx) : abs($dy)}]
-      set step [expr {min($along, $first_length)}]
-      set rest [expr {$along - $step}]
-      if {$first eq "x"} {
-        set x [expr {$from_x + ($dx < 0 ? -$step : $step)}]
-        set y [expr {$from_y + ($dy < 0 ? -$rest : $rest)}]
-      } else {
-        set y [expr {$from_y + ($dy < 0 ? -$step : $step)}]
-        set x [expr {$from_x + ($dx < 0 ? -$rest : $rest)}]
+  # A guide can run a hundred um along a channel, so each is cut into
+  # pieces of at most 5 um, and the pieces' centres are the candidates.
+  set piece [expr {5 * [$block getDbUnitsPerMicron]}]
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set left [$box xMin]
+    set bottom [$box yMin]
+    set right [$box xMax]
+    set top [$box yMax]
+    if {$right - $left >= $top - $bottom} {
+      set count [expr {max(1, int(ceil(($right - $left) / double($piece))))}]
+      for {set index 0} {$index < $count} {incr index} {
+        lappend guides [list [expr {$left + ($right - $left) * $index / $count}] $bottom \
+          [expr {$left + ($right - $left) * ($index + 1) / $count}] $top]
       }
-      set x [expr {int($x)}]
-      set y [expr {int($y)}]
-      set clear 1
-      foreach box $boxes {
-        lassign $box left bottom right top
-        if {$x >= $left && $x < $right && $y >= $bottom && $y < $top} {
-          set clear 0
-          break
+    } else {
+      set count [expr {max(1, int(ceil(($top - $bottom) / double($piece))))}]
+      for {set index 0} {$index < $count} {incr index} {
+        lappend guides [list $left [expr {$bottom + ($top - $bottom) * $index / $count}] \
+          $right [expr {$bottom + ($top - $bottom) * ($index + 1) / $count}]]
+      }
+    }
+  }
+  set count [llength $guides]
+  if {!$count} {
+    return {}
+  }
+
+  # Guides that overlap or touch are joined; a via joins two layers at one spot.
+  set centres {}
+  foreach guide $guides {
+    lassign $guide left bottom right top
+    lappend centres [list [expr {($left + $right) / 2}] [expr {($bottom + $top) / 2}]]
+  }
+  set neighbours [lrepeat $count {}]
+  for {set a 0} {$a < $count} {incr a} {
+    lassign [lindex $guides $a] left_a bottom_a right_a top_a
+    for {set b [expr {$a + 1}]} {$b < $count} {incr b} {
+      lassign [lindex $guides $b] left_b bottom_b right_b top_b
+      if {$left_b > $right_a || $left_a > $right_b || $bottom_b > $top_a || $bottom_a > $top_b} continue
+      lassign [lindex $centres $a] xa ya
+      lassign [lindex $centres $b] xb yb
+      set step [expr {abs($xa - $xb) + abs($ya - $yb)}]
+      lset neighbours $a [concat [lindex $neighbours $a] [list [list $b $step]]]
+      lset neighbours $b [concat [lindex $neighbours $b] [list [list $a $step]]]
+    }
+  }
+
+  # Shortest distances along the guides from the driver's guide.
+  set start [route_nearest_guide $centres $driver_x $driver_y]
+  set distance [lrepeat $count -1]
+  set previous [lrepeat $count -1]
+  lset distance $start 0
+  set open [list $start]
+  while {[llength $open]} {
+    set open [lsort -integer -command [list route_guide_order $distance] $open]
+    set here [lindex $open 0]
+    set open [lrange $open 1 end]
+    foreach link [lindex $neighbours $here] {
+      lassign $link next step
+      set reach [expr {[lindex $distance $here] + $step}]
+      if {[lindex $distance $next] < 0 || $reach < [lindex $distance $next]} {
+        lset distance $next $reach
+        lset previous $next $here
+        lappend open $next
+      }
+    }
+  }
+
+  set far -1
+  foreach point $load_points {
+    lassign $point x y
+    set guide [route_nearest_guide $centres $x $y]
+    if {$far < 0 || [lindex $distance $guide] > [lindex $distance $far]} {
+      set far $guide
+    }
+  }
+  set length [lindex $distance $far]
+  if {$length <= 0} {
+    return {}
+  }
+  set path {}
+  for {set guide $far} {$guide >= 0} {set guide [lindex $previous $guide]} {
+    lappend path [list [expr {abs([lindex $distance $guide] - $length / 2.0)}] $guide]
+  }
+  foreach entry [lsort -real -index 0 $path] {
+    lassign $entry offset guide
+    if {$offset > $length / 4.0} break
+    lassign [lindex $centres $guide] x y
+    if {$x < [$core xMin] || $x >= [$core xMax] || $y < [$core yMin] || $y >= [$core yMax]} continue
+    # Routes hug the partitions' edges, so a spot in a channel within 2 um
+    # of a partition is pushed out to 2 um.
+    set clear 1
+    foreach box $boxes {
+      lassign $box left bottom right top
+      if {$x >= $left && $x < $right && $y >= $bottom && $y < $top} {
+        set clear 0
+        break
+      }
+      if {$y >= $bottom - $margin && $y < $top + $margin} {
+        if {$x >= $left - $margin && $x < $left} {
+          set x [expr {$left - $margin}]
+        } elseif {$x >= $right && $x < $right + $margin} {
+          set x [expr {$right + $margin}]
         }
       }
-      if {$clear} {
-        return [list $x $y]
+      if {$x >= $left - $margin && $x < $right + $margin} {
+        if {$y >= $bottom - $margin && $y < $bottom} {
+          set y [expr {$bottom - $margin}]
+        } elseif {$y >= $top && $y < $top + $margin} {
+          set y [expr {$top + $margin}]
+        }
       }
+    }
+    if {$clear && $x >= [$core xMin] && $x < [$core xMax] && $y >= [$core yMin] && $y < [$core yMax]} {
+      return [list $x $y [expr {$length / double([$block getDbUnitsPerMicron])}]]
     }
   }
   return {}
+}
+
+proc route_nearest_guide {centres x y} {
+  set best 0
+  set best_distance -1
+  set index 0
+  foreach centre $centres {
+    lassign $centre cx cy
+    set d [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$best_distance < 0 || $d < $best_distance} {
+      set best $index
+      set best_distance $d
+    }
+    incr index
+  }
+  return $best
+}
+
+proc route_guide_order {distance a b} {
+  return [expr {[lindex $distance $a] - [lindex $distance $b]}]
 }
 
 proc repair_slow_routes {limit repeat_distance hold_guard} {
@@ -1077,24 +1188,19 @@ proc repair_slow_routes {limit repeat_distance hold_guard} {
     }
     if {$far <= $repeat_distance} continue
     set moved {}
-    set sum_x 0
-    set sum_y 0
     foreach load $loads {
       lassign $load distance x y iterm
       if {$distance < 0.5 * $far} continue
       lappend moved $iterm
-      incr sum_x $x
-      incr sum_y $y
     }
-    set x [expr {($driver_x + $sum_x / [llength $moved]) / 2}]
-    set y [expr {($driver_y + $sum_y / [llength $moved]) / 2}]
-    set spot [route_repeater_spot $driver_x $driver_y [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]]
+    set load_points [lmap iterm $moved {lrange [$iterm getAvgXY] 1 2}]
+    set spot [route_repeater_spot $net $driver_x $driver_y $load_points]
     if {![llength $spot]} {
-      puts [format "ECO: %s reads %.1f ps on the global routes %.1f um from %s, no spot for a repeater off the partitions, none added" \
+      puts [format "ECO: %s reads %.1f ps on the global routes %.1f um from %s, no spot for a repeater off the partitions on its route, none added" \
         [lindex $worst 2] [lindex $worst 1] $far [$inst getName]]
       continue
     }
-    lassign $spot x y
+    lassign $spot x y route_length
     set index [incr ::route_repeater_count]
     set repeater [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R] route_repeater_$index]
     set repeated_net [odb::dbNet_create $block route_repeater_${index}_net]
@@ -1106,16 +1212,18 @@ proc repair_slow_routes {limit repeat_distance hold_guard} {
     }
     $repeater setLocation $x $y
     $repeater setPlacementStatus PLACED
-    puts [format "ECO: %s reads %.1f ps on the global routes %.1f um from %s, %d loads behind %s" \
-      [lindex $worst 2] [lindex $worst 1] $far [$inst getName] [llength $moved] [$repeater getName]]
+    puts [format "ECO: %s reads %.1f ps on the global routes %.1f um from %s (%.1f um of route), %d loads behind %s" \
+      [lindex $worst 2] [lindex $worst 1] $far [$inst getName] $route_length [llength $moved] [$repeater getName]]
     lappend changed $repeater
   }
   return $changed
 }
-if {$eco_slew_target > 0} {
+# A second round takes the nets that the first round's repeaters and the
+# new global route leave slow.
+for {set round 1} {$eco_slew_target > 0 && $round <= 2} {incr round} {
   estimate_parasitics -global_routing
   set repaired [repair_slow_routes $route_slew_limit $route_repeat_distance $route_hold_guard]
-  puts "ECO: [llength $repaired] drivers sized up or repeaters added on the global routes"
+  puts "ECO: round $round, [llength $repaired] drivers sized up or repeaters added on the global routes"
   if {[llength $repaired]} {
     set locked {}
     foreach inst [$block getInsts] {

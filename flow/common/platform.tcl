@@ -162,7 +162,17 @@ proc move_logic_out_of_channels {} {
 # channels hold their places.
 proc legalize_outside_channels {} {
   set block [ord::get_db_block]
-  detailed_placement
+  # A global placement that ends on a reverted snapshot can leave a cell
+  # over a partition, beyond the legalizer's reach (req_peer[104] at the
+  # top, DPL-0036). Such cells are moved just outside it and legalized again.
+  if {[catch {detailed_placement} message]} {
+    if {![string match *DPL-0036* $message]} {
+      error $message
+    }
+    puts "detailed_placement stopped by DPL-0036, cells moved off the partitions"
+    move_off_partitions
+    detailed_placement
+  }
   if {![move_logic_out_of_channels]} {
     return
   }

@@ -131,11 +131,33 @@ set channel_bottom [expr {$south_row + $partition_height}]
 channel_blockage $channel_left $core_bottom $east_column $core_top
 channel_blockage $west_column $channel_bottom [expr {$east_column + $partition_width}] $north_row
 
+# DIE MARGIN
+# The margin between the die edge and the partitions' outer edges has no
+# rows. The global router took long nets through it, round the south-west
+# partition on M2 (req_way[6] SI: 124 um of M2 at y = 3.4 um, 985 ps of
+# slew at SS on the global routes), where no repeater can stand. It is
+# closed to routing on M2 to M6 under and over each partition, so such
+# nets take the channels.
+set tech [[ord::get_db] getTech]
+foreach column [list $west_column $east_column] {
+  foreach span [list [list 0 $core_bottom] [list $core_top $die_height]] {
+    lassign $span bottom top
+    foreach layer {M2 M3 M4 M5 M6} {
+      odb::dbObstruction_create $block [$tech findLayer $layer] \
+        [expr {round($column * $dbu)}] [expr {round($bottom * $dbu)}] \
+        [expr {round(($column + $partition_width) * $dbu)}] [expr {round($top * $dbu)}]
+    }
+  }
+}
+
 # PINS
 # Header pins on the west edge beside the ingress, verdict pins on the east
-# edge, slow-path pins on the north edge above the west strip, and clocks,
-# reset, scan and BIST pins at the foot of the vertical channel, where the
-# clock root stands. The partitions reach the core's north and south edges,
+# edge, slow-path pins on the north edge above the west strip, clocks, reset
+# and scan pins at the foot of the vertical channel, where the clock root
+# stands, and the BIST pins at the foot of the west strip. bist_mode is
+# sampled only by the west strip's control and ingress logic; from the
+# foot of the vertical channel it ran round the south-west partition, about
+# 250 um, and read 357 ps of slew and 181 ps of wire delay at SS. The partitions reach the core's north and south edges,
 # so a pin beside one is reached only around it: the slow-path outputs over
 # the north-west partition missed setup by 503 ps on global routes.
 proc ports_matching {patterns} {
@@ -163,8 +185,10 @@ set_io_pin_constraint -pin_names [ports_matching [dict get $pin_sides north]] \
   -region [format "top:%.3f-%.3f" $core_left $west_column]
 set_io_pin_constraint -pin_names {clk scan_clk rst_n} \
   -region [format "bottom:%.3f-%.3f" [expr {$middle_x - 3}] [expr {$middle_x + 3}]]
-set_io_pin_constraint -pin_names [ports_matching [lsearch -all -inline -not -regexp [dict get $pin_sides south] {^(clk|scan_clk|rst_n)$}]] \
+set_io_pin_constraint -pin_names [ports_matching [lsearch -all -inline -not -regexp [dict get $pin_sides south] {^(clk|scan_clk|rst_n|bist_.*)$}]] \
   -region [format "bottom:%.3f-%.3f" [expr {$middle_x - 5}] [expr {$middle_x + 5}]]
+set_io_pin_constraint -pin_names {bist_mode bist_done bist_fail} \
+  -region [format "bottom:%.3f-%.3f" [expr {$core_left + 2}] [expr {$west_column - 2}]]
 place_pins -hor_layers [dict get $side_layers west] -ver_layers [dict get $side_layers south] \
   -min_distance 2 -min_distance_in_tracks
 

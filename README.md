@@ -94,7 +94,8 @@ Closed:
   ingress and answered after the sweep. A queue bank issues no queue
   operation while bist_mode or its sweep is 1.
 - Our own flow at both levels from synthesis to GDS: floorplan with fixed
-  channel repeaters on the partitions' scan nets, power grid, scan swap and
+  channel repeaters on the partitions' scan nets and the die margin beside
+  the partitions closed to routing, power grid, scan swap and
   stitch, placement, clock tree with its branches balanced at the top,
   global and detailed route, an ECO stage on the routed database (extract;
   hold the scan outputs at 0 outside test; split leaf clock nets whose wire
@@ -105,8 +106,8 @@ Closed:
   capacitance, setup at SS and hold at FF on the extraction with the new
   nets estimated; take its hold buffers off setup paths under the margin
   and repair hold again after strengthening slow nets; on the global
-  routes, size up weak drivers and add repeaters on slow long nets where
-  a spot off the partitions lies along their way; in a second session,
+  routes, in two rounds, size up weak drivers and add a repeater halfway
+  along the global route of each slow long net; in a second session,
   repair setup by sizing on those routes; route in detail again, and fail on a net without guides or
   without a wire; the routed database is kept when nothing needs repair),
   fill, GDS (written without dates, so an unchanged database gives
