@@ -13,6 +13,17 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 # GLOBAL PLACEMENT
 global_placement -density $place_density -timing_driven -pad_left 1 -pad_right 1
 
+# A floorplan region steers global placement only. The legalizer keeps
+# every cell that is not a member out of a region, and the repair buffers
+# that global placement adds join no group: at the top 498 of them found
+# no legal site.
+foreach group [[ord::get_db_block] getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [[ord::get_db_block] getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 # LEGALIZATION
 # The chains are stitched on legal positions, with no logic in a channel.
 legalize_outside_channels

@@ -116,6 +116,28 @@ foreach name $banks {
   incr index
 }
 
+# EAST STRIP REGION
+# The east strip's logic (crossbar, queue banks, verdict ring) is steered
+# into the strip by a region that global placement reads (the placement
+# stage removes it before legalization). Left free, global placement put 112 of
+# the verdict ring's handle registers in the west strip beside the
+# dispatcher that writes them. The tree builder then cloned their clock
+# gates there, fed from the east strip's gated clock about 270 um away,
+# and on the first route these registers' clock came about 200 ps after
+# the mean at SS and hold missed by 83.8 ps at FF.
+set east_strip_left [expr {$east_column + $partition_width}]
+set east_region [odb::dbRegion_create $block east_strip]
+odb::dbBox_create $east_region [expr {round($east_strip_left * $dbu)}] [expr {round($core_bottom * $dbu)}] \
+  [expr {round($core_right * $dbu)}] [expr {round($core_top * $dbu)}]
+$east_region setRegionType INCLUSIVE
+set east_group [odb::dbGroup_create $east_region east_strip]
+foreach inst [$block getInsts] {
+  if {[string match u_east/* [$inst getName]] && ![[$inst getMaster] isBlock]} {
+    $east_group addInst $inst
+  }
+}
+puts "East strip region: [llength [$east_group getInsts]] cells"
+
 # CHANNELS
 # Channels carry routing, repeaters and clock buffers only. Each is marked
 # by a soft placement blockage, which the placement stages read to keep
