@@ -286,7 +286,9 @@ control and ingress logic that samples ``bist_mode``. With the smaller
 partitions the outline is 314.5 x 232.5 um. Top signals route on M1 to M7 and cross the partitions on M7 only. The die
 margin under the south partitions and over the north ones has no rows, so it
 is closed to routing on M2 to M6, and long nets take the channels, where
-repeaters can stand.
+repeaters can stand. Global placement keeps the east strip's logic in
+the strip through a placement region, so that the verdict ring's registers
+stay beside their clock tree.
 
 Channel capacity is counted from the RTL port widths:
 

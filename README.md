@@ -95,7 +95,8 @@ Closed:
   operation while bist_mode or its sweep is 1.
 - Our own flow at both levels from synthesis to GDS: floorplan with fixed
   channel repeaters on the partitions' scan nets and the die margin beside
-  the partitions closed to routing, power grid, scan swap and
+  the partitions closed to routing, power grid, a region that keeps the
+  east strip's logic in the strip during global placement, scan swap and
   stitch, placement, clock tree with its branches balanced at the top,
   global and detailed route, an ECO stage on the routed database (extract;
   hold the scan outputs at 0 outside test; split leaf clock nets whose wire
