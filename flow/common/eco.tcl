@@ -280,8 +280,19 @@ proc late_clock_leaves {limit skip} {
 proc bypass_clock_repeaters {sinks upper repeaters {pins {}}} {
   set kept [lindex $repeaters 0]
   set input [$kept findITerm A]
+  set old_net [$input getNet]
   $input disconnect
   $input connect $upper
+  # A split leaf's second buffer shares the kept one's input and goes with
+  # it: left behind, wire4469_split sat on a net whose only driver was
+  # removed below, and its five registers had no clock.
+  if {$old_net ne "NULL"} {
+    foreach sibling [$old_net getITerms] {
+      if {![$sibling isInputSignal]} continue
+      $sibling disconnect
+      $sibling connect $upper
+    }
+  }
   set sum_x 0
   set sum_y 0
   foreach iterm $sinks {
@@ -1239,6 +1250,28 @@ for {set round 1} {$eco_slew_target > 0 && $round <= 2} {incr round} {
     check_placement -verbose
     global_route -congestion_iterations 50 -congestion_report_file $report_dir/5_3_eco_congestion.rpt
   }
+}
+
+# A net with loads and no driver stops the stage before the route session.
+set undriven {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  set loads 0
+  set drivers [llength [lsearch -all -inline -not [lmap bterm [$net getBTerms] {$bterm getIoType}] OUTPUT]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      incr drivers
+    } elseif {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads && !$drivers} {
+    lappend undriven [$net getName]
+  }
+}
+if {[llength $undriven]} {
+  puts "ECO: [llength $undriven] nets have loads and no driver: [lrange $undriven 0 19]"
+  exit 1
 }
 
 estimate_parasitics -global_routing
