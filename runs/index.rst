@@ -111,4 +111,9 @@ layout-pass-2      top    clock tree            -48.7     -148      -7.5        
 layout-pass-2      top    global route repair   -16.9               +8.0                      repair_design 1 round     layout-pass-2.rst
 layout-pass-2      top    ECO route, final      -15.3     -72       +8.5       0         0    flow mode                 layout-pass-2.rst
 layout-pass-2      top    sign-off              -18.1     -99       +8.5       0         0    FAIL, clocks and slew     layout-pass-2.rst
+layout-pass-3      top    run 1, first route    -79.4               -83.8                     10,759 markers, stopped   layout-pass-3.rst
+layout-pass-3      top    run 2, placed         +1.1      0                                   region over east strip    layout-pass-3.rst
+layout-pass-3      top    run 2, clock tree     -28.1               +6.8                      15 threads                layout-pass-3.rst
+layout-pass-3      top    run 2, global route   -23.7               +6.2       0              die margin closed         layout-pass-3.rst
+layout-pass-3      top    run 2, ECO GR sizing  -10.7               -37.2                     DRT-0222, stopped         layout-pass-3.rst
 =================  =====  ====================  ========  ========  =========  ========  ===  ========================  =====================

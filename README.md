@@ -12,16 +12,20 @@ ASAP7; synthesis is ORFS and every later stage is our own OpenROAD Tcl.
 ![rdv_part routed: four way SRAMs along the north edge, logic in their pin gaps and along the south edge](runs/pictures/rdv_part_route.png)
 
 The design is **not signed off**. Both levels go from RTL to GDS with our own
-flow, and both were laid out and signed off on the current RTL (commit
-c27b135) and flow (commit 19835c9) in one pass (runs/layout-pass-1.rst for
-the partition, runs/layout-pass-2.rst for the top). The pass mends four
-faults that new bench cases showed: the stream ports took a transfer on
-the edge on which the units' reset acts, the queue credit lost its count
-at -128 and 127, and a header taken on the edge on which bist_mode rises
-was either never answered (a queue operation, which then stopped the
-verdict stream) or dropped (behind a full verdict ring). Shift mode now
-times scan_en, power and drop are averaged over the workload's virus
-window, and the bumps stand on one 50 um grid.
+flow. The partition was laid out and signed off in runs/layout-pass-1.rst,
+and its RTL is unchanged since; the current flow gives its files again bit
+for bit. The top was last laid out and signed off in runs/layout-pass-2.rst,
+on RTL of commit c27b135 and flow of commit 19835c9.
+
+Since then (runs/layout-pass-3.rst) the ingress skid buffer takes bist_mode
+through one gate, the BIST pins stand at the foot of the west strip, the
+die margin beside the partitions is closed to routing, global placement
+keeps the east strip's logic in the strip, and the ECO stage places its
+slew repeaters along each net's global route. The top has not yet been
+laid out to sign-off on these changes: the first layout put part of the
+verdict ring in the west strip and missed hold, and the second stopped in
+the ECO stage on a fault of that stage, now mended. So the top's figures
+below are still those of layout-pass-2.
 
 The partition passes its full sign-off run (SIGNOFF PASS). The top fails
 it (SIGNOFF FAIL) on setup by 18.1 ps at SS, on clock port skew
@@ -63,8 +67,8 @@ names another run.
 | Latency, uncontended | <= 12 cycles | 11 | bench `workload` |
 | One hot queue | 1 verdict/cycle | 1.0 | bench `hot_queue` |
 | Distinct queues in one bank | 0.5 headers/cycle (stated) | 0.5 in every bank | bench `hot_queue` |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels (CI of commit d6e74d0) | sign-off coverage, in CI |
-| Mutants | 26 of 30 and 14 of 20 | partition 29 and 19; top 30 and 19 (CI of commit d6e74d0, the current RTL; the partition's sign-off run of runs/layout-pass-1.rst gives the same); the two partition survivors proved equivalent by our own proofs, the top survivor by an invariant of the east strip under four stated rules | sign-off mutants and `make mutant-proofs`, in CI |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels (CI of commit 0c3208f) | sign-off coverage, in CI |
+| Mutants | 26 of 30 and 14 of 20 | partition 29 and 19; top 30 and 19 (CI of commit 0c3208f, the current RTL; the partition's sign-off run of runs/layout-pass-1.rst gives the same); the two partition survivors proved equivalent by our own proofs, the top survivor by an invariant of the east strip under four stated rules | sign-off mutants and `make mutant-proofs`, in CI |
 | Control outputs after reset | never unknown | none unknown on both final netlists | `make checks`, reset_x |
 | Scan chains | every chain flushes | all 14 chains pass on both final netlists | `make checks`, scan_flush |
 | SLVT share | <= 32% each level | 0% at both levels (no SLVT cell is allowed to the flow) | `make checks`, vt_share |
@@ -133,6 +137,12 @@ Closed:
   floorplan and scan check, and signoff's early checks on both levels.
 
 Open (signoff/pending lists each sign-off miss with its figure):
+- The top has not been laid out to sign-off on the current RTL and flow
+  (commit 7e56327). Its ECO stage was started again on that commit from
+  the first route of runs/layout-pass-3.rst and had not ended when this
+  was written; none of the four figures that the pass is for (setup at SS,
+  clock slew, data slew, flat setup) has been measured on the changed
+  design.
 - The top's sign-off misses (runs/layout-pass-2.rst): setup -18.1 ps at
   SS in func (bist_mode into the ingress skid's valid register, 11
   endpoints) and -15.3 ps in bist (the verdict buffer's verdict_data[51],
@@ -141,9 +151,8 @@ Open (signoff/pending lists each sign-off miss with its figure):
   slew 66.8 ps at TT on nine pins (worst u_control.bist_mode_q); data
   slew on 41 pins at SS (worst req_way[6] 909.3 ps), on the dispatcher's
   nets into the partitions where the ECO stage found no spot for a
-  repeater off them. No ECO for these was run; the top's ECO route alone
-  is 1 h 9 min at 12 threads, and its arrivals after the final route were
-  not read before sign-off.
+  repeater off them. The changes of runs/layout-pass-3.rst are for these
+  misses and have not reached sign-off.
 - Flat timing fails: setup -44.0 ps at SS in func and -33.1 ps in bist
   (8 problems, runs/layout-pass-2.rst).
 - The global route stage's own report reads -133.3 ps at SS on
@@ -175,7 +184,10 @@ Open (signoff/pending lists each sign-off miss with its figure):
 - No uninterrupted `make signoff` from a clean checkout has run. The top
   of runs/layout-pass-2.rst was built in parts: the global route and the
   ECO route session were run again by hand after a fix each, with the
-  stage hashes written as the Makefile writes them. On this machine the
+  stage hashes written as the Makefile writes them. In runs/layout-pass-3.rst
+  the partition was rebuilt in a copy of the tree and its identical build
+  taken into the cache, and the top's stages ran with the partition's
+  views held as up to date. On this machine the
   top took about 3 h from synthesis to the end of its sign-off at
   8 to 12 threads (clock tree 20 min, global route 20 min, first route
   17 min, ECO repair 15 min and route session 1 h 17 min, final stage and
