@@ -1,6 +1,10 @@
 FLOW_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+# Each level's layout runs at a fixed thread count, since the placer and
+# the routers give the same result only at the same count: the partition
+# and synthesis at 8, the top's OpenROAD stages at 12.
 NUM_CORES := 8
-OPENROAD_RUN := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
+TOP_NUM_CORES := 12
+OPENROAD_RUN = openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 STAMP := $(FLOW_DIR)/common/stamp.sh
 
 # The platform sets DONT_USE_CELLS itself, so the flop without a scan twin
@@ -121,6 +125,8 @@ TOP_ORFS := $(abspath $(TOP_DIR))/orfs
 
 TOP_SETTINGS := $(FLOW_DIR)/rdv_top/settings.tcl
 TOP_COMMON := $(FLOW_DIR)/common/platform.tcl $(TOP_SETTINGS) $(FLOW_DIR)/sdc/rdv_top.sdc $(FLOW_DIR)/sdc/rdv_top_flow.sdc
+# private: the partition's stages, prerequisites of the top's, keep their own count.
+$(TOP_DIR)/%.odb: private NUM_CORES := $(TOP_NUM_CORES)
 
 .PHONY: top-synth top-floorplan top-place top-check top-bumps
 
@@ -175,7 +181,8 @@ top-bumps: $(TOP_DIR)/2_floorplan.odb
 # LAYOUT
 # Clock tree, global and detailed route, fill and GDS, the same stages at
 # both levels. Arguments: build folder, settings, files that every stage
-# of the level reads, LEFs and GDS files that the stream-out merges.
+# of the level reads, LEFs and GDS files that the stream-out merges, the
+# routed database that the final stage reads and the stamp of its stage.
 define layout_stages
 $(1)/cts.hash: $(1)/3_3_place.odb FORCE
 	@$(STAMP) $$@ $(1)/place_detail.hash $(3) $(FLOW_DIR)/common/clock.tcl $(FLOW_DIR)/common/cts.tcl $(dir $(2))clock_route.tcl
@@ -208,15 +215,16 @@ $(1)/5_3_eco.odb: $(1)/eco.hash
 	rm -f $$@
 	$$(call openroad_stage,$(FLOW_DIR)/common/eco.tcl,5_3_eco,$(2))
 	if [ -f $(1)/5_3_eco_global.odb ]; then \
-	  FLOW_SETTINGS=$(2) BUILD_DIR=$(1)/ STAGE_REPORTS=$(1)/reports $(OPENROAD_RUN) $(FLOW_DIR)/common/eco_route.tcl > $(1)/logs/5_3_eco_route.log 2>&1 \
+	  FLOW_SETTINGS=$(2) BUILD_DIR=$(1)/ STAGE_REPORTS=$(1)/reports $$(OPENROAD_RUN) $(FLOW_DIR)/common/eco_route.tcl > $(1)/logs/5_3_eco_route.log 2>&1 \
 	    || { tail -40 $(1)/logs/5_3_eco_route.log; exit 1; }; \
 	fi
 	test -s $$@
 	grep -h "^ECO:\|violation" $(1)/logs/5_3_eco.log $(1)/logs/5_3_eco_route.log 2>/dev/null | tail -6 || true
 
-$(1)/finish.hash: $(1)/5_3_eco.odb FORCE
-	@$(STAMP) $$@ $(1)/eco.hash $(FLOW_DIR)/common/finish.tcl
+$(1)/finish.hash: $(1)/$(6).odb FORCE
+	@$(STAMP) $$@ $(1)/$(7).hash $(FLOW_DIR)/common/finish.tcl
 
+$(1)/6_final.odb: export FINISH_SOURCE := $(6).odb
 $(1)/6_final.odb: $(1)/finish.hash
 	$$(call openroad_stage,$(FLOW_DIR)/common/finish.tcl,6_final,$(2))
 
@@ -236,10 +244,25 @@ KIT_GDS := $(FLOW_HOME)/platforms/asap7/gds
 CELL_LEFS := $(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef
 CELL_GDS := $(KIT_GDS)/asap7sc7p5t_28_L_220121a.gds $(KIT_GDS)/asap7sc7p5t_28_R_220121a.gds
 
-$(eval $(call layout_stages,$(PART_DIR),$(PART_SETTINGS),$(PART_COMMON),$(CELL_LEFS) $(KIT_LEF)/fakeram_256x128.lef,$(CELL_GDS)))
-$(eval $(call layout_stages,$(TOP_DIR),$(TOP_SETTINGS),$(TOP_COMMON),$(CELL_LEFS) $(KIT_LEF)/fakeram_256x64.lef $(PART_DIR)/rdv_part.lef,$(CELL_GDS) $(PART_DIR)/6_final.gds))
+$(eval $(call layout_stages,$(PART_DIR),$(PART_SETTINGS),$(PART_COMMON),$(CELL_LEFS) $(KIT_LEF)/fakeram_256x128.lef,$(CELL_GDS),5_3_eco,eco))
+$(eval $(call layout_stages,$(TOP_DIR),$(TOP_SETTINGS),$(TOP_COMMON),$(CELL_LEFS) $(KIT_LEF)/fakeram_256x64.lef $(PART_DIR)/rdv_part.lef,$(CELL_GDS) $(PART_DIR)/6_final.gds,5_4_hold,hold))
 
-.PHONY: part-cts part-route-global part-route part-eco part-final part-gds top-cts top-route-global top-route top-eco top-final top-gds
+# HOLD STAGE (top)
+# An ECO on the top's routed database for hold at SS, TT and FF: one session
+# extracts, the next adds hold buffers and routes their nets incrementally
+# (hold_eco.tcl). It keeps the routed database when every corner meets the
+# stage's trigger.
+$(TOP_DIR)/hold.hash: $(TOP_DIR)/5_3_eco.odb FORCE
+	@$(STAMP) $@ $(TOP_DIR)/eco.hash $(FLOW_DIR)/common/hold_extract.tcl $(FLOW_DIR)/common/hold_eco.tcl
+
+$(TOP_DIR)/5_4_hold.odb: $(TOP_DIR)/hold.hash
+	rm -f $@
+	$(call openroad_stage,$(FLOW_DIR)/common/hold_extract.tcl,5_4_hold_extract,$(TOP_SETTINGS))
+	$(call openroad_stage,$(FLOW_DIR)/common/hold_eco.tcl,5_4_hold,$(TOP_SETTINGS))
+	test -s $@
+	grep -h "^HOLD:\|violation" $(TOP_DIR)/logs/5_4_hold.log | tail -6 || true
+
+.PHONY: part-cts part-route-global part-route part-eco part-final part-gds top-cts top-route-global top-route top-eco top-hold top-final top-gds
 part-cts: $(PART_DIR)/4_cts.odb
 part-route-global: $(PART_DIR)/5_1_route_global.odb
 part-route: $(PART_DIR)/5_2_route.odb
@@ -250,6 +273,7 @@ top-cts: $(TOP_DIR)/4_cts.odb
 top-route-global: $(TOP_DIR)/5_1_route_global.odb
 top-route: $(TOP_DIR)/5_2_route.odb
 top-eco: $(TOP_DIR)/5_3_eco.odb
+top-hold: $(TOP_DIR)/5_4_hold.odb
 top-final: $(TOP_DIR)/6_final.odb
 top-gds: $(TOP_DIR)/6_final.gds
 

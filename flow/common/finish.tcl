@@ -2,8 +2,14 @@ source flow/common/platform.tcl
 source $::env(FLOW_SETTINGS)
 set build_dir $::env(BUILD_DIR)
 
+# The level's last routed database: the ECO stage's, or at the top the
+# hold stage's after it (FINISH_SOURCE).
+set finish_source 5_3_eco.odb
+if {[info exists ::env(FINISH_SOURCE)]} {
+  set finish_source $::env(FINISH_SOURCE)
+}
 load_libraries $flavours $macro_masters $block_views
-read_db $build_dir/5_3_eco.odb
+read_db $build_dir/$finish_source
 
 # FILL
 # Fillers only: decaps placed after routing can break spacing to wires.

@@ -203,8 +203,10 @@ set_io_pin_constraint -pin_names [ports_matching [dict get $pin_sides west]] \
   -region [format "left:%.3f-%.3f" [expr {$middle_y - 60}] [expr {$middle_y + 60}]]
 set_io_pin_constraint -pin_names [ports_matching [dict get $pin_sides east]] \
   -region [format "right:%.3f-%.3f" [expr {$middle_y - 40}] [expr {$middle_y + 40}]]
+# The slow-path pins end 2 um short of the margin closed over the north-west
+# partition, so that no pin's landing on M4 reaches into that obstruction.
 set_io_pin_constraint -pin_names [ports_matching [dict get $pin_sides north]] \
-  -region [format "top:%.3f-%.3f" $core_left $west_column]
+  -region [format "top:%.3f-%.3f" [expr {$core_left + 1}] [expr {$west_column - 2}]]
 set_io_pin_constraint -pin_names {clk scan_clk rst_n} \
   -region [format "bottom:%.3f-%.3f" [expr {$middle_x - 3}] [expr {$middle_x + 3}]]
 set_io_pin_constraint -pin_names [ports_matching [lsearch -all -inline -not -regexp [dict get $pin_sides south] {^(clk|scan_clk|rst_n|bist_.*)$}]] \

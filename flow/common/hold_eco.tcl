@@ -1,0 +1,164 @@
+source flow/common/platform.tcl
+source flow/common/clock.tcl
+source $::env(FLOW_SETTINGS)
+source [file dirname $::env(FLOW_SETTINGS)]/clock_route.tcl
+set build_dir $::env(BUILD_DIR)
+set report_dir $::env(STAGE_REPORTS)
+file mkdir $report_dir
+file delete -force $build_dir/5_4_hold.odb
+
+# HOLD STAGE
+# An ECO on the routed database of the ECO stage, for hold at every corner
+# that sign-off times (SS, TT and FF). The ECO stage repairs hold on the
+# first route's wires and then routes the level again; the route session's
+# sizing and wires move hold by a few picoseconds, at SS as well as at FF
+# (a scan input into the east strip's first scan register is a port path,
+# and its hold is worst at SS, where the clock comes latest). Here the
+# routed wires are extracted (hold_extract.tcl), hold buffers are added
+# where a corner reads under the trigger below, and only the nets that they
+# touch are routed again, inside an incremental global route.
+#
+# Trigger and target: sign-off's extraction read up to 0.9 ps below the
+# flow's on the partition's worst hold path, and the incremental route
+# gives each new buffer a few microns of wire. Setup is kept by the setup
+# margin, which repair applies at every corner.
+set hold_trigger 3.0
+set hold_target 6.0
+set hold_setup_margin 5.0
+
+set corners {slow typical fast}
+load_libraries $flavours $macro_masters $block_views $corners
+read_db $build_dir/5_3_eco.odb
+set_dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
+set block [ord::get_db_block]
+
+# Every net gets a placement estimate first, so that the nets that repair
+# makes are timed with one, and the extraction is read over the estimates
+# (as in the ECO stage). The SPEF is read before the constraints, since the
+# port budgets count from the mean clock arrival at the registers.
+set_parasitic_model
+estimate_parasitics -placement
+foreach corner $corners {
+  read_spef -corner $corner $build_dir/5_4_hold_input.spef
+}
+set ::clock_tree_built 1
+read_constraints $flow_sdc
+
+proc hold_figures {label} {
+  set worst 1e9
+  set text {}
+  foreach corner $::corners {
+    set slack [sta::worst_slack -corner $corner -min]
+    set worst [expr {min($worst, $slack)}]
+    lappend text [format "%s %.1f ps" [dict get {slow SS typical TT fast FF} $corner] $slack]
+  }
+  puts [format "HOLD: %s, setup %.1f ps at SS, hold %s" $label [sta::worst_slack -corner slow -max] [join $text {, }]]
+  return $worst
+}
+set worst_hold [hold_figures "on the extracted routes"]
+foreach corner $corners {
+  report_checks -path_delay min -corner $corner -group_path_count 5 -format end
+}
+if {$worst_hold >= $hold_trigger} {
+  puts "HOLD: every corner at $hold_trigger ps or more, database kept as routed"
+  file copy -force $build_dir/5_3_eco.odb $build_dir/5_4_hold.odb
+  file mtime $build_dir/5_4_hold.odb [clock seconds]
+  exit
+}
+
+# REPAIR
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+protect_clock_nets 1
+repair_timing -hold -hold_margin $hold_target -setup_margin $hold_setup_margin -max_utilization $repair_max_utilization
+protect_clock_nets 0
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  }
+}
+puts "HOLD: [llength $changed] new or resized cells"
+hold_figures "after repair, on the extraction and estimates for new nets"
+
+# PLACEMENT
+# Only the new and resized cells move; the rest are locked, so that their
+# wires stay valid.
+set unfirmed {}
+foreach inst $changed {
+  if {[$inst getPlacementStatus] eq "FIRM"} {
+    $inst setPlacementStatus PLACED
+    lappend unfirmed $inst
+  }
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED" || [lsearch -exact $changed $inst] >= 0} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+move_off_partitions
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+foreach inst $unfirmed {
+  $inst setPlacementStatus FIRM
+}
+check_placement -verbose
+
+# ROUTING
+# The wires of every net on a changed cell are removed; the incremental
+# global route gives those nets new guides, and the detailed router routes
+# them among the wires left in place.
+set touched [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set touched [$net getName] $net
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "HOLD: [dict size $touched] nets routed again"
+global_route -end_incremental -congestion_report_file $report_dir/5_4_hold_congestion.rpt
+
+set unguided {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {![llength [$net getGuides]]} {
+    lappend unguided [$net getName]
+  }
+}
+if {[llength $unguided]} {
+  puts "HOLD: [llength $unguided] signal nets have no route guides: [lrange $unguided 0 19]"
+  exit 1
+}
+
+detailed_route -output_drc $report_dir/5_4_hold_drc.rpt -droute_end_iter 64 -verbose 1
+
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
+if {[llength $unrouted]} {
+  puts "HOLD: [llength $unrouted] signal nets have no wire: [lrange $unrouted 0 19]"
+  write_db $build_dir/5_4_hold_unrouted.odb
+  exit 1
+}
+write_db $build_dir/5_4_hold.odb
