@@ -24,6 +24,15 @@ global_route -congestion_iterations 50 -congestion_report_file $report_dir/5_1_c
 # Slew and capacitance first, then setup at SS and hold at FF, each
 # followed by legalization and a route of the nets that moved.
 estimate_parasitics -global_routing
+# The clock mux and its select inverter stand at the clk pin, where the
+# clock-tree stage fixed them, and repair leaves them alone: a resized firm
+# cell is legalized with the new ones, which can move it off the pin and
+# out of the channel. The flag stays in the database for the later stages.
+if {[info exists clock_source_cells]} {
+  foreach name $clock_source_cells {
+    [[ord::get_db_block] findInst $name] setDoNotTouch 1
+  }
+}
 protect_clock_nets 1
 set firm_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
