@@ -286,7 +286,8 @@ control and ingress logic that samples ``bist_mode``. With the smaller
 partitions the outline is 314.5 x 232.5 um. Top signals route on M1 to M7 and cross the partitions on M7 only. The die
 margin under the south partitions and over the north ones has no rows, so it
 is closed to routing on M2 to M6, and long nets take the channels, where
-repeaters can stand. Global placement keeps the east strip's logic in
+repeaters can stand. The slow-path pins end 2 um short of that closed
+margin, so that no pin's landing reaches into it. Global placement keeps the east strip's logic in
 the strip through a placement region, so that the verdict ring's registers
 stay beside their clock tree.
 
@@ -387,6 +388,18 @@ the routed wires and repairs what is still missed.
   with two or more pins has guides, and after it that each has a wire;
   either miss fails the stage (after the route, the routed database is
   kept as 5_3_eco_unrouted.odb).
+* At the top a hold stage follows on the ECO stage's routed database, for
+  hold at SS, TT and FF (the ECO stage repairs hold before its route
+  session, whose sizing and new wires move hold afterwards, and it reads
+  SS and FF only). In each round the stage extracts the routed wires in a
+  session of its own, since extraction drops the router's patches from
+  the database in memory; where a corner reads under 3 ps, it repairs hold
+  to 6 ps with 5 ps of setup margin, and an endpoint that repair leaves
+  under 6 ps gets a delay buffer at its own pin. Only the nets on new cells
+  lose their wires; an incremental global route and a detailed route
+  among the kept wires route them, and a route that stops on DRT-1231 (a
+  pin without an access point) runs again with that pin's net removed as
+  well. At most two rounds repair; the next extraction measures each.
 
 RTL freeze
 ----------

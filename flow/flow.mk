@@ -248,19 +248,18 @@ $(eval $(call layout_stages,$(PART_DIR),$(PART_SETTINGS),$(PART_COMMON),$(CELL_L
 $(eval $(call layout_stages,$(TOP_DIR),$(TOP_SETTINGS),$(TOP_COMMON),$(CELL_LEFS) $(KIT_LEF)/fakeram_256x64.lef $(PART_DIR)/rdv_part.lef,$(CELL_GDS) $(PART_DIR)/6_final.gds,5_4_hold,hold))
 
 # HOLD STAGE (top)
-# An ECO on the top's routed database for hold at SS, TT and FF: one session
-# extracts, the next adds hold buffers and routes their nets incrementally
-# (hold_eco.tcl). It keeps the routed database when every corner meets the
-# stage's trigger.
+# An ECO on the top's routed database for hold at SS, TT and FF, in rounds
+# (hold_stage.sh): an extraction, hold buffers and a global route of their
+# nets, and a detailed route of those nets. It keeps the routed database
+# when every corner meets the stage's trigger.
 $(TOP_DIR)/hold.hash: $(TOP_DIR)/5_3_eco.odb FORCE
-	@$(STAMP) $@ $(TOP_DIR)/eco.hash $(FLOW_DIR)/common/hold_extract.tcl $(FLOW_DIR)/common/hold_eco.tcl
+	@$(STAMP) $@ $(TOP_DIR)/eco.hash $(FLOW_DIR)/common/hold_stage.sh $(FLOW_DIR)/common/hold_extract.tcl $(FLOW_DIR)/common/hold_eco.tcl $(FLOW_DIR)/common/hold_route.tcl
 
 $(TOP_DIR)/5_4_hold.odb: $(TOP_DIR)/hold.hash
 	rm -f $@
-	$(call openroad_stage,$(FLOW_DIR)/common/hold_extract.tcl,5_4_hold_extract,$(TOP_SETTINGS))
-	$(call openroad_stage,$(FLOW_DIR)/common/hold_eco.tcl,5_4_hold,$(TOP_SETTINGS))
+	sh $(FLOW_DIR)/common/hold_stage.sh $(TOP_DIR)/ $(TOP_SETTINGS) $(OPENROAD_RUN)
 	test -s $@
-	grep -h "^HOLD:\|violation" $(TOP_DIR)/logs/5_4_hold.log | tail -6 || true
+	grep -h "^HOLD:" $(TOP_DIR)/logs/5_4_hold_[0-9].log | tail -12 || true
 
 .PHONY: part-cts part-route-global part-route part-eco part-final part-gds top-cts top-route-global top-route top-eco top-hold top-final top-gds
 part-cts: $(PART_DIR)/4_cts.odb

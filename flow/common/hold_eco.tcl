@@ -5,7 +5,10 @@ source [file dirname $::env(FLOW_SETTINGS)]/clock_route.tcl
 set build_dir $::env(BUILD_DIR)
 set report_dir $::env(STAGE_REPORTS)
 file mkdir $report_dir
-file delete -force $build_dir/5_4_hold.odb
+set source $::env(HOLD_SOURCE)
+set round $::env(HOLD_ROUND)
+set last_round [expr {[info exists ::env(HOLD_LAST)] && $::env(HOLD_LAST)}]
+file delete -force $build_dir/5_4_hold.odb $build_dir/5_4_hold_placed.odb
 
 # HOLD STAGE
 # An ECO on the routed database of the ECO stage, for hold at every corner
@@ -13,10 +16,13 @@ file delete -force $build_dir/5_4_hold.odb
 # first route's wires and then routes the level again; the route session's
 # sizing and wires move hold by a few picoseconds, at SS as well as at FF
 # (a scan input into the east strip's first scan register is a port path,
-# and its hold is worst at SS, where the clock comes latest). Here the
-# routed wires are extracted (hold_extract.tcl), hold buffers are added
-# where a corner reads under the trigger below, and only the nets that they
-# touch are routed again, inside an incremental global route.
+# and its hold is worst at SS, where the clock comes latest). In each round
+# of the stage (hold_stage.sh) the routed wires are extracted
+# (hold_extract.tcl); this session adds hold buffers where a corner reads
+# under the trigger below, and only the nets that they touch are routed
+# again, inside an incremental global route; the detailed route follows in
+# a session of its own (hold_route.tcl). The next round's extraction tells
+# whether the round met the trigger; the last round only measures.
 #
 # Trigger and target: sign-off's extraction read up to 0.9 ps below the
 # flow's on the partition's worst hold path, and the incremental route
@@ -28,7 +34,7 @@ set hold_setup_margin 5.0
 
 set corners {slow typical fast}
 load_libraries $flavours $macro_masters $block_views $corners
-read_db $build_dir/5_3_eco.odb
+read_db $build_dir/$source
 set_dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
 set block [ord::get_db_block]
@@ -60,9 +66,13 @@ set worst_hold [hold_figures "on the extracted routes"]
 foreach corner $corners {
   report_checks -path_delay min -corner $corner -group_path_count 5 -format end
 }
-if {$worst_hold >= $hold_trigger} {
-  puts "HOLD: every corner at $hold_trigger ps or more, database kept as routed"
-  file copy -force $build_dir/5_3_eco.odb $build_dir/5_4_hold.odb
+if {$worst_hold >= $hold_trigger || $last_round} {
+  if {$worst_hold >= $hold_trigger} {
+    puts "HOLD: every corner at $hold_trigger ps or more, $source kept as routed"
+  } else {
+    puts [format "HOLD: last round, hold %.1f ps, %s kept as routed" $worst_hold $source]
+  }
+  file copy -force $build_dir/$source $build_dir/5_4_hold.odb
   file mtime $build_dir/5_4_hold.odb [clock seconds]
   exit
 }
@@ -76,6 +86,46 @@ global_route -start_incremental
 protect_clock_nets 1
 repair_timing -hold -hold_margin $hold_target -setup_margin $hold_setup_margin -max_utilization $repair_max_utilization
 protect_clock_nets 0
+
+# ENDPOINTS LEFT OVER
+# repair_timing can end with endpoints under its target (RSZ-0064), some
+# of them below their slack before repair. Each endpoint still under the
+# target at a corner gets a delay buffer at its own pin, if its setup slack
+# leaves room for one, up to three a pin.
+set added [dict create]
+set leftover_count 0
+for {set step 0} {$step < 200} {incr step} {
+  set worst_pin {}
+  set worst_slack 1e9
+  foreach corner $corners {
+    foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 20 -sort_by_slack] {
+      set slack [get_property $path_end slack]
+      if {$slack >= $hold_target} break
+      set pin [get_property $path_end endpoint]
+      set name [get_full_name $pin]
+      if {[dict exists $added $name] && [dict get $added $name] >= 3} continue
+      if {[get_property $pin slack_max] < $hold_setup_margin + 40.0} continue
+      if {[get_property $pin direction] ne "input" || [sta::sta_to_db_pin $pin] eq "NULL"} continue
+      if {$slack < $worst_slack} {
+        set worst_slack $slack
+        set worst_pin $pin
+      }
+      break
+    }
+  }
+  if {$worst_pin eq {}} break
+  set name [get_full_name $worst_pin]
+  dict incr added $name
+  incr leftover_count
+  set iterm [sta::sta_to_db_pin $worst_pin]
+  lassign [$iterm getAvgXY] found x y
+  set dbu [$block getDbUnitsPerMicron]
+  insert_buffer -load_pins [list $worst_pin] -buffer_cell $delay_buffer_cell \
+    -buffer_name hold_eco_${round}_$leftover_count -net_name hold_eco_net_${round}_$leftover_count \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  puts [format "HOLD: %s at %.1f ps, delay buffer hold_eco_%d_%d at its pin" $name $worst_slack $round $leftover_count]
+}
+
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -146,19 +196,6 @@ if {[llength $unguided]} {
   exit 1
 }
 
-detailed_route -output_drc $report_dir/5_4_hold_drc.rpt -droute_end_iter 64 -verbose 1
-
-set unrouted {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-  if {[$net getWire] eq "NULL"} {
-    lappend unrouted [$net getName]
-  }
-}
-if {[llength $unrouted]} {
-  puts "HOLD: [llength $unrouted] signal nets have no wire: [lrange $unrouted 0 19]"
-  write_db $build_dir/5_4_hold_unrouted.odb
-  exit 1
-}
-write_db $build_dir/5_4_hold.odb
+# The detailed route runs in a session of its own (hold_route.tcl), which
+# the stage can run again with more nets to route.
+write_db $build_dir/5_4_hold_placed.odb
