@@ -11,7 +11,10 @@ requests. What is seen at the ports is specified in the Calmwater-RDV
 interface document; this plan covers how the block is built.
 
 The process is ASAP7. RTL is SystemVerilog, synthesis is ORFS with our own
-Yosys script, and every later stage is our own OpenROAD Tcl.
+Yosys script, and every later stage is our own OpenROAD Tcl. Synthesis and
+the partition's stages run at 8 threads and the top's OpenROAD stages at 12,
+since the placer and the routers give the same result only at the same
+thread count.
 
 Levels
 ------
@@ -399,7 +402,12 @@ the routed wires and repairs what is still missed.
   lose their wires; an incremental global route and a detailed route
   among the kept wires route them, and a route that stops on DRT-1231 (a
   pin without an access point) runs again with that pin's net removed as
-  well. At most two rounds repair; the next extraction measures each.
+  well. At most two rounds repair; the next extraction measures each. A
+  repair that stops keeps the routed database, so that the level is still
+  finished and signed off: at the top, on the build of
+  runs/layout-pass-4.rst, repair stopped with GRT-0232 (routing congestion
+  too high) in the incremental global route around it, and the stage does
+  not yet repair the top.
 
 RTL freeze
 ----------

@@ -116,4 +116,10 @@ layout-pass-3      top    run 2, placed         +1.1      0                     
 layout-pass-3      top    run 2, clock tree     -28.1               +6.8                      15 threads                layout-pass-3.rst
 layout-pass-3      top    run 2, global route   -23.7               +6.2       0              die margin closed         layout-pass-3.rst
 layout-pass-3      top    run 2, ECO GR sizing  -10.7               -37.2                     DRT-0222, stopped         layout-pass-3.rst
+layout-pass-4      part   clean build sign-off  +5.2      0         +4.8       0         0    PASS, same files          layout-pass-4.rst
+layout-pass-4      top    clock tree            -101.6    -3,087    +6.8                      crossbar gate leaf moved  layout-pass-4.rst
+layout-pass-4      top    global route, repair  -121.4    -4,512    +7.9       0              clock mux kept at pin     layout-pass-4.rst
+layout-pass-4      top    ECO, first route      -90.8               -21.3                     15,450 markers            layout-pass-4.rst
+layout-pass-4      top    ECO route, extracted  -149.7              -88.7                0    hold stage, GRT-0232      layout-pass-4.rst
+layout-pass-4      top    sign-off              -149.7    -2,528    -88.7      0         0    FAIL, hold and clocks     layout-pass-4.rst
 =================  =====  ====================  ========  ========  =========  ========  ===  ========================  =====================
