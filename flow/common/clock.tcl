@@ -130,6 +130,264 @@ proc place_at_pin {cells pin_name} {
   }
 }
 
+# CLOCK TRUNK
+# The top's trunk is laid in the channels, because a cell cannot stand on
+# a partition: repeaters that the tree builder or clock-net repair put on
+# a wire across one were moved to its nearest edge, and their wires then
+# crossed the partition unrepeated (at the top, 124 um from the vertical
+# channel to the east strip, with over 560 ps of slew at SS). The trunk
+# climbs the vertical channel from the root buffer to the crossing with
+# the horizontal channel, where a hub drives one chain to each side. Each
+# chain runs along the horizontal channel with a repeater at each
+# partition clock pin and ends in a tap buffer in its strip, which drives
+# that strip's registers; the strip's root gates hang beside the tap.
+# Repeaters stand at most the given spacing apart, on free sites nearest
+# their points, and are firm.
+
+# Boxes (dbu) of the fixed and firm cells that overlap a row.
+proc fixed_boxes_in_row {bottom top} {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ni {FIRM FIXED LOCKED COVER}} continue
+    set box [$inst getBBox]
+    if {[$box yMax] <= $bottom || [$box yMin] >= $top} continue
+    lappend boxes [list [$box xMin] [$box xMax]]
+  }
+  return $boxes
+}
+
+# Places a cell on the free sites nearest (x, y), in dbu, inside the box
+# {left bottom right top}, and makes it firm.
+proc place_clock_cell {inst x y limits} {
+  set block [ord::get_db_block]
+  lassign $limits left bottom right top
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < $bottom || [$box yMin] + $height > $top} continue
+    if {[$box xMax] <= $left || [$box xMin] >= $right} continue
+    lappend rows [list [expr {abs([$box yMin] - $y)}] $row]
+  }
+  foreach entry [lsort -integer -index 0 $rows] {
+    set row [lindex $entry 1]
+    set box [$row getBBox]
+    set site [[$row getSite] getWidth]
+    set row_y [$box yMin]
+    set low [expr {max([$box xMin], $left)}]
+    set high [expr {min([$box xMax], $right) - $width}]
+    set base [expr {[$box xMin] + int(round(double($x - [$box xMin]) / $site)) * $site}]
+    set boxes [fixed_boxes_in_row $row_y [expr {$row_y + $height}]]
+    for {set step 0} {$step < 400} {incr step} {
+      foreach candidate [list [expr {$base + $step * $site}] [expr {$base - $step * $site}]] {
+        if {$candidate < $low || $candidate > $high} continue
+        set free 1
+        foreach span $boxes {
+          lassign $span span_left span_right
+          if {$candidate < $span_right && $candidate + $width > $span_left} {
+            set free 0
+            break
+          }
+        }
+        if {!$free} continue
+        $inst setOrient [$row getOrient]
+        $inst setLocation $candidate $row_y
+        $inst setPlacementStatus FIRM
+        return
+      }
+    }
+  }
+  error "no free site for [$inst getName] near [expr {$x / 1000.0}] [expr {$y / 1000.0}] um"
+}
+
+# A new clock buffer after the input net, with a new output net.
+proc trunk_stage {master name input_net x y limits} {
+  set block [ord::get_db_block]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  set buffer [make_buffer $master $name $input_net $output]
+  place_clock_cell $buffer $x $y $limits
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  lassign [$buffer getLocation] bx by
+  puts [format "Clock trunk: %s at %.3f %.3f um" $name [expr {$bx / $dbu}] [expr {$by / $dbu}]]
+  return $output
+}
+
+# Evenly spaced points from start to each stop in turn (one dimension,
+# dbu), no two more than the spacing apart; each stop is a point.
+proc trunk_points {start stops spacing} {
+  set points {}
+  set from $start
+  foreach stop $stops {
+    set steps [expr {max(1, int(ceil(abs($stop - $from) / double($spacing))))}]
+    for {set step 1} {$step <= $steps} {incr step} {
+      lappend points [expr {$from + int(round(($stop - $from) * double($step) / $steps))}]
+    }
+    set from $stop
+  }
+  return $points
+}
+
+# Builds the trunk from the root buffer's output net. Partition clock pins
+# and root gates are joined to it here; the other sinks (iterms) are
+# joined to the tap net of their strip, clock_registers_west or
+# clock_registers_east. Gives the tap nets.
+proc build_clock_trunk {trunk master spacing inset block_iterms root_gates sinks} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set vertical {}
+  set horizontal {}
+  foreach channel [channel_boxes] {
+    lassign $channel left bottom right top
+    if {$top - $bottom > $right - $left} {
+      set vertical $channel
+    } else {
+      set horizontal $channel
+    }
+  }
+  if {![llength $vertical] || ![llength $horizontal]} {
+    error "the clock trunk needs a vertical and a horizontal channel"
+  }
+  set spacing [expr {int($spacing * $dbu)}]
+  set inset [expr {int($inset * $dbu)}]
+  lassign $vertical v_left v_bottom v_right v_top
+  lassign $horizontal h_left h_bottom h_right h_top
+  set crossing_x [expr {($v_left + $v_right) / 2}]
+  set crossing_y [expr {($h_bottom + $h_top) / 2}]
+  set west_sinks {}
+  set east_sinks {}
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    if {$x < $crossing_x} {
+      lappend west_sinks $iterm
+    } else {
+      lappend east_sinks $iterm
+    }
+  }
+
+  # Up the vertical channel; the last point is the hub.
+  set root [[$trunk getFirstOutput] getInst]
+  lassign [$root getLocation] root_x root_y
+  set net $trunk
+  set index 0
+  foreach y [trunk_points $root_y [list $crossing_y] $spacing] {
+    set net [trunk_stage $master clock_trunk_v[incr index] $net $crossing_x $y $vertical]
+  }
+  set hub $net
+
+  # Partition pins by side and x; pins within 1 um of each other share a
+  # repeater.
+  set pins_at {west {} east {}}
+  foreach iterm $block_iterms {
+    lassign [$iterm getAvgXY] found x y
+    set side [expr {$x < $crossing_x ? "west" : "east"}]
+    foreach known [dict keys [dict get $pins_at $side]] {
+      if {abs($known - $x) <= $dbu} {
+        set x $known
+      }
+    }
+    set pins {}
+    if {[dict exists $pins_at $side $x]} {
+      set pins [dict get $pins_at $side $x]
+    }
+    lappend pins $iterm
+    dict set pins_at $side $x $pins
+  }
+  set taps {}
+  foreach side {west east} direction {-1 1} end [list [expr {$h_left - $inset}] [expr {$h_right + $inset}]]       strip [list [list [$core xMin] [$core yMin] $h_left [$core yMax]] [list $h_right [$core yMin] [$core xMax] [$core yMax]]]       sinks [list $west_sinks $east_sinks] {
+    set stops [lsort -integer [dict keys [dict get $pins_at $side]]]
+    if {$direction < 0} {
+      set stops [lreverse $stops]
+    }
+    set head_x [expr {$crossing_x + $direction * $dbu}]
+    set net [trunk_stage $master clock_trunk_${side}_0 $hub $head_x $crossing_y $horizontal]
+    set index 0
+    set points [trunk_points $head_x [concat $stops [list $end]] $spacing]
+    foreach x [lrange $points 0 end-1] {
+      set net [trunk_stage $master clock_trunk_${side}_[incr index] $net $x $crossing_y $horizontal]
+      if {[dict exists $pins_at $side $x]} {
+        foreach iterm [dict get $pins_at $side $x] {
+          $iterm connect $net
+          puts "Clock trunk: [[$iterm getInst] getName] clk on [$net getName]"
+        }
+      }
+    }
+    # Root gates on this side hang beside the tap.
+    foreach gate $root_gates {
+      lassign [[$gate getInst] getLocation] gate_x gate_y
+      if {($gate_x < $crossing_x) == ($side eq "west")} {
+        $gate connect $net
+        puts "Clock trunk: [[$gate getInst] getName] on [$net getName]"
+      }
+    }
+    set tap_net [odb::dbNet_create $block clock_registers_$side]
+    $tap_net setSigType CLOCK
+    set tap [make_buffer $master clock_tap_$side $net $tap_net]
+    place_clock_cell $tap [lindex $points end] $crossing_y $strip
+    foreach iterm $sinks {
+      $iterm connect $tap_net
+    }
+    puts "Clock trunk: clock_tap_$side drives [llength $sinks] sinks"
+    lappend taps clock_registers_$side
+  }
+  split_gates_by_side $crossing_x [$block findNet clock_registers_west] [$block findNet clock_registers_east]
+  return $taps
+}
+
+# A clock gate on a tap net whose registers stand in both strips gets a
+# twin in the other strip, with the same enable and test enable, for the
+# registers there, on that strip's tap. The tree builder would otherwise
+# clone the gate itself and hang the clone on the original's tap net, so
+# that the tree of the west strip reached into the east strip across the
+# partitions (three such clones at the top, and a leaf buffer that
+# legalization moved 41.6 um off a partition).
+proc split_gates_by_side {crossing_x west_net east_net} {
+  set block [ord::get_db_block]
+  foreach iterm [concat [$west_net getITerms] [$east_net getITerms]] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} continue
+    lassign [$inst getLocation] gate_x gate_y
+    set west_home [expr {$gate_x < $crossing_x}]
+    set far {}
+    set sum_x 0
+    set sum_y 0
+    foreach sink [$gated getITerms] {
+      if {[$sink isOutputSignal]} continue
+      lassign [[$sink getInst] getLocation] x y
+      if {($x < $crossing_x) != $west_home} {
+        lappend far $sink
+        incr sum_x $x
+        incr sum_y $y
+      }
+    }
+    if {![llength $far]} continue
+    set name [$inst getName]_twin
+    set twin [odb::dbInst_create $block [$inst getMaster] $name]
+    foreach pin {ENA SE} {
+      set net [[$inst findITerm $pin] getNet]
+      if {$net ne "NULL"} {
+        [$twin findITerm $pin] connect $net
+      }
+    }
+    set twin_net [odb::dbNet_create $block ${name}_gclk]
+    $twin_net setSigType CLOCK
+    [$twin findITerm GCLK] connect $twin_net
+    [$twin findITerm CLK] connect [expr {$west_home ? $east_net : $west_net}]
+    foreach sink $far {
+      $sink disconnect
+      $sink connect $twin_net
+    }
+    $twin setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    $twin setPlacementStatus PLACED
+    puts "Clock gate $name: [llength $far] of its registers, on [[[$twin findITerm CLK] getNet] getName]"
+  }
+}
+
 # SCAN ORDER BY CLOCK ARRIVAL
 # After the tree, each chain keeps its flops but visits them leaf net by
 # leaf net, latest leaf first, so that a shift hop never runs from an early

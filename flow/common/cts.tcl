@@ -12,15 +12,16 @@ set_dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
 
 # CLOCK ROOT
-# Where the level has a clock mux, the mux, a root buffer and the buffer
-# that starts the register tree stand in one row at the clk pin. The root
-# buffer drives a trunk to the root gates and the partitions, which is
-# repeated after the tree is built. The root gates stay beside the logic
-# of their enables: at the clk pin, the east gate's enable crossed 130 um
-# unbuffered and missed setup by 410 ps. The tree is built only from the
-# register net and the clock gates' nets. Left to itself, the tree builder
-# buffered the port net ahead of the mux, cloned the mux, and hung the
-# root gate at a leaf of the register tree, 150 ps after its flops.
+# Where the level has a clock mux, the mux and a root buffer stand in one
+# row at the clk pin, and the root buffer drives the trunk (clock.tcl),
+# which feeds the partitions' clock pins, the root gates and a tap buffer
+# in each strip. The root gates stay beside the logic of their enables: at
+# the clk pin, the east gate's enable crossed 130 um unbuffered and missed
+# setup by 410 ps. The tree is built only from the taps' nets and the
+# clock gates' nets, so that each strip has a tree of its own. Left to
+# itself, the tree builder buffered the port net ahead of the mux, cloned
+# the mux, and hung the root gate at a leaf of the register tree, 150 ps
+# after its flops.
 set clock_nets {}
 if {[info exists clock_source_cells]} {
   set block [ord::get_db_block]
@@ -28,28 +29,29 @@ if {[info exists clock_source_cells]} {
   set source_net [[$mux findITerm Y] getNet]
 
   set trunk [odb::dbNet_create $block clock_trunk]
-  set registers [odb::dbNet_create $block clock_registers]
-  foreach net [list $trunk $registers] {
-    $net setSigType CLOCK
-  }
+  $trunk setSigType CLOCK
+  set block_iterms {}
+  set root_gates {}
+  set sinks {}
   foreach iterm [$source_net getITerms] {
     if {[$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
     $iterm disconnect
-    if {[string match $root_gate_pattern [$inst getName]] || [[$inst getMaster] isBlock]} {
-      $iterm connect $trunk
+    if {[[$inst getMaster] isBlock]} {
+      lappend block_iterms $iterm
+    } elseif {[string match $root_gate_pattern [$inst getName]]} {
+      lappend root_gates $iterm
     } else {
-      $iterm connect $registers
+      lappend sinks $iterm
     }
   }
   set root_buffer [make_buffer $clock_root_buffer clock_root_buffer $source_net $trunk]
-  set register_buffer [make_buffer $clock_root_buffer clock_register_buffer $trunk $registers]
-
   set row_cells [lmap name $clock_source_cells {$block findInst $name}]
-  lappend row_cells $root_buffer $register_buffer
+  lappend row_cells $root_buffer
   place_at_pin $row_cells $clock_source_pin
+  lappend clock_nets {*}[build_clock_trunk $trunk $clock_trunk_buffer $clock_trunk_spacing $clock_tap_inset \
+    $block_iterms $root_gates $sinks]
 
-  lappend clock_nets clock_registers
   foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
       lappend clock_nets [[[$inst findITerm GCLK] getNet] getName]
@@ -67,11 +69,12 @@ if {$detach_macro_clocks} {
 }
 
 # PARTITION CLOCK PINS
-# A partition's own tree is about 200 ps deep at FF, so its clock pin is
-# fed from the root net, ahead of the top's tree, and not balanced with the
-# top's registers. Repeaters every 50 um keep the pin's slew low, because
-# every arc of the partition's timing view grows with it (347 ps of slew
-# at 100 um gave a 592 ps clock-to-scan_out arc).
+# A partition's own tree is about 200 ps deep at FF, so its clock pin hangs
+# on the trunk, ahead of the top's tree, and is not balanced with the top's
+# registers. The pins are kept off the tree builder's nets and joined again
+# after it. The trunk repeaters stand at most 35 um apart and keep the
+# pin's slew low, because every arc of the partition's timing view grows
+# with it (347 ps of slew at 100 um gave a 592 ps clock-to-scan_out arc).
 set block_pins {}
 if {[info exists block_masters]} {
   set block_pins [detach_clock_pins $block_masters]

@@ -82,12 +82,13 @@ set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
-global_route -start_incremental
+# The incremental global route inside repair may end over capacity at the
+# top, whose channels are full (GRT-0232 stops it otherwise); the detailed
+# route in hold_route.tcl clears the overflow. Repair that stops leaves
+# the routed database as it is, so that the level is still finished and
+# signed off, and sign-off reports the hold that is left.
+global_route -start_incremental -allow_congestion
 protect_clock_nets 1
-# Repair that stops (at the top, the incremental global route inside it
-# stopped with GRT-0232, routing congestion too high) leaves the routed
-# database as it is, so that the level is still finished and signed off,
-# and sign-off reports the hold that is left.
 if {[catch {repair_timing -hold -hold_margin $hold_target -setup_margin $hold_setup_margin -max_utilization $repair_max_utilization} message]} {
   puts "HOLD: repair stopped ($message), $source kept as routed"
   file copy -force $build_dir/$source $build_dir/5_4_hold.odb
@@ -190,7 +191,7 @@ dict for {name net} $touched {
   }
 }
 puts "HOLD: [dict size $touched] nets routed again"
-global_route -end_incremental -congestion_report_file $report_dir/5_4_hold_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/5_4_hold_congestion.rpt
 
 set unguided {}
 foreach net [$block getNets] {

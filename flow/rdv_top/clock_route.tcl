@@ -1,7 +1,10 @@
 # CLOCK TREE
 set clock_source_pin clk
 set clock_source_cells {u_clock_mux.u_mux u_clock_mux.u_select_inv}
-set clock_root_buffer BUFx24_ASAP7_75t_L   ;# also starts the register tree
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_trunk_buffer BUFx12f_ASAP7_75t_L   ;# trunk repeaters and strip taps
+set clock_trunk_spacing 35.0     ;# um between trunk repeaters
+set clock_tap_inset 4.0          ;# um from the horizontal channel's end into a strip
 set root_gate_pattern *u_clock_gate.u_icg
 set root_gate_cell ICGx4_ASAP7_75t_R
 set clock_routing_layers M4-M7
