@@ -207,23 +207,32 @@ arrival of the built tree.
   repeaters after the tree. The router took one 45 um partition leaf wholly
   on M2 and M3, which gave 95 ps of clock slew at TT against 60. At 30 um the
   top took 191 repeaters and 140 ps more insertion delay, so it keeps 50 um.
-* Top: the clock mux, a root buffer and the buffer that starts the register
-  tree stand in one row at the ``clk`` pin. The clock, scan clock and reset
-  pins are at the foot of the vertical channel, because the middle of the
-  south edge lies under the south-east partition. The root buffer drives a
-  trunk, repeated every 50 um, to the east root gate and to the four
-  partitions' ``clk`` pins. The partitions take the clock ahead of the top's
-  own registers because their own trees are deep, and the east root gate
-  stays beside the logic of its enable. The tree builder works only from the
-  register net and the clock gates' nets. Given the whole clock network, it
-  buffered the port ahead of the mux, cloned the mux and hung the root gate at
-  a leaf, which put the top's registers at 600 to 900 ps.
+* Top: the clock mux and a root buffer stand in one row at the ``clk`` pin.
+  The clock, scan clock and reset pins are at the foot of the vertical
+  channel, because the middle of the south edge lies under the south-east
+  partition. The root buffer drives a trunk laid in the channels, since no
+  cell can stand on a partition: firm BUFx12f repeaters at most 35 um apart
+  climb the vertical channel to its crossing with the horizontal channel,
+  where a hub drives one chain to each side. Each chain runs along the
+  horizontal channel, with a repeater at each pair of partition ``clk``
+  pins, and ends in a tap buffer 4 um into its strip, which starts that
+  strip's register tree; the east root gate hangs beside the east tap. The
+  partitions take the clock ahead of the top's own registers because their
+  own trees are deep, and the east root gate stays beside the logic of its
+  enable. The tree builder works only from the taps' nets and the clock
+  gates' nets. Given the whole clock network, it buffered the port ahead of
+  the mux, cloned the mux and hung the root gate at a leaf, which put the
+  top's registers at 600 to 900 ps.
+* A top clock gate on a tap net whose registers stand in both strips
+  (three at the top) gets a twin in the other strip, with the same enable
+  and test enable, for the registers there, on that strip's tap. The tree
+  builder otherwise clones such a gate itself and hangs the clone on the
+  original's net, so that one strip's tree reaches across the partitions.
 * The top's SRAM clock pins are moved to the nearest leaf of the register
   tree after it is built.
 * With the nets listed, the tree builder balances each gated branch on its
-  own, and the top's registers spread from 353 to 600 ps after the tree on
-  placement estimates, with
-  the port registers early (433 ps against a mean of 502 ps). After the tree,
+  own, and the top's registers spread from 347 to 680 ps at SS after the
+  tree on placement estimates (runs/layout-pass-5.rst). After the tree,
   each clock branch whose registers all arrive before the 90th percentile is
   delayed by a chain of BUFx2 RVT cells, placed after the clock gate where
   there is one, so that most of the added stages stand still in idle.
@@ -232,9 +241,10 @@ arrival of the built tree.
   it cloned the east root gate and a register-level gate after the tree.
   The tree builder itself clones a clock gate whose registers fall into
   two clusters (its "clock gate cloning" step, which has no option to turn
-  it off in this OpenROAD build): at the top it leaves two clones, whose
-  names hold a '/' that the flow's SPEF reader cannot match, so the ECO
-  stage renames them before it extracts. At the top the clock nets are also kept from
+  it off in this OpenROAD build); with the twins above it cloned none at
+  the top in runs/layout-pass-5.rst. A clone's name holds a '/' that the
+  flow's SPEF reader cannot match, so the ECO stage renames any clone
+  before it extracts. At the top the clock nets are also kept from
   repair, since repair before the tree had put two repeaters between a
   leaf buffer and three port registers (76 ps of port skew). The flow SDC
   gives the paths into a partition 20 ps of hold uncertainty, since flat
@@ -402,12 +412,15 @@ the routed wires and repairs what is still missed.
   lose their wires; an incremental global route and a detailed route
   among the kept wires route them, and a route that stops on DRT-1231 (a
   pin without an access point) runs again with that pin's net removed as
-  well. At most two rounds repair; the next extraction measures each. A
-  repair that stops keeps the routed database, so that the level is still
-  finished and signed off: at the top, on the build of
-  runs/layout-pass-4.rst, repair stopped with GRT-0232 (routing congestion
-  too high) in the incremental global route around it, and the stage does
-  not yet repair the top.
+  well. At most two rounds repair; the next extraction measures each. The
+  incremental global route may end over capacity, since at the top it
+  stopped the repair with GRT-0232 (routing congestion too high) in
+  runs/layout-pass-4.rst; the detailed route clears the overflow. A repair
+  that stops for another reason keeps the routed database, so that the
+  level is still finished and signed off. On the build of
+  runs/layout-pass-5.rst hold met the trigger at every corner, and the
+  stage kept the routed database without a repair; its repair and route
+  have not yet run at the top.
 
 RTL freeze
 ----------

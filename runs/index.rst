@@ -122,4 +122,10 @@ layout-pass-4      top    global route, repair  -121.4    -4,512    +7.9       0
 layout-pass-4      top    ECO, first route      -90.8               -21.3                     15,450 markers            layout-pass-4.rst
 layout-pass-4      top    ECO route, extracted  -149.7              -88.7                0    hold stage, GRT-0232      layout-pass-4.rst
 layout-pass-4      top    sign-off              -149.7    -2,528    -88.7      0         0    FAIL, hold and clocks     layout-pass-4.rst
+layout-pass-5      part   fresh build                                                         same files by MD5         layout-pass-5.rst
+layout-pass-5      top    clock tree            -10.9     -191      +7.1                      trunk in the channels     layout-pass-5.rst
+layout-pass-5      top    global route, repair  -23.9     -181      +5.8                      clock off the partitions  layout-pass-5.rst
+layout-pass-5      top    ECO, first route      -47.8               +1.0                      16,202 markers            layout-pass-5.rst
+layout-pass-5      top    ECO route, extracted  -35.4               +4.9                 0    hold stage measured only  layout-pass-5.rst
+layout-pass-5      top    sign-off              -35.4     -745      +4.9       0         0    FAIL, setup and clocks    layout-pass-5.rst
 =================  =====  ====================  ========  ========  =========  ========  ===  ========================  =====================

@@ -37,16 +37,16 @@ rdv_top,bench_one_bank_headers_per_cycle,0.5
 rdv_top,bench_resubmitted,31
 rdv_top,bench_virus_end_ns,5844.5
 rdv_top,bench_virus_start_ns,2844.5
-rdv_top,cell_area_um2,3972.77
+rdv_top,cell_area_um2,3779.34
 rdv_top,core_area_um2,70515.4
 rdv_top,die_area_um2,73280.7
 rdv_top,excepted_endpoints,6
 rdv_top,exceptions,8
-rdv_top,hold_slack_ns,-0.08868
+rdv_top,hold_slack_ns,0.004873
 rdv_top,max_delays_ns,1
 rdv_top,period_ns,1
-rdv_top,power_mw,146.769
-rdv_top,setup_slack_ns,-0.149704
+rdv_top,power_mw,146.304
+rdv_top,setup_slack_ns,-0.035381
 rdv_top,synth_cells,19498
 rdv_top,timed_endpoints,37185
-rdv_top,wire_length_um,367350
+rdv_top,wire_length_um,362814

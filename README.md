@@ -11,30 +11,26 @@ ASAP7; synthesis is ORFS and every later stage is our own OpenROAD Tcl.
 
 ![rdv_part routed: four way SRAMs along the north edge, logic in their pin gaps and along the south edge](runs/pictures/rdv_part_route.png)
 
-The design is **not signed off**. Both levels go from RTL to GDS with our own
-flow. The partition was laid out and signed off in runs/layout-pass-1.rst,
-and its RTL is unchanged since; the current flow gives its files again bit
-for bit (runs/layout-pass-4.rst). The top was laid out again and run
-through sign-off in runs/layout-pass-4.rst, from an empty build folder, on
-RTL of commit 159ebef and flow of commit f12147b, at 12 threads.
+The design is **not signed off**. Both levels go from RTL to GDS with our
+own flow. The partition was laid out and signed off in runs/layout-pass-1.rst,
+and its RTL is unchanged since; a fresh checkout of commit ee5fa06 gives its
+files again bit for bit (runs/layout-pass-5.rst). The top was laid out again
+in runs/layout-pass-5.rst, on RTL of commit 159ebef and flow of commit
+ee5fa06, at 12 threads, from the placement of runs/layout-pass-4.rst, and
+run through sign-off.
 
-On that build routing, LVS and DRC pass. The top's clock reaches the east
-strip late: the trunk repeater wire4397 drives the
-east strip's repeater 124 um away beside the south-east partition (564.6
-ps of slew at SS), so the east strip's registers clock up to 243 ps after
-the port registers' mean, and the top misses setup by 149.7 ps at SS and
-hold at every corner (-42.8 ps SS, -64.4 ps TT, -88.7 ps FF). The new hold
-stage read those misses on its extraction, and its repair stopped in its
-incremental global route (GRT-0232, routing congestion too high); the
-stage keeps the routed database when that happens, so the level is still
-finished and signed off. These figures are worse than those of
-runs/layout-pass-2.rst, the last build signed off before the changes of
-runs/layout-pass-3.rst.
-
-The partition passes its full sign-off run (SIGNOFF PASS, 28 items). The
-top fails it (SIGNOFF FAIL) on setup and hold, and on clock port skew,
-clock slew and data slew; routing, LVS, DRC, drop and the other checks
-pass. signoff/pending lists each miss with its figure.
+On that build the clock trunk runs in the channels and each strip has a
+register tree of its own, so no top clock net crosses a partition. Hold is
+met at every corner and in every mode (+4.9 ps at FF), and routing, LVS,
+DRC, drop and power pass. The top is not signed off: it misses setup at
+SS (-35.4 ps, 77 endpoints), clock port skew (155.3 ps at SS on one
+register of 441), clock slew (79.7 ps at TT on 22 pins, worse than on any
+earlier build) and data slew (9 pins at SS). Its sign-off run read SIGNOFF
+FAIL, on the pending hold row, which had nothing left under it and was
+removed; with the current signoff/pending, which lists each miss with its
+figure, a run of slack, clocks, electrical and record alone reads those
+three open and the record passing. The partition passes its
+full sign-off run (SIGNOFF PASS, 28 items).
 
 The RTL is changed only for a reason from a report, a review finding or a
 failing test; the plan's RTL freeze section lists every change since the
@@ -44,11 +40,11 @@ freeze with the case that failed before it.
 
 Partition figures come from runs/layout-pass-1.rst, whose files the current
 flow gives again bit for bit (signed off again on commit 862b99f, the same
-figures, and again on the build of runs/layout-pass-4.rst); top sign-off
-figures come from the build of runs/layout-pass-4.rst (RTL of 159ebef, flow
-of f12147b). Our own checks (`make checks`) were not run on that build, and
-their rows keep the figures of runs/layout-pass-2.rst (RTL of c27b135, flow
-of 19835c9), as each row says.
+figures, and again on the build of runs/layout-pass-4.rst, which a fresh
+checkout of commit ee5fa06 gives again). Top sign-off figures and the
+figures of our own checks (`make checks`, on both levels' final netlists)
+come from the build of runs/layout-pass-5.rst (RTL of 159ebef, flow of
+ee5fa06).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -56,16 +52,16 @@ of 19835c9), as each row says.
 | Partition clocks | slew <= 60 ps at TT; port registers within 50 ps of the mean | 34.4 ps; port skew 40.9 ps, skew 81 ps, latency 389 ps (SS) | partition sign-off, runs/layout-pass-1.rst |
 | Partition power, virus window | reported | 29.27 mW at SS, 30.22 mW at FF | partition sign-off and FF run, runs/layout-pass-1.rst |
 | Partition static drop at the virus load | <= 0.6% (its share of 2.4%) | 0.45% VDD, 0.42% VSS at SS; 0.46% and 0.44% at FF (virus window) | partition sign-off and FF run, runs/layout-pass-1.rst |
-| Top timing, every mode, SS and FF, extracted | met | setup -149.7 ps (SS, func and bist, 81 endpoints, the verdict ring's slot_free into a clock-gate clone's enable); shift met; hold -42.8 ps (SS, 24 endpoints), -64.4 ps (TT, 168), -88.7 ps (FF, 467) | top sign-off, runs/layout-pass-4.rst |
-| Top clocks | slew <= 60 ps at TT; port registers within 50 ps of the mean | slew 74.5 ps at TT (20 of 4,904 pins, worst u_east/u_verdict_buffer/queue[1][2]); port skew 242.6 ps at SS, 199.3 ps at TT, 174.7 ps at FF (425 of 439 port registers over at SS) | top sign-off, runs/layout-pass-4.rst |
-| Top slew and capacitance | slew <= 320 ps | 18 pins over at SS, 8 at TT, 11 at FF, worst wire4396/A 573.9 ps and u_east/wire4384/A 564.6 ps (clock trunk repeaters); capacitance met | top sign-off, runs/layout-pass-4.rst |
-| Top routing, LVS, parasitics | no open net | pass | top sign-off, runs/layout-pass-4.rst |
-| Top static drop at the virus load | <= 1.8% (its share of 2.4%) | 1.61% VDD, 1.45% VSS at SS; 1.11% and 0.98% at FF | top sign-off and FF run, runs/layout-pass-4.rst |
-| Drop at 1.25x virus, both levels | <= 3% | pass (IR SCALE PASS): 2.54% VDD, 2.34% VSS at SS; 1.93% and 1.77% at FF (runs/layout-pass-2.rst; not run on layout-pass-4) | `make checks`, ir_scale |
+| Top timing, every mode, SS and FF, extracted | met | setup -35.4 ps (SS, func and bist, 77 endpoints, -744.8 ps in all; bank 2's update_barrier into the verdict ring's result[5][6]); shift met; hold met at every corner, +4.9 ps (FF) | top sign-off, runs/layout-pass-5.rst |
+| Top clocks | slew <= 60 ps at TT; port registers within 50 ps of the mean | slew 79.7 ps at TT (22 of 4,904 pins, worst u_east/u_verdict_buffer/queue[6][2]); port skew 155.3 ps at SS, 120.0 ps at TT, 100.0 ps at FF (1 of 441 port registers over, u_east/u_verdict_buffer/queue[0][0]) | top sign-off, runs/layout-pass-5.rst |
+| Top slew and capacitance | slew <= 320 ps | 9 pins over at SS, 6 at TT, 5 at FF, worst wire4208/A 466.5 ps and place3067/A 419.9 ps at SS; capacitance met | top sign-off, runs/layout-pass-5.rst |
+| Top routing, LVS, parasitics | no open net | pass | top sign-off, runs/layout-pass-5.rst |
+| Top static drop at the virus load | <= 1.8% (its share of 2.4%) | 1.61% VDD, 1.45% VSS at SS; 1.11% and 0.98% at FF | top sign-off and FF run, runs/layout-pass-5.rst |
+| Drop at 1.25x virus, both levels | <= 3% | pass (IR SCALE PASS): 2.57% VDD, 2.34% VSS at SS; 1.96% and 1.77% at FF | `make checks`, ir_scale, runs/layout-pass-5.rst |
 | DRC, equivalence, gate simulation | clean | pass at both levels (DRC: markers in rules that stock blocks break are not judged) | both sign-off runs |
-| Idle standard-cell power | < 15% of virus, SS and FF | 14.8% SS, 11.0% FF (runs/layout-pass-2.rst; not run on layout-pass-4) | `make checks`, idle_power (PASS) |
-| Flat timing across the hierarchy | met, every mode, SS and FF | setup -44.0 ps (SS, func), -33.1 ps (SS, bist) (runs/layout-pass-2.rst; not run on layout-pass-4) | `make checks`, flat_timing (FAIL, 8 problems) |
-| Clock insertion and skew (no derates) | reported | top flops 557 to 768 ps at SS; the partitions' flops, flat, 696 to 793 ps (runs/layout-pass-2.rst; not run on layout-pass-4) | `make checks`, clock_report |
+| Idle standard-cell power | < 15% of virus, SS and FF | 11.6% SS, 8.0% FF | `make checks`, idle_power (PASS), runs/layout-pass-5.rst |
+| Flat timing across the hierarchy | met, every mode, SS and FF | setup -35.4 ps (SS, func and bist, -745.2 ps in all); hold met, +4.8 ps (FF) | `make checks`, flat_timing (FAIL, 6 problems), runs/layout-pass-5.rst |
+| Clock insertion and skew (no derates) | reported | top flops 515.9 to 709.7 ps at SS; the partitions' flops, flat, 576.2 to 663.5 ps; the four partition clock pins 224.0 to 224.5 ps | `make checks`, clock_report, runs/layout-pass-5.rst |
 | Throughput, workload | >= 1.0 headers/cycle | 1.000 | bench `workload` |
 | Throughput, random spread | reported | 0.996 (12), 1.000 (16), 1.000 (24) on the current RTL (1,024 installed peers drawn uniformly, both readies at 1) | `make throughput` |
 | Latency, uncontended | <= 12 cycles | 11 | bench `workload` |
@@ -73,14 +69,14 @@ of 19835c9), as each row says.
 | Distinct queues in one bank | 0.5 headers/cycle (stated) | 0.5 in every bank | bench `hot_queue` |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels (CI of commit 0c3208f) | sign-off coverage, in CI |
 | Mutants | 26 of 30 and 14 of 20 | partition 29 and 19; top 30 and 19 (CI of commit 0c3208f, the current RTL; the partition's sign-off run of runs/layout-pass-1.rst gives the same); the two partition survivors proved equivalent by our own proofs, the top survivor by an invariant of the east strip under four stated rules | sign-off mutants and `make mutant-proofs`, in CI |
-| Control outputs after reset | never unknown | none unknown on both final netlists (runs/layout-pass-2.rst; not run on layout-pass-4) | `make checks`, reset_x |
-| Scan chains | every chain flushes | all 14 chains pass on both final netlists (runs/layout-pass-2.rst; not run on layout-pass-4) | `make checks`, scan_flush |
-| SLVT share | <= 32% each level | 0% at both levels (no SLVT cell is allowed to the flow) (runs/layout-pass-2.rst; not run on layout-pass-4) | `make checks`, vt_share |
+| Control outputs after reset | never unknown | none unknown on both final netlists | `make checks`, reset_x, runs/layout-pass-5.rst |
+| Scan chains | every chain flushes | all 14 chains pass on both final netlists | `make checks`, scan_flush, runs/layout-pass-5.rst |
+| SLVT share | <= 32% each level | 0% at both levels (no SLVT cell is allowed to the flow) | `make checks`, vt_share, runs/layout-pass-5.rst |
 | Partition cells | about 22,000 (estimate) | 5,979 logic cells synthesized, 8,343 placed with tree and repair | partition sign-off runs 8 and 9 |
-| Top own cells | about 17,000 (estimate) | 19,498 synthesized at 12 slots; cell area 3,972.8 um2 routed | top synthesis and sign-off, runs/layout-pass-4.rst |
+| Top own cells | about 17,000 (estimate) | 19,498 synthesized at 12 slots; cell area 3,779.3 um2 routed | top synthesis and sign-off, runs/layout-pass-5.rst |
 | Partition utilization | 52% at floorplan, near square | 54.2% routed, 121.1 x 107.7 um | partition sign-off runs 8 and 9 |
 | Channels | <= 12 um, plain | 11.88 um (horizontal), 11.99 um (vertical) | top floorplan |
-| Sign-off | SIGNOFF PASS | partition PASS; top FAIL (slack; clocks and electrical open) | both sign-off runs, runs/layout-pass-4.rst |
+| Sign-off | SIGNOFF PASS | partition PASS; top FAIL (the stale pending hold row; slack, clocks and electrical open with the current signoff/pending) | both sign-off runs, runs/layout-pass-4.rst (partition) and runs/layout-pass-5.rst (top) |
 
 ## What is closed and what is open
 
@@ -106,8 +102,10 @@ Closed:
   the partitions closed to routing (the slow-path pins end 2 um short of
   it), power grid, a region that keeps the east strip's logic in the strip
   during global placement, scan swap and stitch, placement, clock tree
-  with its branches balanced at the top (the clock mux and its select
-  inverter kept from repair at the clk pin),
+  (at the top a trunk of firm repeaters in the channels to the partitions'
+  clock pins and a tap in each strip, one register tree per strip, clock
+  gates with registers in both strips split in two, branches balanced, and
+  the clock mux and its select inverter kept from repair at the clk pin),
   global and detailed route, an ECO stage on the routed database (extract;
   hold the scan outputs at 0 outside test; split leaf clock nets whose wire
   sets the slew, delay leaves that arrive over 40 ps early and take the
@@ -139,48 +137,41 @@ Closed:
   Power and drop are taken over the workload's virus window at both
   levels. The bumps stand on one 50 um grid, VDD and VSS alternating, and
   the top's sources were generated again for it.
-- Our own checks on both final netlists of runs/layout-pass-2.rst (not
-  run on the build of runs/layout-pass-4.rst): scan
-  flush, four-state reset, VT share, idle power (14.8% at SS), drop at
-  1.25 times the virus load, the clock report and the throughput figures
-  pass or are written. Flat timing fails (see Open).
+- The top's hold is met at SS, TT and FF in every mode on the build of
+  runs/layout-pass-5.rst (+4.9 ps at FF), and no top clock net crosses a
+  partition there.
+- Our own checks on both final netlists of runs/layout-pass-5.rst: scan
+  flush, four-state reset, VT share, idle power (11.6% at SS), drop at
+  1.25 times the virus load, the clock report and the
+  throughput figures pass or are written. Flat timing fails (see Open).
 - CI runs lock, design, bench, mutants and coverage at both levels, our
   mutant proofs, the partition through detailed placement with its
   floorplan and scan check, and signoff's early checks on both levels.
 
 Open (signoff/pending lists each sign-off miss with its figure):
-- The top's sign-off misses on the build of runs/layout-pass-4.rst: setup
-  -149.7 ps at SS in func and bist (81 endpoints; the verdict ring's
-  slot_free into a clock-gate clone's enable), hold at every corner
-  (-42.8 ps SS, -64.4 ps TT, -88.7 ps FF; 467 endpoints at FF), clock port
-  skew 242.6 ps at SS (425 of 439 port registers), clock slew 74.5 ps at
-  TT on 20 pins, and data slew on 18 pins at SS (worst 573.9 ps). Their
-  common cause on that build is the clock trunk: the repeater wire4397 in
-  the vertical channel drives the east strip's trunk repeater
-  u_east/wire4384, 124 um away beside the south-east partition, with
-  62.8 fF, and both of its loads read over 560 ps of slew at SS, so the
-  east strip clocks up to 243 ps after the port registers' mean. This has
-  not been mended.
-- The top's hold stage does not yet repair the top: on that build its
-  repair found 587 endpoints under 6 ps and stopped after about 15 minutes
-  with GRT-0232 (routing congestion too high) in the incremental global
-  route around it; the stage then keeps the routed database. Its detailed
-  route among the kept wires was run only on copies of the partition, where
-  it took about as long as the partition's full route (15 min at 4 threads
-  against 12 min at 8), so at the top it may take as long as the ECO route
-  session. Its retry on DRT-1231 has not been reached in a run.
-- After the clock tree on that build, the crossbar's clock gate
-  u_east/u_crossbar/_1471_ hangs on a leaf buffer that the clock-tree
-  stage's legalization moved 58.6 um off a partition, and its registers
-  launch about 290 ps after bank 2's gate clock at SS (-101.6 ps after the
-  tree); the ECO stage's late-gate step did not take it.
-- Flat timing fails: setup -44.0 ps at SS in func and -33.1 ps in bist
-  (8 problems, runs/layout-pass-2.rst); our own checks were not run on the
-  build of runs/layout-pass-4.rst.
-- The global route stage's own report reads -133.3 ps at SS on
-  head_header[84] into req_peer[94] after its last incremental route,
-  where repair had read -16.9 ps just before; the net's 99 fF global
-  route was not examined. Later stages do not show it.
+- The top's sign-off misses on the build of runs/layout-pass-5.rst: setup
+  -35.4 ps at SS in func and bist (77 endpoints, -744.8 ps in all; bank 2's
+  update_barrier into the verdict ring's result[5][6]), clock port skew
+  155.3 ps at SS on one of 441 port registers (u_east/u_verdict_buffer/
+  queue[0][0], 692.9 ps against a mean of 537.6 ps), clock slew 79.7 ps at
+  TT on 22 pins, and data slew on 9 pins at SS (worst 466.5 ps). Setup,
+  port skew and clock slew are worse than on runs/layout-pass-2.rst
+  (-18.1 ps, 82.9 ps, 66.8 ps), and clock slew is worse than on every
+  earlier build. The slow clock pins are in the verdict ring, on chains of
+  clock-net repair's repeaters along the east strip's west edge: wire4421
+  (BUFx6f) drives net4417 over 75 um to seven queue registers and the next
+  repeater. Not mended.
+- Flat timing fails: setup -35.4 ps at SS in func and bist (6 problems,
+  runs/layout-pass-5.rst); hold is met (+4.8 ps at FF).
+- The hold stage's repair did not run on the build of runs/layout-pass-5.rst,
+  whose hold met its trigger at every corner. Its incremental global route
+  now may end over capacity (it stopped with GRT-0232 before); that path,
+  its detailed route among the kept wires at the top and its retry on
+  DRT-1231 have not been run at the top.
+- The global route stage's own report reads -23.9 ps at SS after its last
+  incremental route on the build of runs/layout-pass-5.rst, where its
+  repair had read -14.6 ps just before (-133.3 against -16.9 ps on
+  runs/layout-pass-2.rst); the cause was not examined.
 - The ECO stage removes every signal wire before its route, the clock
   tree's too, so the clock arrivals after the stage are not those that its
   repair worked against.
@@ -189,32 +180,34 @@ Open (signoff/pending lists each sign-off miss with its figure):
   gates to scan_out, which no sign-off mode has, and the ECO stage's setup
   repair spends its effort there; it also hides the clock-gate enable
   paths above behind them.
-- The tree builder clones clock gates at the top by itself (its "clock
-  gate cloning" step, which has no option to turn it off in this OpenROAD
-  build). On the current RTL it left eight clones in the verdict ring
-  without a net on CLK; the clock-tree stage joins such a clone to its
-  original's clock net (commit d6e74d0), and the ECO stage renames the
-  clones so that its extraction matches.
+- The tree builder clones clock gates by itself (its "clock gate cloning"
+  step, which has no option to turn it off in this OpenROAD build). At the
+  top the clock-tree stage now splits the gates whose registers stand in
+  both strips itself, and on runs/layout-pass-5.rst the builder cloned
+  none; a clone without a net on CLK would be joined to its original's
+  clock net, and the ECO stage renames clones so that its extraction
+  matches.
 - The top's ECO route is a full detailed route (2 h 26 min at 12 threads
-  in runs/top-route-12.rst, 1 h 48 min in runs/layout-pass-4.rst), because that stage removes every signal wire
+  in runs/top-route-12.rst, 1 h 48 min in runs/layout-pass-4.rst, 2 h 6 min
+  in runs/layout-pass-5.rst), because that stage removes every signal wire
   and routes again. Keeping the unchanged wires gained no time on the
   partition (runs/top-route-5.rst), and a second detailed route in the
   same session routes every net again too (runs/top-route-10.rst). The
   first route stops after its first pass, since it only feeds the ECO
   stage's extraction (runs/top-route-11.rst and top-route-12.rst were
   built on it).
-- No uninterrupted `make signoff` from a clean checkout has run here. The
-  build of runs/layout-pass-4.rst started from an empty build folder, in
-  parts: the partition, then the top's stages with the partition's views
-  held as up to date (make -o) while the partition was built again from
-  its global route after a flow change (identical files); the top's global
-  route and its hold stage were each run again after a change. At 12
-  threads the top took about 1 h from floorplan to the end of its global
-  route (clock tree 6 min, global route 28 min), first route 13 min, ECO
-  repair 20 min and route session 1 h 57 min, hold stage 12 min to its
-  stop, final stage and views 5 min, sign-off 23 min beside the FF run
-  (8 min); the partition's full flow takes about 15 min at 8 threads and
-  its sign-off about 20 min.
+- No uninterrupted `make signoff` from a clean checkout has run here, so
+  the record, signoff/pending and the figures above come from a build made
+  in parts. The top of runs/layout-pass-5.rst was built from the placement
+  of runs/layout-pass-4.rst (its placement repair stage ran again and gave
+  the same figures), with the partition's views held as up to date (make
+  -o); a fresh checkout of the same commit built the partition's files
+  again bit for bit. At 12 threads the top's clock tree took 27 min, its
+  global route 35 min, first route 17 min, ECO repair 14 min and route
+  session 2 h 12 min, the hold stage (measuring only) 2 min, the final
+  stage and views 5 min, sign-off 23 min beside the FF run; our own checks
+  took 14 min. A `make signoff` from a clean checkout would take about
+  five hours here, most of it in the top's two detailed routes.
 - The 15 ps ECO hold margin at the top took 598 hold buffers in
   runs/layout-pass-2.rst.
 - Clock buffers that the tree builder names with an escaped '/'
